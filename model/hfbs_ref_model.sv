@@ -70,11 +70,11 @@ module hfbs_ref_model;
   // Media
   // ==========================================================================
 
-  function automatic longint word_key(int drive, longint lba, int index); /*verilator no_inline_task*/
+  function automatic longint word_key(int drive, longint lba, int index);
     return (longint'(drive) << 56) | (lba << 7) | longint'(index);
   endfunction
 
-  function automatic longint block_key(int drive, longint lba); /*verilator no_inline_task*/
+  function automatic longint block_key(int drive, longint lba);
     return (longint'(drive) << 56) | lba;
   endfunction
 
@@ -106,14 +106,14 @@ module hfbs_ref_model;
   // Outcomes
   // ==========================================================================
 
-  function automatic outcome_t good(bit data); /*verilator no_inline_task*/
+  function automatic outcome_t good(bit data);
     outcome_t outcome = '{default: 0};
     outcome.status = STATUS_GOOD;
     outcome.data_full = data;
     return outcome;
   endfunction
 
-  function automatic outcome_t check_condition(byte key, byte asc, byte ascq); /*verilator no_inline_task*/
+  function automatic outcome_t check_condition(byte key, byte asc, byte ascq);
     outcome_t outcome = '{default: 0};
     outcome.status = STATUS_CHECK;
     outcome.sense_key = key;
@@ -123,30 +123,30 @@ module hfbs_ref_model;
     return outcome;
   endfunction
 
-  function automatic outcome_t response(byte code); /*verilator no_inline_task*/
+  function automatic outcome_t response(byte code);
     outcome_t outcome = '{default: 0};
     outcome.response = 1'b1;
     outcome.response_code = code;
     return outcome;
   endfunction
 
-  function automatic outcome_t not_ready(); /*verilator no_inline_task*/
+  function automatic outcome_t not_ready();
     return check_condition(8'h02, 8'h04, 8'h00);
   endfunction
 
-  function automatic outcome_t retry(); /*verilator no_inline_task*/
+  function automatic outcome_t retry();
     return check_condition(8'h0B, 8'h00, 8'h00);
   endfunction
 
-  function automatic outcome_t not_present(); /*verilator no_inline_task*/
+  function automatic outcome_t not_present();
     return check_condition(8'h05, 8'h25, 8'h00);
   endfunction
 
-  function automatic outcome_t invalid_field(); /*verilator no_inline_task*/
+  function automatic outcome_t invalid_field();
     return check_condition(8'h05, 8'h24, 8'h00);
   endfunction
 
-  function automatic void allow(host_command command, outcome_t outcome); /*verilator no_inline_task*/
+  function automatic void allow(host_command command, outcome_t outcome);
     command.allowed.push_back(outcome);
   endfunction
 
@@ -154,7 +154,7 @@ module hfbs_ref_model;
   // Expected data
   // ==========================================================================
 
-  function automatic void expect_bytes(host_command command, byte unsigned data[$], int allocation); /*verilator no_inline_task*/
+  function automatic void expect_bytes(host_command command, byte unsigned data[$], int allocation);
     int length = allocation < data.size() ? allocation : data.size();
     command.expected.delete();
     command.expected_mask.delete();
@@ -164,12 +164,12 @@ module hfbs_ref_model;
     end
   endfunction
 
-  function automatic void push_string(ref byte unsigned data[$], input string text); /*verilator no_inline_task*/
+  function automatic void push_string(ref byte unsigned data[$], input string text);
     for (int i = 0; i < text.len(); i++)
       data.push_back(text[i]);
   endfunction
 
-  function automatic void push_be(ref byte unsigned data[$], input longint value, input int count); /*verilator no_inline_task*/
+  function automatic void push_be(ref byte unsigned data[$], input longint value, input int count);
     for (int i = count - 1; i >= 0; i--)
       data.push_back(8'((value >> (8 * i)) & 8'hFF));
   endfunction
@@ -424,7 +424,7 @@ module hfbs_ref_model;
   // Checking
   // ==========================================================================
 
-  function automatic string describe(iu_status_t status); /*verilator no_inline_task*/
+  function automatic string describe(iu_status_t status);
     if (status.response)
       return $sformatf("RESPONSE %02h", status.response_code);
     if (!status.sense_given)
@@ -433,7 +433,7 @@ module hfbs_ref_model;
                      status.info_valid ? "" : "(not valid) ", status.info);
   endfunction
 
-  function automatic bit fits(iu_status_t status, outcome_t outcome); /*verilator no_inline_task*/
+  function automatic bit fits(iu_status_t status, outcome_t outcome);
     if (status.response != outcome.response)
       return 1'b0;
     if (outcome.response)
@@ -525,7 +525,7 @@ module hfbs_ref_model;
     end
   endfunction
 
-  function automatic string describe_outcome(outcome_t outcome); /*verilator no_inline_task*/
+  function automatic string describe_outcome(outcome_t outcome);
     if (outcome.response)
       return $sformatf("RESPONSE %02h", outcome.response_code);
     if (outcome.status != STATUS_CHECK)

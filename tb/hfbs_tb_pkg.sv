@@ -171,6 +171,12 @@ package hfbs_tb_pkg;
       blocks = 0;
       lba = 0;
     endfunction
+
+    function void put_byte(int index, byte unsigned value);
+      while (iu.size() <= index / 4)
+        iu.push_back(32'h0);
+      iu[index / 4][8 * (index % 4) +: 8] = value;
+    endfunction
   endclass
 
   // ==========================================================================

@@ -65,32 +65,26 @@ module usb_host;
   // IU builders
   // ==========================================================================
 
-  function automatic void put_byte(ref bit [31:0] words[$], input int index, input byte unsigned value);
-    while (words.size() <= index / 4)
-      words.push_back(32'h0);
-    words[index / 4][8 * (index % 4) +: 8] = value;
-  endfunction
-
   function automatic void build_command_iu(host_command command);
     command.iu.delete();
-    put_byte(command.iu, 0, 8'h01);
-    put_byte(command.iu, 2, command.tag[15:8]);
-    put_byte(command.iu, 3, command.tag[7:0]);
-    put_byte(command.iu, 9, command.lun[7:0]);
+    command.put_byte(0, 8'h01);
+    command.put_byte(2, command.tag[15:8]);
+    command.put_byte(3, command.tag[7:0]);
+    command.put_byte(9, command.lun[7:0]);
     for (int i = 0; i < 16; i++)
-      put_byte(command.iu, 16 + i, command.cdb[i]);
+      command.put_byte(16 + i, command.cdb[i]);
   endfunction
 
   function automatic void build_tmf_iu(host_command command);
     command.iu.delete();
-    put_byte(command.iu, 0, 8'h05);
-    put_byte(command.iu, 2, command.tag[15:8]);
-    put_byte(command.iu, 3, command.tag[7:0]);
-    put_byte(command.iu, 4, command.function_code);
-    put_byte(command.iu, 6, command.managed_tag[15:8]);
-    put_byte(command.iu, 7, command.managed_tag[7:0]);
-    put_byte(command.iu, 9, command.lun[7:0]);
-    put_byte(command.iu, 15, 8'h00);
+    command.put_byte(0, 8'h05);
+    command.put_byte(2, command.tag[15:8]);
+    command.put_byte(3, command.tag[7:0]);
+    command.put_byte(4, command.function_code);
+    command.put_byte(6, command.managed_tag[15:8]);
+    command.put_byte(7, command.managed_tag[7:0]);
+    command.put_byte(9, command.lun[7:0]);
+    command.put_byte(15, 8'h00);
   endfunction
 
   // ==========================================================================
@@ -267,10 +261,10 @@ module usb_host;
     host_command command = new(KIND_RAW, $sformatf("IU %02hh tag %0d", iu_id, tag));
     command.tag = tag;
     command.iu.delete();
-    put_byte(command.iu, 0, iu_id);
-    put_byte(command.iu, 2, tag[15:8]);
-    put_byte(command.iu, 3, tag[7:0]);
-    put_byte(command.iu, length - 1, 8'h00);
+    command.put_byte(0, iu_id);
+    command.put_byte(2, tag[15:8]);
+    command.put_byte(3, tag[7:0]);
+    command.put_byte(length - 1, 8'h00);
     return command;
   endfunction
 
