@@ -4,8 +4,8 @@
 # ============================================================================
 
 # The mode file sets hfbs_mode to func, shift, bist or flow before sourcing
-# this file. The flow mode is func with the test controls left free, so that
-# implementation also repairs the shift paths.
+# this file. The flow mode is func with scan_en left free, so that
+# implementation also repairs the scan data paths.
 if {![info exists hfbs_mode]} {
   error "hfbs_chip.sdc: set hfbs_mode before sourcing"
 }
@@ -77,7 +77,12 @@ switch $hfbs_mode {
     # Shift: scan muxes select the chain and clock gates are held open.
     set_case_analysis 1 [get_pins -of_objects $scan_en_flop -filter "direction == output"]
   }
-  flow {}
+  flow {
+    # Implementation: the test clock muxes select the PHY clocks as in func.
+    # With test_mode free, every PHY-domain register would also be timed on
+    # core_clk at 8.474 ns, a clocking that exists only in shift at 40 ns.
+    set_case_analysis 0 [get_pins -of_objects $test_mode_flop -filter "direction == output"]
+  }
   default {
     error "hfbs_chip.sdc: unknown mode $hfbs_mode"
   }

@@ -192,14 +192,22 @@ set chains $::env(SCAN_CHAINS)
 set chain_members {}
 set chain 0
 set length 0
+set remaining $total
+set target [expr {int(round(double($remaining) / $chains))}]
+
+# Each chain's target is what is left shared over the chains left, so that a
+# two-flop unit that overshoots one target shortens the next and the chains
+# stay within two flops of each other.
 foreach unit $units {
   set members [lindex $unit 3]
-  set target [expr {($total * ($chain + 1) + $chains - 1) / $chains}]
+  if {$length >= $target && $chain < $chains - 1} {
+    set remaining [expr {$remaining - $length}]
+    incr chain
+    set length 0
+    set target [expr {int(round(double($remaining) / ($chains - $chain)))}]
+  }
   dict lappend chain_members $chain {*}$members
   incr length [llength $members]
-  if {$length >= $target && $chain < $chains - 1} {
-    incr chain
-  }
 }
 
 # ---------------------------------------------------------------- stitch
@@ -327,7 +335,9 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
   }
 }
 
-set reach [expr {double($pitch)}]
+# Legalization still moves the spares and flops, so the reach keeps 20 um
+# inside the spare pitch.
+set reach [expr {double($pitch) - [ord::microns_to_dbu 20.0]}]
 set worst 0.0
 foreach inst [$block getInsts] {
   if {![::hfbs_is_flop $inst] || [string match spare_* [$inst getName]]} {

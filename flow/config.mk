@@ -77,14 +77,15 @@ export DONT_USE_CELLS        += sg13g2_IOPad*
 # Floorplan
 # ============================================================================
 
-# Die and core box are derived in the plan: 2370 um core box, 320 um of seal
-# ring, bond pad and IO cell, and a 45 um strip for the core ring.
-export DIE_AREA   = 0 0 3100 3100
-export CORE_AREA  = 364.8 366.66 2735.04 2736.72
+# Die and core box follow from the placed area at 53% over the L: 1.98 mm2
+# of cells and 1.43 mm2 of SRAM need an L of 6.44 mm2, a core box of 2930 um,
+# and 365 um on each side for seal ring, bond pad, IO cell and core ring.
+export DIE_AREA   = 0 0 3660 3660
+export CORE_AREA  = 364.8 366.66 3295.2 3296.16
 
 # PHY quarter, in core coordinates: the southeast quarter of the core box
-export PHY_QUARTER_X = 1185.12
-export PHY_QUARTER_Y = 1183.14
+export PHY_QUARTER_X = 1464.96
+export PHY_QUARTER_Y = 1462.86
 
 # Standard cells and SRAMs over the L, as the project's floorplan check
 # measures it on the placed database
@@ -137,3 +138,16 @@ export SETUP_SLACK_MARGIN      = 0.0
 export TNS_END_PERCENT         = 100
 
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL           = $(FLOW_DIR)/before_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT   = 5
+export PRE_DETAIL_ROUTE_TCL           = $(FLOW_DIR)/before_detail_route.tcl
+
+# Decap is placed before detailed routing; only plain fillers follow it.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+export SKIP_REPORT_METRICS = 1

@@ -7,6 +7,15 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ============================================================================
+# Mapped netlist
+# ============================================================================
+
+# ABC's mapping script buffers every high-fanout net, which doubles the cell
+# count; the flow has just removed those buffers. This netlist, before scan,
+# is the synthesised netlist that sign-off sizes and proves against.
+write_verilog $::env(RESULTS_DIR)/2_0_mapped.v
+
+# ============================================================================
 # Scan flops
 # ============================================================================
 

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PHY_VIEWS = views/usb_phy_ctrl.lef views/sata_phy.lef \
             $(foreach m,usb_phy_ctrl sata_phy,$(foreach c,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,views/$(m)_$(c).lib))
 
-.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-check flow-early flow-ci
+.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-check flow-early flow-ci
 
 # ---------------------------------------------------------------- PHY views
 # The flow reads the committed views; a fresh copy under build/ lets sign-off
@@ -42,6 +42,26 @@ flow-floorplan: flow-views
 
 flow-place: flow-views
 	$(ORFS) place
+
+flow-cts: flow-views
+	$(ORFS) cts
+
+flow-grt: flow-views
+	$(ORFS) grt
+
+flow-route: flow-views
+	$(ORFS) route
+
+# The PHY macros are black boxes with abstracts only, so their cells stay
+# empty in the merged GDS, like the SRAMs' placeholder cells.
+GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|usb_phy_ctrl|sata_phy
+
+flow-final: flow-views
+	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
+
+# Seal ring and fill on the merged GDS
+flow-gds: flow-final
+	scripts/finish_gds.sh $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/7_filled.gds
 
 # ---------------------------------------------------------------- checks
 # Floorplan, scan and layer targets, the grid's connectivity and legal macros

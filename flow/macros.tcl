@@ -66,8 +66,8 @@ foreach inst $placed {
 # still land there. The core corners and the strips beside the PHY pins stay
 # open for the pad and interface registers.
 set channels {
-  {1015.84 2251.20 1055.52 2370.06}
-  {   0.00 1015.90  191.34 1056.30}
+  {1070.56 2810.72 1110.24 2929.50}
+  {   0.00 1070.48  191.34 1110.50}
 }
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1

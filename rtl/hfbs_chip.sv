@@ -88,8 +88,8 @@ module hfbs_chip (
   sg13g2_IOPadOut16mA u_pad_scan_out_1  (.pad (scan_out[1]),  .c2p (out_scan_out[1]));
   sg13g2_IOPadOut16mA u_pad_scan_out_2  (.pad (scan_out[2]),  .c2p (out_scan_out[2]));
   sg13g2_IOPadOut16mA u_pad_scan_out_3  (.pad (scan_out[3]),  .c2p (out_scan_out[3]));
-  sg13g2_IOPadOut4mA  u_pad_bist_done   (.pad (bist_done),    .c2p (out_bist_done));
-  sg13g2_IOPadOut4mA  u_pad_bist_fail   (.pad (bist_fail),    .c2p (out_bist_fail));
+  sg13g2_IOPadOut16mA u_pad_bist_done   (.pad (bist_done),    .c2p (out_bist_done));
+  sg13g2_IOPadOut16mA u_pad_bist_fail   (.pad (bist_fail),    .c2p (out_bist_fail));
   sg13g2_IOPadOut16mA u_pad_led_drive_0 (.pad (led_drive[0]), .c2p (out_led_drive[0]));
   sg13g2_IOPadOut16mA u_pad_led_drive_1 (.pad (led_drive[1]), .c2p (out_led_drive[1]));
   sg13g2_IOPadOut16mA u_pad_led_drive_2 (.pad (led_drive[2]), .c2p (out_led_drive[2]));

@@ -7,9 +7,9 @@ include = "signoff/hfbs_chip.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/hfbs_chip/base/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/hfbs_chip/base/2_0_mapped.v"
 odb   = "build/flow/results/ihp-sg13g2/hfbs_chip/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/hfbs_chip/base/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/hfbs_chip/base/7_filled.gds"
 
 # ============================================================================
 # Corners
@@ -121,18 +121,14 @@ reason = "scan flops are swapped and stitched into four chains after synthesis"
 # ============================================================================
 
 # The peak workload is the bench's sequential read run on all five drives.
-# Sources are the grid's own feeds of the five VDD and five VSS pads: the
-# TopMetal2 straps and TopMetal1 fingers on the north and south supply pads,
-# and on the east and west sides the ring strap on the pad rail nearest each
-# supply pad. All coordinates are in um on the die.
+# Sources are the grid's feed points at the five VDD and five VSS pads, in um
+# on the die: for each pad, the point of its net's top-metal grid nearest to
+# the middle of the pad's inner edge. The two lines below are printed by
+# scripts/power_sources.tcl from the floorplan database.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2",  760.00, 2817.50], ["TopMetal2", 1500.00, 2817.50],
-               ["TopMetal2", 2819.00, 1869.99], ["TopMetal2",  281.00,  870.00],
-               ["TopMetal2",  800.00,  282.50]]
-sources.VSS = [["TopMetal1",  854.80, 2791.00], ["TopMetal1", 1604.80, 2791.00],
-               ["TopMetal2", 2799.00, 1896.65], ["TopMetal2",  301.00,  896.65],
-               ["TopMetal1",  884.80,  309.00]]
+sources.VDD = [["TopMetal2", 897.00, 3340.00], ["TopMetal2", 1771.00, 3340.00], ["TopMetal1", 3327.20, 2125.00], ["TopMetal1", 332.80, 945.00], ["TopMetal2", 945.00, 320.00]]
+sources.VSS = [["TopMetal1", 1004.00, 3340.00], ["TopMetal1", 1877.00, 3340.00], ["TopMetal2", 3340.00, 2231.00], ["TopMetal2", 320.00, 1051.00], ["TopMetal1", 1059.80, 320.00]]
 
 # ============================================================================
 # Crossings

@@ -1,0 +1,18 @@
+# ============================================================================
+# before_detail_route.tcl
+# Decoupling cells in the standard-cell gaps
+# ============================================================================
+
+# Decap cells go into every gap wide enough for one before the router runs,
+# because decap placed after routing breaks Metal1 spacing next to routed
+# pins. Plain fillers close the remaining gaps after routing.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+global_connect
+
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    incr decaps
+  }
+}
+utl::info FLW 980 "before_detail_route.tcl: $decaps decap cells"

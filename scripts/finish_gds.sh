@@ -1,0 +1,38 @@
+#!/bin/bash
+# ============================================================================
+# finish_gds.sh
+# Seal ring and fill on the merged chip GDS
+# ============================================================================
+set -euo pipefail
+
+input=$1
+output=$2
+work=$(dirname "$output")
+scripts=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+export PDK=ihp-sg13g2
+export KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
+
+test -f "$input" || { echo "finish_gds.sh: $input is missing"; exit 1; }
+
+# ---------------------------------------------------------------- die size
+# The seal ring takes the whole die, as the flow's DIE_AREA gives it.
+read -r _ _ width height < <(make --no-print-directory -s -f - <<'MK'
+include flow/config.mk
+all: ; @echo $(DIE_AREA)
+MK
+)
+
+# ---------------------------------------------------------------- seal ring
+klayout -n sg13g2 -zz -r "$scripts/sealring.py" \
+  -rd width="$width" -rd height="$height" \
+  -rd input="$input" -rd output="$work/7_sealed.gds" > "$work/7_sealed.log" 2>&1
+
+# ---------------------------------------------------------------- fill
+# Metal and top-metal fill come from the kit's script. Its Activ and poly
+# step is left out, so Activ and GatPoly density rest on the cells alone.
+klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd no_activ \
+  -rd output_file="$output" "$work/7_sealed.gds" > "$work/7_fill.log" 2>&1
+
+test -s "$output" || { echo "finish_gds.sh: no $output"; exit 1; }
+echo "finish_gds.sh: wrote $output"
