@@ -233,7 +233,6 @@ module async_queue
   record_pointer_t record_write_pointer;
   record_pointer_t record_used;
   record_pointer_t record_publish_pointer;
-  pointer_t        record_distance;
   logic            record_take;
   logic            record_publish;
 
@@ -248,10 +247,10 @@ module async_queue
     end
   end
 
-  // A record is published one cycle after the published pointer reaches its
-  // commit, so the read side never sees a record ahead of its dwords.
-  assign record_distance = publish_pointer - record_target[record_publish_pointer[RECORD_BITS-1:0]];
-  assign record_publish  = (record_publish_pointer != record_write_pointer) && !record_distance[ADDR_BITS];
+  // A record is published in the cycle after it is written, without waiting
+  // for the published pointer to step through its dwords. Its target is
+  // already committed, and the read side takes it as a bound for fetching.
+  assign record_publish = record_publish_pointer != record_write_pointer;
 
   always_ff @(posedge w_clk or negedge w_rst_n) begin
     if (!w_rst_n) begin
@@ -293,6 +292,7 @@ module async_queue
   pointer_t        publish_view;
   record_pointer_t record_publish_gray_sync;
   record_pointer_t record_publish_view;
+  record_pointer_t record_seen_stage1;
 
   for (genvar i = 0; i <= ADDR_BITS; i++) begin : g_sync_publish
     sync_cell u_sync (
@@ -336,8 +336,46 @@ module async_queue
   logic [2:0]  in_flight;
   logic        read_take;
 
+  // ---------------------------------------------------------------- fetch bound from the newest record
+  // A newly seen record's target is read once, in the cycle its pointer
+  // arrives, and is held only while it lies ahead of the fetch pointer. The
+  // fetch pointer steps by one, so it meets the bound exactly, and the bound
+  // is dropped there so that a stale target is never compared after a wrap.
+  record_pointer_t record_newest;
+  pointer_t        record_bound;
+  logic            record_bound_valid;
+  pointer_t        bound_gap;
+  pointer_t        publish_gap;
+  logic            record_arrived;
+  logic            publish_ahead;
+  logic            bound_ahead;
+
+  assign record_arrived = record_publish_view != record_seen_stage1;
+  assign record_newest  = record_publish_view - 1'b1;
+  assign bound_gap      = record_target[record_newest[RECORD_BITS-1:0]] - fetch_pointer;
+
+  always_ff @(posedge r_clk or negedge r_rst_n) begin
+    if (!r_rst_n) begin
+      record_bound       <= '0;
+      record_bound_valid <= 1'b0;
+    end else if (r_clear) begin
+      record_bound_valid <= 1'b0;
+    end else if (record_arrived) begin
+      record_bound       <= record_target[record_newest[RECORD_BITS-1:0]];
+      record_bound_valid <= r_up && (bound_gap != '0) && !bound_gap[ADDR_BITS];
+    end else if (fetch_pointer == record_bound) begin
+      record_bound_valid <= 1'b0;
+    end
+  end
+
+  // The published pointer is at most a full queue ahead of the fetch pointer,
+  // and behind it only while the record bound leads.
+  assign publish_gap   = publish_view - fetch_pointer;
+  assign publish_ahead = (publish_gap != '0) && (publish_gap <= pointer_t'(DEPTH));
+  assign bound_ahead   = record_bound_valid && (record_bound != fetch_pointer);
+
   assign in_flight = {1'b0, skid_count} + {2'b00, fetch_stage1} + {2'b00, fetch_stage2};
-  assign fetch     = r_up && (publish_view != fetch_pointer) && (in_flight < 3'(SKID));
+  assign fetch     = r_up && (publish_ahead || bound_ahead) && (in_flight < 3'(SKID));
 
   assign sram_b_read = fetch;
   assign sram_b_addr = fetch_pointer[ADDR_BITS-1:0];
@@ -407,9 +445,10 @@ module async_queue
   assign r_total = taken;
 
   // ---------------------------------------------------------------- records
-  // The published record pointer is delayed by the two cycles of the SRAM
-  // read, so a record turns valid no earlier than its first dword could.
-  record_pointer_t record_seen_stage1;
+  // The published record pointer is delayed by the bound register and the two
+  // cycles of the SRAM read, so a record turns valid no earlier than the
+  // dwords it describes.
+  record_pointer_t record_seen_stage2;
   record_pointer_t record_seen;
   record_pointer_t record_read_pointer;
   logic            record_read_take;
@@ -417,13 +456,16 @@ module async_queue
   always_ff @(posedge r_clk or negedge r_rst_n) begin
     if (!r_rst_n) begin
       record_seen_stage1 <= '0;
+      record_seen_stage2 <= '0;
       record_seen        <= '0;
     end else if (r_clear) begin
       record_seen_stage1 <= '0;
+      record_seen_stage2 <= '0;
       record_seen        <= '0;
     end else begin
       record_seen_stage1 <= record_publish_view;
-      record_seen        <= record_seen_stage1;
+      record_seen_stage2 <= record_seen_stage1;
+      record_seen        <= record_seen_stage2;
     end
   end
 
