@@ -12,7 +12,7 @@ THREADS    ?= 4
 
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 TB_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
               $(wildcard $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_*_c2_bm_bist.v) \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -24,7 +24,7 @@ all: lint sim
 
 # ---------------------------------------------------------------- RTL checks
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	verilator --lint-only -Wall -Wno-fatal -Wno-ASSIGNIN -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  --top-module hfbs_chip $(filter-out rtl/usb_phy_ctrl.sv rtl/sata_phy.sv,$(RTL_FILES)) \
 	  tb/usb_phy_ctrl_model.sv tb/sata_dev_pkg.sv tb/hfbs_tb_pkg.sv tb/sata_phy_model.sv \
 	  +define+FUNCTIONAL $(KIT_MODELS) 2>&1 | tee $(BUILD)/lint.log | grep -E '^%(Error|Warning-(MULTIDRIVEN|LATCH|WIDTH|CASEINCOMPLETE|COMBDLY))' || true
@@ -53,6 +53,24 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-function
 
 ci: ci-function flow-ci xcheck
+
+# ---------------------------------------------------------------- full sign-off, outside CI
+# Rebuilds the chip from RTL to the filled GDS, runs the sign-off command and
+# the project's own checks, and fails if any of them fails. A missed target of
+# an own check passes only while signoff/pending lists it.
+FINAL_DIR = $(BUILD)/flow/results/ihp-sg13g2/hfbs_chip/base
+OWN_DIR   = $(BUILD)/own
+
+signoff: flow-gds flow-views-build
+	mkdir -p $(OWN_DIR)
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/hfbs_chip || status=1; \
+	CHECK_ODB=$(FINAL_DIR)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan.log 2>&1; \
+	scripts/check_pending.sh $(OWN_DIR)/check_floorplan.log floorplan || status=1; \
+	CHECK_ODB=$(FINAL_DIR)/6_final.odb openroad -no_init -exit scripts/check_final.tcl > $(OWN_DIR)/check_final.log 2>&1; \
+	scripts/check_pending.sh $(OWN_DIR)/check_final.log final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -597,39 +597,40 @@ the undrained failure by tag reuse after ABORT TASK (run ``abort``).
 Floorplan and clocking
 ==============================================================================
 
-The figures in this section are planned, from the floorplan scripts and the
-area budget. No placed database has been measured yet.
+The die was first planned from the area budget of 31,000 cells and then
+derived again from the placed area of the full design. The figures of the
+placed database come from run ``flow-die3660`` (see the run records).
 
 Die and core
 ------------------------------------------------------------------------------
 
 The core is an L, with the die's southeast quarter kept for the PHY macros.
-The main sizes are derived below.
+Utilization is the standard cell area (fill, decap and tap cells aside) plus
+the SRAM area, over the L. The die follows from the placed area at 53% as
+derived below.
 
 =============================================  ==========================  ===================
 Item                                           Derivation                  Value
 =============================================  ==========================  ===================
+placed standard cells, LIVE_CONTEXTS 4         placed database             1.982 mm2
 11 SRAM macros                                 sum of section `Memories`_  1.431 mm2
-core box                                       2370.24 x 2370.06 um        5.618 mm2
-PHY quarter                                    1185.12 x 1183.14 um        1.402 mm2
-L-shaped core                                  core box less quarter       4.215 mm2
-cells and SRAMs at 53% utilization             0.53 x 4.215 mm2            2.234 mm2
-room for standard cells                        2.234 - 1.431 mm2           0.803 mm2
-die                                            core box + about 365 um     3100 x 3100 um
+L-shaped core at 53%                           (1.982 + 1.431) / 0.53      6.44 mm2
+core box                                       L is three quarters of it   2930.40 x 2929.50 um
+PHY quarter                                    half of each side           1464.96 x 1462.86 um
+die                                            core box + about 365 um     3660 x 3660 um
 =============================================  ==========================  ===================
 
 The 363 to 367 um on each side of the core box hold 320 um of seal ring, bond
-pad and IO cell and a strip of about 45 um for the core ring. Utilization is the standard
-cell area (fill, decap and tap cells aside) plus the SRAM area, over the L. It
-is measured by the project's floorplan check on the placed database, against
-53% with a tolerance of 3 points. The sign-off tool's figure counts the whole
+pad and IO cell and a strip of about 45 um for the core ring. The project's
+floorplan check measures utilization on the placed database, against 53%
+with a tolerance of 3 points. The sign-off tool's figure counts the whole
 rectangle and the PHY macros and is not the target.
 
-The budget of 0.80 mm2 holds about 31,000 placed cells, about 9,000 of them
-scan flops. Trial synthesis of the units alone (Yosys with ABC on the slow
-library, no placement) gives the estimates below. They exceed the budget, so
-the area of the scoreboard and the mover, and ``LIVE_CONTEXTS``, are still to
-be settled.
+The first plan held 31,000 placed cells in 0.80 mm2 on a 3100 um die. The
+full design places about 91,000 cells (2.9 times the plan), of which 15,130
+are scan flops, so the die grew. Trial synthesis of the units alone (Yosys
+with ABC on the slow library, no placement, LIVE_CONTEXTS 8) gave the
+estimates below, which show where the area lies.
 
 ============================================  ========  ================
 Unit (trial synthesis, estimate)              Cells     Area (um2)
@@ -648,29 +649,32 @@ sum                                           73,021    1,347,554
 Macro placement
 ------------------------------------------------------------------------------
 
-Three 784 um macros with two 40 um channels need 2433 um, which does not fit a
-2370 um edge, so an edge takes at most two of them and the rest stand in a
-second row whose pin edge faces a register channel. The planned positions
-(lower-left corner from the core origin) are given below. SRAM pins lie on
-the macro's bottom edge, so R0 faces them south, MX north, R90 east and R270
-west.
+Three 784 um macros with two 40 um channels need 2433 um. The 2930 um edge
+would take them, but the third would then stand across the elbow, so an edge
+takes at most two of them and the rest stand in a second row whose pin edge
+faces a register channel. The positions (lower-left corner from the core
+origin) are given below. SRAM pins lie on the macro's bottom edge, so R0
+faces them south, MX north, R90 east and R270 west. The global router works
+on 7.2 um cells counted from the die origin, and a pin edge that falls on a
+cell boundary puts its pins in a cell of no capacity. Every pin edge
+therefore lies at least 1.2 um inside a cell.
 
 ================  ======  ===================  ==================================================
 Instance          Orient  Corner (um)          Place
 ================  ======  ===================  ==================================================
-``u_tt_lo``       R0      231.36, 2251.20      north edge
-``u_tt_hi``       R0      1055.52, 2251.20     north edge
-``g_buf[0]``      R90     0.00, 231.42         west edge
-``g_buf[1]``      MX      231.36, 0.00         south edge
-``g_buf[2]``      R90     0.00, 1056.30        west edge
-``g_buf[3]``      MX      231.36, 1959.72      second row below the tag table, 100 um channel
-``g_buf[4]``      R270    2178.72, 1223.04     east edge of the north arm
-``u_txq``         MX      459.36, 291.48       south-west arm, 120 um channel shared with u_rxq
-``u_rxq``         R0      459.36, 631.26       south-west arm
-``u_dinq``        R0      1374.72, 1283.10     north arm above the USB pins, 120 um channel
-``u_doutq``       R0      1374.72, 1540.14     north arm
-``u_usb_macro``   R0      1369.92, 662.76      top of the PHY quarter
-``u_sata_phy``    R0      1224.96, 0.00        west part of the PHY quarter
+``u_tt_lo``       R0      286.08, 2810.72      north edge
+``u_tt_hi``       R0      1110.24, 2810.72     north edge, 40 um channel from u_tt_lo
+``g_buf[0]``      R90     0.00, 286.00         west edge
+``g_buf[1]``      MX      286.08, 0.00         south edge
+``g_buf[2]``      R90     0.00, 1110.50        west edge, 40 um channel from g_buf[0]
+``g_buf[3]``      MX      286.08, 2519.24      second row below the tag table, 100 um channel
+``g_buf[4]``      R270    2734.80, 1512.00     east edge of the north arm
+``u_txq``         MX      567.84, 360.40       south-west arm, 122 um channel shared with u_rxq
+``u_rxq``         R0      567.84, 702.54       south-west arm
+``u_dinq``        R0      1699.68, 1566.54     north arm above the USB pins, 116 um channel
+``u_doutq``       R0      1699.68, 1819.83     north arm
+``u_usb_macro``   R0      1930.08, 942.48      top of the PHY quarter
+``u_sata_phy``    R0      1504.80, 0.00        west part of the PHY quarter
 ================  ======  ===================  ==================================================
 
 The PHY abstracts are 1000 x 480 um (USB) and 520 x 560 um (SATA). Their

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
   incr counted
 }
 set ratio [expr {double($counted) / $planned_cells}]
-set line [format "placed cells %d against about %d (%.2f times)" $counted $planned_cells $ratio]
+set line [format "cells: %d placed against about %d (%.2f times)" $counted $planned_cells $ratio]
 if {abs($ratio - 1.0) > $cells_tolerance} {
   fail "$line, outside +/- [expr {int($cells_tolerance * 100)}]%"
 } else {
@@ -110,9 +110,9 @@ foreach row [$block getRows] {
   }
 }
 if {$open_gaps > 0} {
-  fail "$open_gaps row gaps without decap could take $decap_master, first at $example"
+  fail "decap: $open_gaps row gaps without decap could take $decap_master, first at $example"
 } else {
-  pass "every row gap that takes $decap_master holds decap"
+  pass "decap: every row gap that takes $decap_master holds decap"
 }
 
 # ============================================================================
@@ -153,14 +153,14 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $spare_flops] == 0} {
-  fail "no spare flops"
+  fail "spares: none placed"
 } else {
-  pass "[llength $spare_flops] spare groups, $spare_cells spare cells"
+  pass "spares: [llength $spare_flops] groups, $spare_cells spare cells"
 }
 if {[llength $untied] > 0} {
-  fail "[llength $untied] spare inputs not tied, first [lindex $untied 0]"
+  fail "spares: [llength $untied] inputs not tied, first [lindex $untied 0]"
 } else {
-  pass "every spare input is tied"
+  pass "spares: every input tied"
 }
 
 set worst 0.0
@@ -182,9 +182,9 @@ foreach inst [$block getInsts] {
 }
 set worst_um [expr {$worst / $dbu}]
 if {$worst_um > $spare_reach_um} {
-  fail [format "flop %s is %.1f um from the nearest spare flop, over %.0f um" $worst_name $worst_um $spare_reach_um]
+  fail [format "spares: flop %s is %.1f um from the nearest spare flop, over %.0f um" $worst_name $worst_um $spare_reach_um]
 } else {
-  pass [format "every flop within %.1f um of a spare flop (limit %.0f um)" $worst_um $spare_reach_um]
+  pass [format "spares: every flop within %.1f um of a spare flop (limit %.0f um)" $worst_um $spare_reach_um]
 }
 
 # ============================================================================

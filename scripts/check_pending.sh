@@ -3,21 +3,24 @@
 # check_pending.sh
 # Floorplan check result against the pending list
 # ============================================================================
-# Each FAIL line of check_floorplan.tcl carries its key in the first word after
-# "FAIL:"; a FAIL passes only while signoff/pending lists floorplan_<key>.
+# Each FAIL line of an own check carries its key in the words after "FAIL:",
+# up to the first colon or digit; a FAIL passes only while signoff/pending
+# lists <prefix>_<key>. The prefix is floorplan for check_floorplan.tcl and
+# final for check_final.tcl.
 set -u
 log=$1
+prefix=${2:-floorplan}
 
-if ! grep -q '^check_floorplan:' "$log"; then
+if ! grep -q "^check_$prefix:" "$log"; then
   cat "$log" | tail -20
-  echo "check_pending: the floorplan check did not finish"
+  echo "check_pending: check_$prefix did not finish"
   exit 1
 fi
-cat "$log" | grep -E '^(pass|FAIL|check_floorplan)'
+grep -E "^(pass|FAIL|check_$prefix)" "$log"
 
 status=0
 while read -r line; do
-  key=floorplan_$(echo "$line" | sed -E 's/^FAIL: ([A-Za-z]+( [a-z]+)?).*/\1/' | tr 'A-Z ' 'a-z_')
+  key=${prefix}_$(echo "$line" | sed -E 's/^FAIL: ([A-Za-z]+( [a-z]+)?).*/\1/' | tr 'A-Z ' 'a-z_')
   if grep -q "^$key " signoff/pending 2>/dev/null; then
     echo "pending: $key"
   else
