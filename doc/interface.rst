@@ -673,6 +673,6 @@ Port group                      USB reset                           SATA reset  
 ==============================  ==================================  ==================================  =================================
 
 No port takes a transfer while the logic behind it, on either side of its
-crossing, is in reset. Inside the chip a crossing stops within 2 to 3 cycles
+crossing, is in reset. Inside the chip a crossing stops within 3 to 4 cycles
 of the far side's reset, and what it accepted in that window is dropped and
 never delivered.

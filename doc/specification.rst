@@ -248,26 +248,28 @@ Each side of a crossing is reset only by the reset of its domain. The far
 side's reset crosses as a request in a four-phase handshake of synchronized
 levels, so no asynchronous reset from one domain reaches flops that the other
 domain's running logic samples, and a reset pulse of any length is seen. Each
-side holds a request flop and an acknowledge flop, both reset low. For a reset
-of the read side alone, the sequence is:
+side holds a request flop and an acknowledge flop, both reset low, and drives
+its ``up`` and its clear from flops of their own, so that neither fans out
+from a synchronizer. For a reset of the read side alone, the sequence is:
 
 #. The read side's request, acknowledge and pointers clear at once, and its
    ``up`` is low.
 #. Two or three cycles later the write side sees the far request low. Its
-   ``up`` falls in that cycle, so it stops valid and ready, and at the end of
-   the cycle it clears its pointers and drops its acknowledge. It keeps
-   clearing while the far request is low.
+   ``up`` falls one cycle after that, so it stops valid and ready, and at the
+   end of that cycle it clears its pointers and drops its acknowledge. It
+   keeps clearing while the far request is low.
 #. After release, the read side waits for the write side's acknowledge to
    read low, then raises its request.
-#. The write side sees the request, stops clearing and raises its acknowledge.
-#. Each side's ``up`` rises once it sees both far flops high.
+#. The write side sees the request. One cycle later it stops clearing, and
+   one cycle after that it raises its acknowledge.
+#. Each side's ``up`` rises one cycle after it sees both far flops high.
 
 A reset of the write side alone is the same with the roles swapped. After a
-reset of both sides, ``up`` returns 8 to 10 cycles after the later release.
+reset of both sides, ``up`` returns 10 to 12 cycles after the later release.
 While ``up`` is low nothing is accepted or offered, and users drop any
-half-handled FIS or burst when ``up`` falls. For the 2 to 3 cycles before a
-running side sees the far reset, it still accepts transfers. Everything
-accepted in that window is cleared and never delivered.
+half-handled FIS or burst when ``up`` falls. For the 3 to 4 cycles before a
+running side's ``up`` falls, it still accepts transfers. Everything accepted
+in that window is cleared and never delivered.
 
 Status order
 ------------------------------------------------------------------------------
@@ -433,7 +435,7 @@ domain's reset. No port accepts a transfer while the logic behind it, on
 either side of a crossing, is in reset. The chip outputs to the USB macro are
 flops that reset low, ``usb_cmd_ready`` also needs the command FIFO up and
 ``cmd_accept`` high, and the SATA link sends ALIGN in reset. Inside the chip a
-crossing stops accepting within 2 to 3 cycles of the far reset, and what it
+crossing stops accepting within 3 to 4 cycles of the far reset, and what it
 accepted in that window is dropped.
 
 SATA reset

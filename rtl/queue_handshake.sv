@@ -45,16 +45,26 @@ module queue_handshake (
     end
   end
 
-  // acknowledge follows the far request, falling in the same edge that clears our pointers
+  // Clear and up come from flops of their own, not from the synchronizer, so
+  // that their fanout starts at a register. Both act one cycle after the far
+  // request is seen, and up never rises while clear is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear <= 1'b1;
+      up    <= 1'b0;
+    end else begin
+      clear <= !far_request_sync;
+      up    <= request && acknowledge && far_request_sync && far_acknowledge_sync;
+    end
+  end
+
+  // acknowledge follows the registered clear, falling in the same edge that clears our pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= far_request_sync;
+      acknowledge <= !clear;
     end
   end
-
-  assign clear = !far_request_sync;
-  assign up    = request && acknowledge && far_request_sync && far_acknowledge_sync;
 
 endmodule
