@@ -479,28 +479,51 @@ module ctx_scoreboard
     end
   end
 
-  // the first read is issued in the cycle the grant is taken
+  // The first read is issued in the cycle the grant is taken. The take
+  // arrives late from the mover, so the slice of the granted context and that
+  // of the sending one are both looked up from registers, and the take only
+  // picks between the finished results.
+  logic                    tx_take;
   logic [CONTEXTS-1:0]     tx_select;
-  logic [POINTER_BITS-1:0] tx_data_ptr;
-  logic [POINTER_BITS-1:0] tx_read_ptr;
+  logic [POINTER_BITS-1:0] grant_data_ptr;
+  logic [POINTER_BITS-1:0] grant_read_ptr;
+  logic                    grant_drop;
+  logic [POINTER_BITS-1:0] hold_data_ptr;
+  logic [POINTER_BITS-1:0] hold_read_ptr;
+  logic                    hold_drop;
 
-  assign tx_select = (gr_valid && gr_take) ? grant_hold : tx_hold;
+  assign tx_take   = gr_valid && gr_take;
+  assign tx_select = tx_take ? grant_hold : tx_hold;
   assign tx_hit    = mv_tx_word_valid ? tx_select : '0;
 
   always_comb begin
-    tx_data_ptr = '0;
-    tx_read_ptr = '0;
-    ctx_tx_drop = 1'b0;
+    grant_data_ptr = '0;
+    grant_read_ptr = '0;
+    grant_drop     = 1'b0;
+    hold_data_ptr  = '0;
+    hold_read_ptr  = '0;
+    hold_drop      = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      tx_data_ptr = tx_data_ptr | ({POINTER_BITS{tx_select[c]}} & data_ptr[c]);
-      tx_read_ptr = tx_read_ptr | ({POINTER_BITS{tx_select[c]}} & read_ptr[c]);
-      ctx_tx_drop = ctx_tx_drop | (tx_select[c] && drop[c]);
+      grant_data_ptr = grant_data_ptr | ({POINTER_BITS{grant_hold[c]}} & data_ptr[c]);
+      grant_read_ptr = grant_read_ptr | ({POINTER_BITS{grant_hold[c]}} & read_ptr[c]);
+      grant_drop     = grant_drop | (grant_hold[c] && drop[c]);
+      hold_data_ptr  = hold_data_ptr | ({POINTER_BITS{tx_hold[c]}} & data_ptr[c]);
+      hold_read_ptr  = hold_read_ptr | ({POINTER_BITS{tx_hold[c]}} & read_ptr[c]);
+      hold_drop      = hold_drop | (tx_hold[c] && drop[c]);
     end
   end
 
-  assign ctx_tx_fill   = 7'(POINTER_BITS'(tx_data_ptr - tx_read_ptr));
-  assign read_ptr_next = tx_read_ptr + 1'b1;
-  assign tx_empty      = (read_ptr_next == tx_data_ptr);
+  logic [POINTER_BITS-1:0] grant_read_next;
+  logic [POINTER_BITS-1:0] hold_read_next;
+
+  assign grant_read_next = grant_read_ptr + 1'b1;
+  assign hold_read_next  = hold_read_ptr + 1'b1;
+
+  assign ctx_tx_fill   = tx_take ? 7'(POINTER_BITS'(grant_data_ptr - grant_read_ptr))
+                                 : 7'(POINTER_BITS'(hold_data_ptr - hold_read_ptr));
+  assign ctx_tx_drop   = tx_take ? grant_drop : hold_drop;
+  assign read_ptr_next = tx_take ? grant_read_next : hold_read_next;
+  assign tx_empty      = tx_take ? (grant_read_next == grant_data_ptr) : (hold_read_next == hold_data_ptr);
 
   // data pointer of the context whose data-out word is written
   logic [POINTER_BITS-1:0] dout_data_ptr;
