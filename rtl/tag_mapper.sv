@@ -240,10 +240,12 @@ module tag_mapper
   end
 
   // A head whose tag was freed before issue is dropped here, never shown.
+  // showable leaves out this cycle's take, which iss_ready decides late; the
+  // round robin below applies it instead.
   always_comb begin
     for (int d = 0; d < DRIVES; d++) begin
       pop[d] = (count[d] != 6'd0) && (!head_live[d] || (take && iss_drive == DRIVE_BITS'(d)));
-      showable[d] = (count[d] != 6'd0) && head_live[d] && !pop[d]
+      showable[d] = (count[d] != 6'd0) && head_live[d]
                     && !(tf_valid && tf_drive == DRIVE_BITS'(d) && tf_ncq == head_tag[d]);
     end
   end
@@ -269,6 +271,17 @@ module tag_mapper
     end
   end
 
+  // both outcomes of the count are formed ahead of the late pop
+  logic [DRIVES-1:0][5:0] count_kept;
+  logic [DRIVES-1:0][5:0] count_popped;
+
+  always_comb begin
+    for (int d = 0; d < DRIVES; d++) begin
+      count_kept[d]   = push[d] ? count[d] + 6'd1 : count[d];
+      count_popped[d] = push[d] ? count[d] : count[d] - 6'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -282,11 +295,7 @@ module tag_mapper
         if (pop[d]) begin
           read_ptr[d] <= following_ptr[d];
         end
-        if (push[d] && !pop[d]) begin
-          count[d] <= count[d] + 6'd1;
-        end else if (pop[d] && !push[d]) begin
-          count[d] <= count[d] - 6'd1;
-        end
+        count[d] <= pop[d] ? count_popped[d] : count_kept[d];
       end
     end
   end
@@ -321,18 +330,22 @@ module tag_mapper
   // Round-robin view of the heads
   // ==========================================================================
 
+  // The drive just shown comes last, so a take can only withdraw it when no
+  // other drive has a head. The take then steers iss_valid alone.
   logic [DRIVE_BITS-1:0] next_drive;
   logic                  next_found;
+  logic                  other_found;
 
   always_comb begin
-    next_drive = iss_drive;
-    next_found = 1'b0;
-    for (int step = DRIVES; step >= 1; step--) begin
+    next_drive  = iss_drive;
+    other_found = 1'b0;
+    for (int step = DRIVES - 1; step >= 1; step--) begin
       if (showable[(int'(iss_drive) + step) % DRIVES]) begin
-        next_drive = DRIVE_BITS'((int'(iss_drive) + step) % DRIVES);
-        next_found = 1'b1;
+        next_drive  = DRIVE_BITS'((int'(iss_drive) + step) % DRIVES);
+        other_found = 1'b1;
       end
     end
+    next_found = other_found || (showable[iss_drive] && !take);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
