@@ -249,17 +249,33 @@ module usb_bridge
     .pin_ready (usb_din_ready)
   );
 
+  // The macro's ready pin is registered before the count. The count then
+  // lags by the registered take, which the status gate adds back, so the gate
+  // sees the same number in every cycle.
+  logic        din_taken_q;
+  logic [15:0] din_counted;
+
   assign din_taken = usb_din_valid && usb_din_ready;
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      din_taken_q <= 1'b0;
+    end else begin
+      din_taken_q <= dinq_r_up && din_taken;
+    end
+  end
 
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       din_delivered <= '0;
     end else if (!dinq_r_up) begin
       din_delivered <= '0;
-    end else if (din_taken) begin
+    end else if (din_taken_q) begin
       din_delivered <= din_delivered + 16'd1;
     end
   end
+
+  assign din_counted = din_delivered + 16'(din_taken_q);
 
   // ==========================================================================
   // Status pipe, core to usb
@@ -342,7 +358,7 @@ module usb_bridge
   logic        sts_links_up;
 
   assign sts_links_up = sts_r_up && head_r_up;
-  assign din_short    = (din_delivered - head_r_data[15:0]) >= 16'h8000;
+  assign din_short    = (din_counted - head_r_data[15:0]) >= 16'h8000;
   assign head_r_ready = sts_links_up && !sts_open && !din_short;
   assign sts_tx_valid = sts_open && sts_r_valid;
   assign sts_r_ready  = sts_open && sts_tx_ready;
