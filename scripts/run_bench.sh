@@ -15,6 +15,7 @@ read_json() {
 
 rtl=$(read_json '" ".join(f for f in d["files"] if f not in ("rtl/usb_phy_ctrl.sv","rtl/sata_phy.sv"))')
 bench=$(read_json '" ".join(d["bench"]["files"])')
+bench="$bench tb/usb_phy_ctrl_model.sv tb/sata_phy_model.sv"
 top=$(read_json 'd["bench"]["top"]')
 period=$(read_json 'd["clocks"][0]["period_ns"]')
 mapfile -t runs < <(read_json '"\n".join(d["bench"]["plusargs"])')
@@ -28,7 +29,7 @@ models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 # ---------------------------------------------------------------- build
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+if ! verilator --binary --timing -j ${THREADS:-4} -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --top-module "$top" \
      +define+FUNCTIONAL --Mdir "$out/obj" -o bench $rtl $bench $models > "$out/build.log" 2>&1; then
   echo "FAIL bench build (see $out/build.log)"
   exit 1
