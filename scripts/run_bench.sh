@@ -43,7 +43,7 @@ for run in "${runs[@]}"; do
   "$out/obj/bench" $run +period_ns=$period > "$out/$name.log" 2>&1
   rc=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$out/$name.log")
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -n 1)
   figures=$(grep -h '^FIGURE' "$out/$name.log" | tr '\n' ' ')
   if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
     printf 'PASS %-40s %6.1f s %s\n' "$name" "$seconds" "$figures"
