@@ -13,6 +13,7 @@ module fis_router
   // link
   input  logic                            link_up,
   output logic                            comreset_req,
+  input  logic                            phy_ready,
   output logic [DRIVES-1:0]               tx_abort,
   input  logic                            rxq_up,
   input  logic                            rxq_valid,
@@ -477,6 +478,7 @@ module fis_router
     .cfg_sig_timeout  (cfg_sig_timeout),
     .cfg_port_disable (cfg_port_disable),
     .comreset_req     (comreset_req),
+    .phy_ready        (phy_ready),
     .reset_set        (reset_set),
     .error_set        (error_set),
     .reset_pending    (reset_pending),

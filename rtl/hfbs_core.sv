@@ -172,6 +172,7 @@ module hfbs_core
 
   logic        link_up_sata;
   logic        link_up;
+  logic        phy_ready;
   logic [DRIVES-1:0] tx_abort;
   logic [DRIVES-1:0] tx_abort_sata;
   logic        comreset_req;
@@ -314,6 +315,14 @@ module hfbs_core
     .rst_n (core_rst_n),
     .d     (link_up_sata),
     .q     (link_up)
+  );
+
+  // the sequencer ends its COMRESET request when it sees the PHY drop out of sync
+  sync_cell u_sync_phy_ready (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (sata_phy_ready),
+    .q     (phy_ready)
   );
 
   for (genvar d = 0; d < DRIVES; d++) begin : g_sync_tx_abort
@@ -720,6 +729,7 @@ module hfbs_core
     .strap_bays        (strap_q[2:0]),
     .link_up           (link_up),
     .comreset_req      (comreset_req),
+    .phy_ready         (phy_ready),
     .tx_abort          (tx_abort),
     .rxq_up            (rxq_r_up),
     .rxq_valid         (rxq_r_valid),

@@ -13,6 +13,7 @@ module port_sequencer
   input  logic [15:0]                     cfg_sig_timeout,
   input  logic [DRIVES-1:0]               cfg_port_disable,
   output logic                            comreset_req,
+  input  logic                            phy_ready,
 
   // job requests
   input  logic [DRIVES-1:0]               reset_set,
@@ -172,6 +173,20 @@ module port_sequencer
           units_left <= units_left - 16'd1;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- PHY drop
+  logic phy_ready_q;
+  logic phy_dropped;
+
+  assign phy_dropped = phy_ready_q && !phy_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phy_ready_q <= 1'b0;
+    end else begin
+      phy_ready_q <= phy_ready;
     end
   end
 
@@ -407,7 +422,7 @@ module port_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= S_WAIT_UP;
+      state           <= S_COMRESET;
       job_kind        <= JOB_LINK;
       after_sent      <= S_IDLE;
       after_fault     <= S_IDLE;
@@ -511,10 +526,13 @@ module port_sequencer
             end
           end
 
+          // Every reset starts here, because a drive caught inside a frame never
+          // returns to SYNC. The request ends when the PHY drops, so that a short
+          // OOB cannot start a second COMRESET.
           S_COMRESET: begin
             comreset_req <= 1'b1;
             job_kind     <= JOB_LINK;
-            if (gap_done && !entered) begin
+            if ((gap_done && !entered) || phy_dropped) begin
               comreset_req <= 1'b0;
               fail_all     <= 1'b1;
               job          <= '0;
