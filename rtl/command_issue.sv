@@ -37,6 +37,7 @@ module command_issue
   // drive state
   input  logic [DRIVES-1:0]               drive_ready,
   input  logic [DRIVES-1:0]               hold,
+  input  logic [DRIVES-1:0]               stop,
   input  logic [DRIVES-1:0][4:0]          queue_depth,
   input  logic [DRIVES-1:0]               sb_ctx_avail,
   input  logic [DRIVES-1:0]               sb_drive_idle,
@@ -59,6 +60,7 @@ module command_issue
   output logic                            req_valid,
   input  logic                            req_done,
   input  logic                            req_failed,
+  input  logic                            req_in_flight,
   output logic [3:0]                      req_port,
   output logic [7:0]                      req_command,
   output logic [15:0]                     req_features,
@@ -266,12 +268,18 @@ module command_issue
   logic cur_ready;
   logic cur_blocked;
   logic cur_cleared;
+  logic withdraw;
 
   assign table_mine  = table_answer && !table_owner;
   assign cur_doomed  = doomed[cur_drive][cur_ncq];
   assign cur_ready   = drive_ready[cur_drive];
   assign cur_blocked = hold[cur_drive] || busy[cur_drive];
   assign cur_cleared = clear_valid && clear_drive == cur_drive;
+
+  // A FIS not yet sent when the sequencer stops its drive is given up. The
+  // command stays outstanding, so the recovery ends it with the retry code,
+  // and no register FIS will answer it.
+  assign withdraw    = engine == ENGINE_SEND && stop[cur_drive] && !req_in_flight && !req_done && !req_failed;
   assign issue_now   = cur_ready && !cur_doomed && !cur_blocked
                        && ((engine == ENGINE_TABLE && table_mine && take_kind == TAKE_QUEUED)
                            || engine == ENGINE_PARK);
@@ -364,7 +372,7 @@ module command_issue
         end
 
         ENGINE_SEND: begin
-          if (req_done || req_failed || cur_cleared || !cur_ready) begin
+          if (req_done || req_failed || withdraw || cur_cleared || !cur_ready) begin
             engine <= ENGINE_IDLE;
           end
         end
@@ -511,7 +519,7 @@ module command_issue
           default: ;
         endcase
 
-        if (clear_valid && clear_drive == DRIVE_BITS'(d)) begin
+        if ((clear_valid && clear_drive == DRIVE_BITS'(d)) || (withdraw && cur_drive == DRIVE_BITS'(d))) begin
           busy[d] <= 1'b0;
         end else if ((issue_now && cur_drive == DRIVE_BITS'(d)) || (flush_start && go_drive == DRIVE_BITS'(d))) begin
           busy[d] <= 1'b1;

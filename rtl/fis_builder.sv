@@ -22,8 +22,10 @@ module fis_builder
   input  logic [1:0][15:0]      req_count,
   input  logic [1:0][7:0]       req_control,
   input  logic [DRIVES-1:0]     grant_open,
+  input  logic [DRIVES-1:0]     stop,
   output logic [1:0]            done,
   output logic [1:0]            failed,
+  output logic [1:0]            in_flight,
 
   // router FIS stream to the mover
   output logic                  rtx_valid,
@@ -51,7 +53,6 @@ module fis_builder
   // Sending
   // ==========================================================================
 
-  logic [1:0] in_flight;
   logic [1:0] order_count;
   logic [1:0] waiting;
   logic       sending;
@@ -63,9 +64,14 @@ module fis_builder
   logic [31:0] next_data;
   logic [1:0] granted;
   logic [7:0] grant_any;
+  logic [7:0] stop_any;
+  logic       stopped;
 
-  // a request to a drive with an open write grant is not started
+  // A request to a drive with an open write grant is not started, nor a
+  // command to a drive that the sequencer holds.
   assign grant_any = 8'(grant_open);
+  assign stop_any  = 8'(stop);
+  assign stopped   = !req_port[1][3] && stop_any[req_port[1][2:0]];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -73,7 +79,7 @@ module fis_builder
     end
   end
 
-  assign waiting      = req_valid & ~in_flight & ~done & ~failed & ~granted;
+  assign waiting      = req_valid & ~in_flight & ~done & ~failed & ~granted & ~{stopped, 1'b0};
   assign start_source = !waiting[0];
   assign start        = sata_up && !sending && waiting != 2'b00 && order_count != 2'd2;
   assign load         = sata_up && sending && (!rtx_valid || rtx_ready);
@@ -97,12 +103,14 @@ module fis_builder
   tx_status_t status;
   logic       status_router;
   logic       status_ok;
+  logic       status_held;
   logic       status_done;
   logic [1:0] resends [2];
 
   assign order_head    = order[0];
   assign status_router = status_valid && !status.owner[7] && order_count != 2'd0;
   assign status_ok     = status.code == TX_OK;
+  assign status_held   = status.code == TX_HELD;
   assign status_done   = !ctx_fail_valid || ctx_fail_ready;
   assign txs_ready     = !status_valid;
 
@@ -206,10 +214,20 @@ module fis_builder
         in_flight[start_source] <= 1'b1;
       end
 
+      // resends restart with each request
+      for (int i = 0; i < 2; i++) begin
+        if (!req_valid[i]) begin
+          resends[i] <= '0;
+        end
+      end
+
       // An answered FIS frees its requester, and a refused one is sent
-      // again while its requester still holds it.
+      // again while its requester still holds it. A held one was never sent,
+      // so it does not count as a refusal.
       if (pop) begin
         in_flight[order_head] <= 1'b0;
+      end
+      if (pop && !status_held) begin
         if (status_ok) begin
           done[order_head]    <= 1'b1;
           resends[order_head] <= '0;

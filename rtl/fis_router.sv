@@ -252,6 +252,7 @@ module fis_router
   logic [1:0]       req_valid;
   logic [1:0]       req_done;
   logic [1:0]       req_failed;
+  logic [1:0]       req_in_flight;
   logic [1:0][3:0]  req_port;
   logic [1:0]       req_command_bit;
   logic [1:0][7:0]  req_command;
@@ -264,6 +265,7 @@ module fis_router
   logic [CTX_BITS-1:0] builder_fail_ctx;
   logic [DRIVES-1:0] tx_activity;
   logic [DRIVES-1:0] grant_open;
+  logic [DRIVES-1:0] hold;
   logic              crc_event;
   logic              crc_pending;
   logic [CTX_BITS-1:0] crc_ctx;
@@ -305,8 +307,10 @@ module fis_router
     .req_count       (req_count),
     .req_control     (req_control),
     .grant_open      (grant_open),
+    .stop            (hold),
     .done            (req_done),
     .failed          (req_failed),
+    .in_flight       (req_in_flight),
     .rtx_valid       (rtx_valid),
     .rtx_data        (rtx_data),
     .rtx_last        (rtx_last),
@@ -371,7 +375,6 @@ module fis_router
   logic [DRIVES-1:0][NCQ_TAGS-1:0] doom_set;
   logic [DRIVES-1:0]               busy;
   logic [DRIVES-1:0]               flush_active;
-  logic [DRIVES-1:0]               hold;
   logic                            clear_valid;
   logic [DRIVE_BITS-1:0]           clear_drive;
   logic                            scan_valid;
@@ -411,6 +414,7 @@ module fis_router
     .scan_rsp_uas_tag (scan_rsp_uas_tag),
     .drive_ready      (drv_ready),
     .hold             (hold | grant_open),
+    .stop             (hold),
     .queue_depth      (drv_queue_depth),
     .sb_ctx_avail     (sb_ctx_avail),
     .sb_drive_idle    (sb_drive_idle),
@@ -427,6 +431,7 @@ module fis_router
     .req_valid        (req_valid[1]),
     .req_done         (req_done[1]),
     .req_failed       (req_failed[1]),
+    .req_in_flight    (req_in_flight[1]),
     .req_port         (req_port[1]),
     .req_command      (req_command[1]),
     .req_features     (req_features[1]),

@@ -59,9 +59,11 @@ package hfbs_pkg;
     logic [7:0]  owner;
   } tx_rec_t;
 
+  // held: a router FIS that the link drained unsent, to be sent again later
   localparam logic [1:0] TX_OK      = 2'd0;
   localparam logic [1:0] TX_R_ERR   = 2'd1;
   localparam logic [1:0] TX_ABORTED = 2'd2;
+  localparam logic [1:0] TX_HELD    = 2'd3;
 
   typedef struct packed {
     logic [1:0] code;

@@ -196,6 +196,10 @@ module sata_link
 
   logic       receive_idle;
   logic       receive_active;
+  logic       seen_valid;
+  logic [3:0] seen_port;
+  logic       seen_grant;
+  logic       seen_error;
   primitive_t receive_primitive;
   logic       transmit_busy;
   logic       transmit_active;
@@ -225,7 +229,11 @@ module sata_link
     .rxq_room       (rxq_room),
     .rxr_valid      (rxr_valid),
     .rxr_data       (rxr_data),
-    .rxr_ready      (rxr_ready)
+    .rxr_ready      (rxr_ready),
+    .seen_valid     (seen_valid),
+    .seen_port      (seen_port),
+    .seen_grant     (seen_grant),
+    .seen_error     (seen_error)
   );
 
   sata_transmit u_transmit (
@@ -250,7 +258,11 @@ module sata_link
     .txs_valid      (txs_valid),
     .txs_data       (txs_data),
     .txs_ready      (txs_ready),
-    .tx_abort       (tx_abort)
+    .tx_abort       (tx_abort),
+    .seen_valid     (seen_valid),
+    .seen_port      (seen_port),
+    .seen_grant     (seen_grant),
+    .seen_error     (seen_error)
   );
 
   // ---------------------------------------------------------------- line select

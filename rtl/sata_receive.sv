@@ -34,7 +34,13 @@ module sata_receive
   input  logic [9:0]  rxq_room,
   output logic        rxr_valid,
   output rx_rec_t     rxr_data,
-  input  logic        rxr_ready
+  input  logic        rxr_ready,
+
+  // drive state seen by the link
+  output logic        seen_valid,
+  output logic [3:0]  seen_port,
+  output logic        seen_grant,
+  output logic        seen_error
 );
 
   typedef enum logic [2:0] {
@@ -110,6 +116,7 @@ module sata_receive
   logic [3:0]  pm_port;
   logic [2:0]  flags;
   logic [4:0]  tag;
+  logic        error_bit;
   logic        offset_nz;
   logic        too_long;
   logic        over_limit;
@@ -127,6 +134,7 @@ module sata_receive
       pm_port     <= '0;
       flags       <= '0;
       tag         <= '0;
+      error_bit   <= 1'b0;
       offset_nz   <= 1'b0;
       too_long    <= 1'b0;
     end else if (rx_event == PRIM_SOF) begin
@@ -147,6 +155,7 @@ module sata_receive
         fis_type    <= held[7:0];
         pm_port     <= held[11:8];
         flags       <= held[15:13];
+        error_bit   <= held[16];
       end
       if (index == 12'd1) begin
         tag <= held[4:0];
@@ -260,6 +269,31 @@ module sata_receive
   always_ff @(posedge clk) begin
     if (record_load) begin
       rxr_data <= record_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- drive state
+  // A DMA Activate, or a write DMA Setup with auto-activate, opens the drive's
+  // write grant. A Data FIS from the drive answered with R_ERR, or an SDB with ERR, puts
+  // the drive into its NCQ error state.
+  logic record_fis;
+  logic record_bad_data;
+
+  assign record_fis      = record_load && (record_next.kind == RX_REC_FIS);
+  assign record_bad_data = record_load && (record_next.kind == RX_REC_DATA_END) && record_next.crc_bad;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_valid <= 1'b0;
+      seen_port  <= '0;
+      seen_grant <= 1'b0;
+      seen_error <= 1'b0;
+    end else begin
+      seen_valid <= record_fis || record_bad_data;
+      seen_port  <= pm_port;
+      seen_grant <= record_fis && ((fis_type == FIS_DMA_ACT)
+                                   || ((fis_type == FIS_DMA_SETUP) && !flags[0] && flags[2]));
+      seen_error <= record_bad_data || (record_fis && (fis_type == FIS_SDB) && error_bit);
     end
   end
 

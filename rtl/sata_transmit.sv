@@ -34,7 +34,13 @@ module sata_transmit
   output logic        txs_valid,
   output tx_status_t  txs_data,
   input  logic        txs_ready,
-  input  logic [DRIVES-1:0] tx_abort
+  input  logic [DRIVES-1:0] tx_abort,
+
+  // drive state seen by the receive side
+  input  logic        seen_valid,
+  input  logic [3:0]  seen_port,
+  input  logic        seen_grant,
+  input  logic        seen_error
 );
 
   typedef enum logic [3:0] {
@@ -70,6 +76,66 @@ module sata_transmit
   assign head_drive  = 3'(txr_data.owner[CTX_BITS-1:0] / LIVE_CONTEXTS);
   assign abort_frame = owner[7] && abort_any[owner_drive];
   assign device_hold = rx_current == PRIM_HOLD;
+
+  // ==========================================================================
+  // Router FISes held back
+  // ==========================================================================
+
+  // A router FIS queued before the core learned of a drive's write grant or
+  // NCQ error is drained unsent with TX_HELD, and the core sends it again. A
+  // grant lets nothing reach the drive before its Data FIS, and an NCQ error
+  // lets only the sequencer's FISes through (owner bit 4 clear) until the
+  // first of them is delivered.
+  logic [DRIVES-1:0] granted;
+  logic [DRIVES-1:0] failed;
+  logic [7:0]        granted_any;
+  logic [7:0]        failed_any;
+  logic              head_held;
+  logic              frame_held;
+  logic              status_first;
+  logic              in_status;
+
+  assign granted_any = 8'(granted);
+  assign failed_any  = 8'(failed);
+
+  function automatic logic held_back(logic [7:0] fis_owner);
+    return !fis_owner[7] && !fis_owner[3]
+           && (granted_any[fis_owner[2:0]] || (fis_owner[4] && failed_any[fis_owner[2:0]]));
+  endfunction
+
+  assign head_held    = held_back(txr_data.owner);
+  assign frame_held   = held_back(owner);
+  assign status_first = (state == TX_STATUS) && !in_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      granted   <= '0;
+      failed    <= '0;
+      in_status <= 1'b0;
+    end else begin
+      in_status <= state == TX_STATUS;
+      for (int d = 0; d < DRIVES; d++) begin
+        if (!link_up || tx_abort[d]) begin
+          granted[d] <= 1'b0;
+          failed[d]  <= 1'b0;
+        end else if (seen_valid && (seen_port == 4'(d))) begin
+          if (seen_error) begin
+            granted[d] <= 1'b0;
+            failed[d]  <= 1'b1;
+          end else if (seen_grant) begin
+            granted[d] <= 1'b1;
+          end
+        end else if (status_first) begin
+          if (owner[7] && (owner_drive == 3'(d))) begin
+            granted[d] <= 1'b0;
+          end
+          if (!owner[7] && !owner[4] && (owner[3:0] == 4'(d)) && (code == TX_OK)) begin
+            failed[d] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Scrambler and CRC
@@ -136,6 +202,9 @@ module sata_transmit
             if (txr_data.owner[7] && abort_any[head_drive]) begin
               code  <= TX_ABORTED;
               state <= TX_DRAIN;
+            end else if (head_held) begin
+              code  <= TX_HELD;
+              state <= TX_DRAIN;
             end else begin
               state <= receive_idle ? TX_REQUEST : TX_BACKOFF;
             end
@@ -144,6 +213,9 @@ module sata_transmit
         TX_REQUEST: begin
           if (abort_frame) begin
             code  <= TX_ABORTED;
+            state <= TX_DRAIN;
+          end else if (frame_held) begin
+            code  <= TX_HELD;
             state <= TX_DRAIN;
           end else if (rx_current == PRIM_X_RDY) begin
             state <= TX_BACKOFF;
@@ -155,6 +227,9 @@ module sata_transmit
           // the device won the collision; retry once its frame is over
           if (abort_frame) begin
             code  <= TX_ABORTED;
+            state <= TX_DRAIN;
+          end else if (frame_held) begin
+            code  <= TX_HELD;
             state <= TX_DRAIN;
           end else if (receive_idle) begin
             state <= TX_REQUEST;
