@@ -84,8 +84,8 @@ module sata_transmit
   // A router FIS queued before the core learned of a drive's write grant or
   // NCQ error is drained unsent with TX_HELD, and the core sends it again. A
   // grant lets nothing reach the drive before its Data FIS, and an NCQ error
-  // lets only the sequencer's FISes through (owner bit 4 clear) until the
-  // first of them is delivered.
+  // (also a host Data FIS answered with R_ERR) lets only the sequencer's FISes
+  // through (owner bit 4 clear) until the first of them is delivered.
   logic [DRIVES-1:0] granted;
   logic [DRIVES-1:0] failed;
   logic [7:0]        granted_any;
@@ -128,6 +128,9 @@ module sata_transmit
         end else if (status_first) begin
           if (owner[7] && (owner_drive == 3'(d))) begin
             granted[d] <= 1'b0;
+          end
+          if (owner[7] && (owner_drive == 3'(d)) && (code == TX_R_ERR)) begin
+            failed[d] <= 1'b1;
           end
           if (!owner[7] && !owner[4] && (owner[3:0] == 4'(d)) && (code == TX_OK)) begin
             failed[d] <= 1'b0;
