@@ -65,6 +65,7 @@ module sata_transmit
   logic        device_hold;
   logic        take;
   logic        drain_take;
+  logic        retry_now;
 
   logic [7:0] abort_any;
   logic [2:0] owner_drive;
@@ -302,14 +303,20 @@ module sata_transmit
   // ==========================================================================
 
   assign busy   = (state == TX_START) || (state == TX_DATA) || (state == TX_CRC) || (state == TX_END) || (state == TX_WAIT);
-  assign active = busy || (state == TX_REQUEST);
+
+  // A frame waiting behind the device's one asks for the line in the first
+  // idle cycle. One SYNC dword after R_OK lets the drive start its next frame
+  // first, and a drive that streams can then starve every command.
+  assign retry_now = (state == TX_BACKOFF) && receive_idle && !abort_frame && !frame_held;
+  assign active    = busy || (state == TX_REQUEST) || retry_now;
 
   assign send_data = take || ((state == TX_CRC) && !device_hold);
   assign data_word = (state == TX_CRC) ? (crc ^ mask) : (txq_data ^ mask);
 
   always_comb begin
     case (state)
-      TX_REQUEST: begin
+      TX_REQUEST,
+      TX_BACKOFF: begin
         line_primitive = PRIM_X_RDY;
       end
       TX_START: begin
