@@ -5,8 +5,9 @@
 
 # Decap cells go into every gap wide enough for one before the router runs,
 # because decap placed after routing breaks Metal1 spacing next to routed
-# pins. Plain fillers close the remaining gaps after routing.
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+# pins. The placer fills widest first, so plain fillers only close the
+# remainders of three sites or less, and it needs them to close every gap.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 set decaps 0
