@@ -63,7 +63,7 @@ timeout "$run_limit" "$out/obj/scan_shift" +scan_flops=$scan_flops \
   +verilator+rand+reset+2 +verilator+seed+7 > "$out/shift.log" 2>&1
 rc=$?
 done_at=$(date +%s)
-grep -E '^chain|^chains' "$out/shift.log"
+grep -E '^chain' "$out/shift.log"
 echo "build $((built - start)) s, shift $((done_at - built)) s"
 if [ $rc -eq 124 ]; then
   echo "SCAN FAIL: the shift stopped after $run_limit s"

@@ -10,6 +10,7 @@ module scan_shift_tb;
   localparam int CHAINS = 4;
   localparam int LIMIT  = 8192;
   localparam int MARGIN = 200;
+  localparam int SPREAD = 2;
 
   logic             core_clk   = 1'b0;
   logic             rst_n      = 1'b0;
@@ -47,8 +48,10 @@ module scan_shift_tb;
   // Inputs change and outputs are sampled on the falling edge, half a period
   // away from the shift edge.
   logic [CHAINS-1:0] seen;
+  int shifts = 0;
 
   task automatic shift(input logic [CHAINS-1:0] bits);
+    shifts++;
     scan_in = bits;
     @(posedge core_clk);
     @(negedge core_clk);
@@ -69,8 +72,11 @@ module scan_shift_tb;
   int scan_flops;
   int total;
   int longest;
+  int shortest;
   int cycles;
   int ones [CHAINS];
+  int compared [CHAINS];
+  int reference;
 
   logic pattern [CHAINS][LIMIT + MARGIN];
 
@@ -120,6 +126,7 @@ module scan_shift_tb;
     end
 
     longest = 0;
+    shortest = LIMIT;
     total = 0;
     for (int c = 0; c < CHAINS; c++) begin
       if (length[c] < 0) begin
@@ -133,7 +140,13 @@ module scan_shift_tb;
         end
         total += length[c];
         longest = length[c] > longest ? length[c] : longest;
+        shortest = length[c] < shortest ? length[c] : shortest;
       end
+    end
+    // the stitching balances the chains to within two flops
+    if (longest - shortest > SPREAD) begin
+      $display("chains differ by %0d flops, more than %0d", longest - shortest, SPREAD);
+      failed = 1;
     end
     if (scan_flops >= 0) begin
       $display("chains hold %0d of the %0d scan flops of the netlist", total, scan_flops);
@@ -144,55 +157,58 @@ module scan_shift_tb;
 
     // ---------------------------------------------------------------- pattern
     // The chains hold zeros ahead of the pattern, so every output bit has
-    // one expected value from the first shift on.
-    if (longest > 0) begin
-      lfsr[0] = 32'h1D872B41;
-      lfsr[1] = 32'h6F3C0A95;
-      lfsr[2] = 32'h52E8B7C3;
-      lfsr[3] = 32'h0B94D26E;
-      for (int i = 0; i < longest + MARGIN; i++) begin
-        for (int c = 0; c < CHAINS; c++) begin
-          pattern[c][i] = lfsr[c][0];
-          lfsr[c] = lfsr_step(lfsr[c]);
-        end
+    // one expected value from the first shift on. A chain that never showed
+    // the marker is compared at the longest length found, to name its first
+    // wrong bit.
+    reference = longest > 0 ? longest : LIMIT;
+    for (int c = 0; c < CHAINS; c++) begin
+      compared[c] = length[c] >= 0 ? length[c] : reference;
+      if (length[c] < 0) begin
+        $display("chain %0d: pattern compared at length %0d", c, reference);
       end
-
+    end
+    lfsr[0] = 32'h1D872B41;
+    lfsr[1] = 32'h6F3C0A95;
+    lfsr[2] = 32'h52E8B7C3;
+    lfsr[3] = 32'h0B94D26E;
+    for (int i = 0; i < reference + MARGIN; i++) begin
       for (int c = 0; c < CHAINS; c++) begin
-        errors[c] = 0;
-      end
-      for (int i = 0; i < 2 * longest + MARGIN; i++) begin
-        logic [CHAINS-1:0] bits;
-        for (int c = 0; c < CHAINS; c++) begin
-          bits[c] = i < longest + MARGIN ? pattern[c][i] : 1'b0;
-        end
-        shift(bits);
-        for (int c = 0; c < CHAINS; c++) begin
-          int  index;
-          logic expected;
-          if (length[c] < 0) begin
-            continue;
-          end
-          index = i - length[c] + 1;
-          expected = index >= 0 && index < longest + MARGIN ? pattern[c][index] : 1'b0;
-          if (seen[c] !== expected) begin
-            if (errors[c] == 0) begin
-              $display("chain %0d: first mismatch at shift %0d (pattern bit %0d), expected %b, got %b",
-                       c, i, index, expected, seen[c]);
-            end
-            errors[c]++;
-          end
-        end
-      end
-      for (int c = 0; c < CHAINS; c++) begin
-        if (length[c] >= 0) begin
-          $display("chain %0d: %0d pattern bits, %0d mismatches", c, longest + MARGIN, errors[c]);
-          if (errors[c] != 0) begin
-            failed = 1;
-          end
-        end
+        pattern[c][i] = lfsr[c][0];
+        lfsr[c] = lfsr_step(lfsr[c]);
       end
     end
 
+    for (int c = 0; c < CHAINS; c++) begin
+      errors[c] = 0;
+    end
+    for (int i = 0; i < 2 * reference + MARGIN; i++) begin
+      logic [CHAINS-1:0] bits;
+      for (int c = 0; c < CHAINS; c++) begin
+        bits[c] = i < reference + MARGIN ? pattern[c][i] : 1'b0;
+      end
+      shift(bits);
+      for (int c = 0; c < CHAINS; c++) begin
+        int   index;
+        logic expected;
+        index = i - compared[c] + 1;
+        expected = index >= 0 && index < reference + MARGIN ? pattern[c][index] : 1'b0;
+        if (seen[c] !== expected) begin
+          if (errors[c] == 0) begin
+            $display("chain %0d: first mismatch at shift %0d (pattern bit %0d), expected %b, got %b",
+                     c, i, index, expected, seen[c]);
+          end
+          errors[c]++;
+        end
+      end
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("chain %0d: %0d pattern bits, %0d mismatches", c, reference + MARGIN, errors[c]);
+      if (errors[c] != 0) begin
+        failed = 1;
+      end
+    end
+
+    $display("chains shifted %0d times, %0d ns simulated", shifts, $time);
     if (failed) begin
       $display("SCAN FAIL");
     end else begin

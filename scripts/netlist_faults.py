@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# break_scan_chain.py
-# Copy a chip netlist with one scan chain broken
+# netlist_faults.py
+# Copies of a chip netlist with one fault put in
 # ============================================================================
 
 import argparse
@@ -42,7 +42,7 @@ def trace_chain(instances, chain):
 
     pad = instances.get(f"u_pad_scan_in_{chain}")
     if pad is None or "p2c" not in pad[1]:
-        sys.exit(f"break_scan_chain.py: no scan input pad for chain {chain}")
+        sys.exit(f"netlist_faults.py: no scan input pad for chain {chain}")
     flops = []
     net = pad[1]["p2c"]
     while True:
@@ -63,39 +63,63 @@ def replace_pin(text, instances, name, pin, net):
     spelled = net + " " if net.startswith("\\") else net
     body, count = re.subn(r"\.%s\(\s*(\\\S+|[^()\s]+)\s*\)" % pin, lambda match: f".{pin}({spelled})", body)
     if count != 1:
-        sys.exit(f"break_scan_chain.py: {name} has no single {pin} pin")
+        sys.exit(f"netlist_faults.py: {name} has no single {pin} pin")
     return text[:start] + body + text[end:]
+
+
+def break_chain(text, instances, args):
+    flops = trace_chain(instances, args.chain)
+    if len(flops) < 40:
+        sys.exit(f"netlist_faults.py: chain {args.chain} traced to only {len(flops)} flops")
+    middle = len(flops) // 2
+    victim = flops[middle]
+    print(f"chain {args.chain}: {len(flops)} flops traced in {args.netlist}")
+
+    if args.mode == "tie":
+        print(f"chain {args.chain}: SCD of {victim} (position {middle + 1}) tied low")
+        return replace_pin(text, instances, victim, "SCD", "1'b0")
+
+    # the later instance is edited first, so the earlier one's offsets stay valid
+    other = flops[middle + 10]
+    nets = {victim: instances[other][1]["SCD"], other: instances[victim][1]["SCD"]}
+    for name in sorted(nets, key=lambda name: instances[name][2], reverse=True):
+        text = replace_pin(text, instances, name, "SCD", nets[name])
+    print(f"chain {args.chain}: SCD of {victim} and {other} swapped "
+          f"(positions {middle + 1} and {middle + 11})")
+    return text
+
+
+def cut_reset(text, instances, args):
+    # a flop is named after its register, with the mapper's cell suffix
+    matches = [name for name in instances
+               if re.sub(r"\$_\w+_$", "", name.lstrip("\\")) == args.flop and "RESET_B" in instances[name][1]]
+    if len(matches) != 1:
+        sys.exit(f"netlist_faults.py: {len(matches)} flops with a reset named {args.flop}")
+    name = matches[0]
+    print(f"reset of {name} cut (RESET_B tied high, was {instances[name][1]['RESET_B']})")
+    return replace_pin(text, instances, name, "RESET_B", "1'b1")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("output")
-    parser.add_argument("--chain", type=int, default=2)
-    parser.add_argument("--mode", choices=("tie", "swap"), default="tie")
+    faults = parser.add_subparsers(dest="fault", required=True)
+    scan = faults.add_parser("scan", help="break one scan chain")
+    scan.add_argument("netlist")
+    scan.add_argument("output")
+    scan.add_argument("--chain", type=int, default=2)
+    scan.add_argument("--mode", choices=("tie", "swap"), default="tie")
+    reset = faults.add_parser("reset", help="cut the reset of one flop")
+    reset.add_argument("netlist")
+    reset.add_argument("output")
+    reset.add_argument("--flop", required=True)
     args = parser.parse_args()
 
     text = open(args.netlist).read()
     instances = read_instances(text)
-    flops = trace_chain(instances, args.chain)
-    if len(flops) < 40:
-        sys.exit(f"break_scan_chain.py: chain {args.chain} traced to only {len(flops)} flops")
-    victim = flops[len(flops) // 2]
-    print(f"chain {args.chain}: {len(flops)} flops traced in {args.netlist}")
-
-    # ---------------------------------------------------------------- edit, later instance first
-    if args.mode == "tie":
-        text = replace_pin(text, instances, victim, "SCD", "1'b0")
-        print(f"chain {args.chain}: SCD of {victim} (position {len(flops) // 2 + 1}) tied low")
+    if args.fault == "scan":
+        text = break_chain(text, instances, args)
     else:
-        other = flops[len(flops) // 2 + 10]
-        first, second = sorted((victim, other), key=lambda name: instances[name][2], reverse=True)
-        nets = {victim: instances[other][1]["SCD"], other: instances[victim][1]["SCD"]}
-        text = replace_pin(text, instances, first, "SCD", nets[first])
-        text = replace_pin(text, instances, second, "SCD", nets[second])
-        print(f"chain {args.chain}: SCD of {victim} and {other} swapped (positions "
-              f"{len(flops) // 2 + 1} and {len(flops) // 2 + 11})")
-
+        text = cut_reset(text, instances, args)
     with open(args.output, "w") as handle:
         handle.write(text)
 
