@@ -27,7 +27,7 @@ def trace_chain(instances, chain):
     for name, (cell, pins, _, _) in instances.items():
         if cell.startswith("sg13g2_sdfrbp") and "SCD" in pins:
             scd_loads.setdefault(pins["SCD"], []).append(name)
-        elif cell.startswith("sg13g2_buf") and "A" in pins and "X" in pins:
+        elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")) and "A" in pins and "X" in pins:
             buffers.setdefault(pins["A"], []).append(pins["X"])
 
     # nets reached from one net through any buffers
