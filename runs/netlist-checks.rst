@@ -38,8 +38,9 @@ USB-domain flops, then 340 core flops, so it crosses the two test clock muxes
 once each. Every synchronizer first stage in the chains is followed by its own
 second stage, and no chain ends on one.
 
-Two copies of the placed netlist with chain 2 broken at its middle flop were
-run to show that the test fails. Both were caught, as the table shows.
+Two copies of the placed and of the routed netlist, with chain 2 broken at its
+middle flop, were run with ``make scan-shift-faults`` to show that the test
+fails. All four were caught with the same report, shown in the table.
 
 =====================================  ===============================================  ======
 Fault                                  Reported                                         Result
@@ -96,9 +97,10 @@ flop of the chain, which allows an unknown level, while the reset check judges
 it. The miss stays open until one of the two changes. Ending every chain on a
 flop with a reset in the stitching is the smaller fix.
 
-A copy with the reset of ``u_core.u_io.hold_ticks[25]`` (the host LED's
-stretch counter) cut was run to show that the check sees a single flop. It
-added ``unknown pad: led_host`` to the four scan outputs. Cutting the reset of
+Copies of the placed and the routed netlist with the reset of
+``u_core.u_io.hold_ticks[25]`` (the host LED's stretch counter) cut were run
+with ``make xcheck-netlist-fault`` to show that the check sees a single flop.
+The cut added ``unknown pad: led_host`` to the four scan outputs. Cutting the reset of
 the pad flop itself would not show, because its D input is known during reset.
 
 3. Not checked
