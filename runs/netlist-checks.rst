@@ -100,8 +100,9 @@ flop with a reset in the stitching is the smaller fix.
 Copies of the placed and the routed netlist with the reset of
 ``u_core.u_io.hold_ticks[25]`` (the host LED's stretch counter) cut were run
 with ``make xcheck-netlist-fault`` to show that the check sees a single flop.
-The cut added ``unknown pad: led_host`` to the four scan outputs. Cutting the reset of
-the pad flop itself would not show, because its D input is known during reset.
+The cut added ``unknown pad: led_host`` to the four scan outputs. Cutting the
+reset of the pad flop itself would not show, because its D input is known
+during reset.
 
 3. Not checked
 ==============
