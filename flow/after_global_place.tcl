@@ -210,6 +210,55 @@ foreach unit $units {
   incr length [llength $members]
 }
 
+# ---------------------------------------------------------------- chain ends
+# A scan output shows its chain's last flop in every mode, so each chain ends
+# on a flop with a functional reset, which keeps the pad known after reset.
+# The one nearest to the chain's scan output pad is moved to the end; flops
+# of synchronizer pairs stay where they are.
+proc ::hfbs_has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set pad [$block findInst u_pad_scan_out_$chain]
+  if {$pad eq "NULL"} {
+    utl::error FLW 966 "after_global_place.tcl: scan output pad of chain $chain is missing"
+  }
+  lassign [::hfbs_centre $pad] pad_x pad_y
+  set members [dict get $chain_members $chain]
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set inst [lindex $members $index]
+    set name [$inst getName]
+    if {[dict exists $follower $name] || [dict exists $led $name] || ![::hfbs_has_reset $inst]} {
+      continue
+    }
+    lassign [::hfbs_centre $inst] x y
+    set distance [expr {hypot($x - $pad_x, $y - $pad_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 967 "after_global_place.tcl: chain $chain has no flop with a reset to end on"
+  }
+  set last [lindex $members $best]
+  dict set chain_members $chain [concat [lreplace $members $best $best] [list $last]]
+  utl::info FLW 968 [format "after_global_place.tcl: chain %d ends on %s, %.1f um from its pad" \
+    $chain [$last getName] [expr {$best_distance / [ord::microns_to_dbu 1.0]}]]
+}
+
 # ---------------------------------------------------------------- stitch
 proc ::hfbs_output_net {block inst} {
   set q [$inst findITerm Q]
