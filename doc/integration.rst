@@ -31,16 +31,17 @@ PHY Liberty            ``make views`` (``views/*.lib``)          built at slow, 
                                                                  and fast scaled from the slow budgets
 SDC                    ``constraints/func.sdc``, ``shift.sdc``,  written, one per mode
                        ``bist.sdc``
-synthesized netlist    ``make flow-synth``                       not yet run
-placed database        ``make flow-place``                       not yet run
-routed netlist         none yet                                  not yet built
-SPEF                   none yet                                  not yet built
-final GDS              none yet                                  not yet built
+synthesized netlist    ``make flow-synth``                       run ``flow-die3660``, earlier RTL
+placed database        ``make flow-place``                       run ``flow-die3660``, earlier RTL
+routed netlist         ``make flow-route``                       not yet built
+SPEF                   ``make flow-final`` (OpenRCX)             not yet built
+final GDS              ``make flow-gds`` (seal ring and fill)    not yet built
 chip LEF and Liberty   none yet                                  not yet built
 =====================  ========================================  =========================================
 
-The Makefile has no target yet for routing, extraction and the final GDS, nor
-one that collects the hand-off views.
+``make signoff`` runs the flow to the filled GDS, then the sign-off command
+and the project's own checks. It has not yet run to the end. No target yet
+collects the hand-off views.
 
 The PHY Liberty views state the specification's interface budgets at the
 macro pins: 3.6 ns clock-to-output and setup for the USB macro, 5.3 ns for the
@@ -93,7 +94,10 @@ The PHY must:
   for clock compensation.
 - start COMRESET on a rise of ``comreset`` and finish it by itself. The pin
   stays high for at most one unit (8.68 us), and it falls as soon as
-  ``phy_ready`` falls, because the link is then held in reset.
+  ``phy_ready`` falls, because the link is then held in reset. The bridge
+  raises it after every chip reset, also while the PHY is in sync, so the PHY
+  must take the request at any time. At power-up the request reaches the pin
+  only if the PHY comes into sync within one unit of the reset's release.
 - keep ``clk_out`` running without a link, because the FIS queues' SATA ports
   are tested by memory BIST on that clock.
 
@@ -146,5 +150,6 @@ In function mode ``test_mode``, ``scan_en`` and ``bist_start`` must be tied
 low. ``rst_n`` must be held low until ``core_clk`` runs. A rise of
 ``bist_start`` runs memory BIST of all 11 macros and holds the bridge in reset
 until the next chip reset. ``bist_done`` then rises, and ``bist_fail`` with it
-if any port failed. The planned BIST time is about 570 us. The scan chains
-shift at 25 MHz on ``core_clk`` with ``test_mode`` and ``scan_en`` high.
+if any port failed. BIST takes about 390 us, set by the core engine. The scan
+chains shift at 25 MHz on ``core_clk`` with ``test_mode`` and ``scan_en``
+high.

@@ -114,7 +114,11 @@ the pads of the same name with the ``usb_`` prefix.
 The chip outputs to the macro come from flops that reset low, and the chip
 inputs are captured in flops at the pin. ``sts_ready``, ``din_ready`` and
 ``dout_req_ready`` also drive the load enable of the pin register, which is
-the only logic behind an input pin.
+the only logic behind an input pin, except that ``din_ready`` also reaches one
+flop through two gates. That flop registers each data-in take for the count
+that holds a status IU behind its data-in, and the status gate adds the
+registered take back, so the gate counts each dword from the cycle after it
+is taken.
 
 Pipe rules
 ------------------------------------------------------------------------------
@@ -162,7 +166,7 @@ Pin            Dir  Width  Clock      Function                                  
 ``clk_out``    out  1      (clock)    75 MHz, one dword per cycle
 ``clk_in``     in   1      (clock)    ``clk_out`` returned from the chip's tree
 ``phy_ready``  out  1      async      high while the PHY is in sync after OOB; low resets the
-                                      SATA domain
+                                      SATA domain; also synchronized into the core domain
 ``comreset``   in   1      clk_in     level; a rise asks the PHY to run COMRESET                   low
 ``rx_data``    out  32     clk_in     received dword, byte 0 first on the line
 ``rx_k``       out  4      clk_in     bit i marks byte i as a K character
@@ -219,12 +223,20 @@ final inversion. The link rules that a device model needs are:
 - Transmit: X_RDY until R_RDY, SOF, dwords, CRC, EOF, then WTRM until R_OK,
   R_ERR or SYNC. The link sends HOLD when its queue runs dry, and HOLDA with
   no data to the device's HOLD, after at most about 3 more dwords. If X_RDY
-  arrives while it sends X_RDY, the link backs off, receives the device's
-  frame and retries.
+  arrives while it sends X_RDY, or while it waits to send, the link backs off
+  and receives the device's frame. It sends X_RDY again in the first dword
+  after its R_OK or R_ERR, once the device has answered with SYNC, with no
+  SYNC of its own in between.
+- A router FIS to a drive that has opened a write grant, or a command FIS to a
+  drive in its NCQ error state, is not sent (see the specification, section
+  *Held FISes*). FISes to port 15 are never held back.
 - PMREQ_P and PMREQ_S are answered with PMNAK. DMAT is ignored. The link has
   no timeouts.
-- ``comreset`` is ``comreset_req`` of the router, registered. It is low while
-  the SATA domain is in reset, so it falls as soon as ``phy_ready`` falls.
+- ``comreset`` is ``comreset_req`` of the router, synchronized into the SATA
+  domain and registered. It is low while the SATA domain is in reset, so it
+  falls as soon as ``phy_ready`` falls. The router raises it after every chip
+  reset and after a failed control port, for the time given in section
+  `Timeouts and retries`_.
 
 UAS information units
 ==============================================================================
@@ -509,8 +521,8 @@ of ``SIG_TIMEOUT``.
 ====  ==============================  ==============================  ==============================
 Step  Bridge sends                    Bridge expects                  On timeout or refusal
 ====  ==============================  ==============================  ==============================
-1     SRST set to port 15, then       answer from port 15 within T    ``comreset`` for 1 unit, then
-      after 1 unit SRST clear                                         as a link loss
+1     SRST set to port 15, then       answer from port 15 within T    ``comreset``, then as a link
+      after 1 unit SRST clear                                         loss
 2     per bay n: SControl value 1     answer from port 15 within T    bay not present
 3     SControl value 0                answer from port 15 within T    bay not present
 4     none                            signature from port n within T  bay not present
@@ -589,8 +601,9 @@ Item                                         Value
 each bring-up, log and reset step            ``SIG_TIMEOUT`` units, 1000 after reset
                                              (8.68 ms)
 SRST set to SRST clear                       exactly 1 unit (8.68 us)
-``comreset`` after a failed control port     1 unit
+``comreset`` (chip reset, failed port 15)    until ``phy_ready`` falls, at most 1 unit
 router FIS answered R_ERR or aborted         sent again, up to 3 times
+router FIS held back by the link             sent again, not counted as a refusal
 command FIS refused 4 times                  drive reset
 NCQ command, FLUSH CACHE EXT                 no timeout
 host Data FIS answered R_ERR                 no resend, the command ends with CRC
@@ -620,9 +633,14 @@ SYNCHRONIZE CACHE against writes to its drive       commands queued before it co
                                                     after it are issued after its FLUSH CACHE EXT is answered
 SYNCHRONIZE CACHE against other drives              no effect; order free
 DMA Activate against a pending router FIS           Data FISes and router FISes alternate in the transmit queue
-                                                    when both wait; a router FIS already queued is sent first, and
-                                                    it can be a command to the same drive between its DMA
-                                                    Activate and the Data FIS
+                                                    when both wait; a router FIS to the same drive that is already
+                                                    queued is held back and sent after the drive's host Data FIS,
+                                                    so nothing reaches the drive between its DMA Activate (or DMA
+                                                    Setup with A set) and that Data FIS; router FISes to other
+                                                    drives are sent in queue order
+NCQ error against a queued command                  a command FIS to the drive is held back, and withdrawn once
+                                                    the recovery or drive reset starts; it ends with retry, and
+                                                    the drive gets no command FIS before READ LOG EXT or SRST
 DMA Setup and DMA Activate of several drives        one grant at a time, round robin over ready write contexts
 error SDB against a Data FIS of the same drive      no further host Data FIS to that drive; a Data FIS in progress
                                                     is finished with zero dwords if its context fails
@@ -667,12 +685,12 @@ Port group                      USB reset                           SATA reset  
 ``usb_dout_ready``              low                                 unaffected                          low
 ``sata_tx_*``                   link running; open host Data FIS    ALIGN                               ALIGN
                                 ended with SYNC
-``sata_comreset``               unaffected                          low                                 low
+``sata_comreset``               unaffected                          low                                 low; COMRESET after release
 ``led_drive``, ``led_host``     activity continues (drive resets)   off until bring-up                  off
 ``bist_done``, ``bist_fail``    unaffected                          unaffected                          low (chip reset), running (BIST)
 ==============================  ==================================  ==================================  =================================
 
 No port takes a transfer while the logic behind it, on either side of its
-crossing, is in reset. Inside the chip a crossing stops within 3 to 4 cycles
-of the far side's reset, and what it accepted in that window is dropped and
-never delivered.
+crossing, is in reset. Inside the chip a crossing stops on the third clock
+edge after the far side's reset, and what it accepted until then is dropped
+and never delivered.

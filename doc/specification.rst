@@ -202,9 +202,12 @@ Cycle  Event
 5      wrapper input register at the macro pins, ``first_read`` (D+2)
 =====  ==================================================================
 
-With a drained queue the first dword becomes readable one cycle before the
-record, and the count is then 6 cycles. This leaves at least 4 cycles of the
-ceiling for an extra register on the grant path, should it fail timing. A write
+A record is published at its commit, so the router can take it without
+waiting for the FIS's dwords to cross. With a drained queue the first dword
+becomes readable one cycle before the record (section `Queues and
+crossings`_), and the count is then 6 cycles. This leaves at least 4 cycles
+of the ceiling for an extra register on the grant path, should it fail
+timing. A write
 context is ready for the grant only when its slice holds at least one word, so
 write data must already sit in the slice. Prefetch into the slice therefore
 starts at allocation.
@@ -212,7 +215,7 @@ starts at allocation.
 The chip measures the figure itself (section `Verification figures`_). The
 unit testbench of the scoreboard and mover measured 7 cycles, for DMA Setup
 and DMA Activate, on drives 0 and 4, at ``LIVE_CONTEXTS`` 4, 8 and 12, with a
-router stand-in that took 3 cycles. The chip-level figure is not yet measured.
+router stand-in that took 3 cycles.
 
 Queues and crossings
 ==============================================================================
@@ -238,8 +241,23 @@ data-out           usb          2P 256x32, 8 records   {stream, count}
 The SRAM queues carry Gray pointers, with each bit through a synchronizer of
 its own and then Gray to binary into a register. A write side publishes
 dwords with a commit, and can discard what it wrote since the last commit.
-Records travel in a flop FIFO of 8 entries and are published only after
-their data, so a record is never readable before the dwords it describes.
+The published dword pointer follows a commit one step per write cycle, because
+its Gray code may change only one bit at a time.
+
+Records travel in a flop FIFO of 8 entries. A record holds the committed
+pointer of the cycle in which it is written, and it is published in the next
+write cycle. The read side takes the pointer of the newest record it sees as a
+fetch bound, and fetches up to it ahead of the published dword pointer for as
+long as the bound leads its fetch pointer. Once seen, the record pointer is
+delayed by three read cycles, as long as a fetch through the bound register
+and the two-cycle SRAM read, so a record written with the commit of its data
+never turns valid before its first dword. With a drained queue the first
+dword of a FIS or burst committed in one cycle is readable after the fifth
+read clock edge that follows the write edge publishing its record, and the
+record after the sixth. A data-out burst of 64 dwords therefore reaches the
+core a few cycles after its commit, not after one write cycle per dword. The
+transmit engine writes the record of a host Data FIS when it starts the FIS,
+and the link takes the dwords as they arrive.
 
 Unit reset
 ------------------------------------------------------------------------------
@@ -254,22 +272,23 @@ from a synchronizer. For a reset of the read side alone, the sequence is:
 
 #. The read side's request, acknowledge and pointers clear at once, and its
    ``up`` is low.
-#. Two or three cycles later the write side sees the far request low. Its
-   ``up`` falls one cycle after that, so it stops valid and ready, and at the
-   end of that cycle it clears its pointers and drops its acknowledge. It
-   keeps clearing while the far request is low.
+#. The write side sees the far request low after its second clock edge, and
+   its ``up`` falls at the third, so it stops valid and ready. At the end of
+   that cycle it clears its pointers and drops its acknowledge. It keeps
+   clearing while the far request is low.
 #. After release, the read side waits for the write side's acknowledge to
    read low, then raises its request.
 #. The write side sees the request. One cycle later it stops clearing, and
    one cycle after that it raises its acknowledge.
 #. Each side's ``up`` rises one cycle after it sees both far flops high.
 
-A reset of the write side alone is the same with the roles swapped. After a
-reset of both sides, ``up`` returns 10 to 12 cycles after the later release.
-While ``up`` is low nothing is accepted or offered, and users drop any
-half-handled FIS or burst when ``up`` falls. For the 3 to 4 cycles before a
-running side's ``up`` falls, it still accepts transfers. Everything accepted
-in that window is cleared and never delivered.
+A reset of the write side alone is the same with the roles swapped. Each
+side's ``up`` returns within 6 cycles of its own clock plus 4 cycles of the
+far clock after the later release, which is 10 cycles when both clocks are
+equal. While ``up`` is low nothing is accepted or offered, and users drop any
+half-handled FIS or burst when ``up`` falls. A running side still accepts
+transfers on the first three clock edges after the far reset. Everything
+accepted in that window is cleared and never delivered.
 
 Status order
 ------------------------------------------------------------------------------
@@ -342,6 +361,54 @@ The bridge keeps these rules of first-party DMA and FIS-based switching:
 - Each FIS sent carries the drive's port in dword 0 bits 11:8. A Data FIS
   from a port of 5 or above is read and dropped.
 
+Held FISes
+------------------------------------------------------------------------------
+
+The router learns of a write grant or an NCQ error only after the drive's FIS
+has crossed the receive queue, so a router FIS queued before then could still
+reach the drive. The link therefore keeps two flags per drive, set from the
+frames it handles itself, and holds back router FISes to a drive whose flag
+is set. The flags are given below.
+
+=======  ==============================================  ==============================================  ========================
+Flag     Set by                                          Cleared by                                      Router FISes held
+=======  ==============================================  ==============================================  ========================
+grant    a DMA Activate, or a DMA Setup with D clear     the status of the drive's next host Data FIS,   all
+         and A set, received from the drive              whatever its code, or the setting of the
+                                                         error flag
+error    an SDB with ERR received from the drive, a      the first sequencer FIS to the drive that is    the issue engine's only
+         Data FIS from the drive that fails its checks   answered with R_OK (READ LOG EXT or SRST)       (NCQ commands and
+         or is cut short, or a host Data FIS to the                                                      FLUSH CACHE EXT)
+         drive answered with R_ERR
+=======  ==============================================  ==============================================  ========================
+
+Both flags of a drive are clear while the link is down and while the drive's
+``tx_abort`` is high. FISes to the control port are never held. The link
+checks a router FIS when it takes the FIS's record and in every cycle after
+that until R_RDY lets the frame start. A held FIS is drained from the transmit
+queue unsent, and its status carries TX_HELD. The status codes are listed
+below.
+
+==============  =====  ==========================================================
+Code            Value  Meaning
+==============  =====  ==========================================================
+``TX_OK``       0      R_OK received
+``TX_R_ERR``    1      R_ERR received, or SYNC from the device during the frame
+                       or in place of R_OK
+``TX_ABORTED``  2      host Data FIS of a drive under ``tx_abort``, ended with
+                       SYNC or drained unsent
+``TX_HELD``     3      router FIS drained unsent while its drive was flagged
+==============  =====  ==========================================================
+
+The FIS builder sends a held FIS again and does not count it as a refusal. It
+starts no FIS to a drive whose write grant the router has seen open, and no
+issue-engine FIS to a drive that the sequencer holds, which it does while a
+drive reset, an NCQ recovery or a bring-up job of that drive is requested or
+running. A command FIS still unsent when the sequencer holds its drive is
+withdrawn. The issue engine moves on and clears the drive's busy flag, because
+no register FIS will answer it, and the command stays outstanding, so the
+recovery or drive reset ends it with the retry code.
+
 Port bring-up
 ==============================================================================
 
@@ -353,9 +420,9 @@ the timer restarts at every step.
 #. If the strap count (``strap[2:0]``: 0 none, 1 to 5 bays, 6 and 7 count as
    5) is 0, nothing is sent.
 #. The control port 15 is reset by a Device Control FIS with SRST set, then
-   one unit later without, and its signature is awaited. On a
-   timeout, or a FIS refused four times, ``comreset_req`` is raised for one
-   unit and the event is handled as a link loss.
+   one unit later without, and its signature is awaited. On a timeout, or a
+   FIS refused four times, ``comreset_req`` is raised as described below and
+   the event is handled as a link loss.
 #. Each bay n below the strap count whose ``cfg_port_disable[n]`` is clear is
    enabled by WRITE PORT MULTIPLIER of SControl with value 1, then value 0,
    each answered from port 15. The drive's signature from port n is then
@@ -372,6 +439,16 @@ A timeout or a refused FIS at step 3 leaves the bay not present, and at steps
 which are taken in the order drive resets, NCQ recoveries, bays, lowest drive
 first. A ready drive runs NCQ commands while later bays are still being
 probed. ``cfg_port_disable`` is read only at bring-up.
+
+The sequencer also leaves every chip reset, and so the BIST hold, by raising
+``comreset_req``, because a drive that the reset caught inside a frame never
+returns to SYNC. The request ends when the sequencer sees ``phy_ready``
+(``sata_phy_ready`` through a two-flop synchronizer into the core) fall, so
+that a short OOB cannot start a second COMRESET, or else after one unit. The
+sequencer then waits for ``link_up``. While ``phy_ready`` is low the SATA
+domain is in reset and the request does not reach the ``comreset`` pin, so at
+power-up the PHY runs OOB by itself and gets a COMRESET only if it comes into
+sync within that unit.
 
 Command execution
 ==============================================================================
@@ -423,8 +500,10 @@ USB           ``usb_rst_n_out`` low (bus reset,   USB sides of the pipes and dat
                                                   drive is clean. The registers keep their values.
 Core (chip)   ``rst_n`` pad low                   The flops of all three domains reset, BIST engines
                                                   included, and the registers return to their reset values.
-                                                  The drives are reset by the next bring-up (SControl
-                                                  DET 1 then 0). Outstanding UAS commands get no status.
+                                                  The router asks for COMRESET after release (section
+                                                  `Port bring-up`_), and the next bring-up resets the
+                                                  drives (SControl DET 1 then 0). Outstanding UAS commands
+                                                  get no status.
 BIST hold     ``bist_start`` high                 The functional logic of all three domains is held in
                                                   reset until the next chip reset, while the BIST engines
                                                   run (section `Memory BIST`_).
@@ -435,8 +514,8 @@ domain's reset. No port accepts a transfer while the logic behind it, on
 either side of a crossing, is in reset. The chip outputs to the USB macro are
 flops that reset low, ``usb_cmd_ready`` also needs the command FIFO up and
 ``cmd_accept`` high, and the SATA link sends ALIGN in reset. Inside the chip a
-crossing stops accepting within 3 to 4 cycles of the far reset, and what it
-accepted in that window is dropped.
+crossing stops accepting on the third clock edge after the far reset, and
+what it accepted until then is dropped.
 
 SATA reset
 ------------------------------------------------------------------------------
@@ -454,13 +533,12 @@ USB reset
 ------------------------------------------------------------------------------
 
 A USB reset cannot abort an NCQ command inside a drive, so the bridge resets
-the drives instead. When ``usb_up`` falls, ``bridge_clean`` falls and
-``tx_abort`` rises. The link ends an open host Data FIS with SYNC and drains
-the rest of it, and drains further Data FISes without sending them. Every
-drive whose tags are in use becomes a target, all its current tags are doomed,
-and it gets a drive reset (section `Drive reset`_). When no target has a reset
-pending or a doomed tag left, ``bridge_clean`` rises and ``tx_abort`` falls.
-The next USB reset is recognized only after ``usb_up`` has been high again.
+the drives instead. When ``usb_up`` falls, ``bridge_clean`` falls and every
+drive whose tags are in use becomes a target. A target's ``tx_abort`` rises,
+all its current tags are doomed, and it gets a drive reset (section `Drive
+reset`_). When no target has a reset pending or a doomed tag left,
+``bridge_clean`` rises and the targets' ``tx_abort`` falls. The next USB reset
+is recognized only after ``usb_up`` has been high again.
 
 Error recovery
 ==============================================================================
@@ -510,9 +588,11 @@ command is issued to the drive and no flush is pending, and ``sb_discard[d]``
 then falls. Commands still in the issue order are not ended. They are issued
 after the reset, except doomed ones, which are freed silently at the head.
 
-Under a drive reset started by a task function, ``tx_abort`` is not raised. A
-host Data FIS of a discarded context that is in progress is filled with zero
-dwords and sent before the SRST.
+``tx_abort[d]`` follows ``sb_discard[d]``, at most one core cycle behind it,
+for every drive reset whatever its cause. The link ends an
+open host Data FIS to d with SYNC and drains the rest of it, the mover's zero
+fill included, so the fill never reaches the drive. Further host Data FISes to
+d are drained unsent. Router FISes, the SRST among them, are not affected.
 
 Task management
 ==============================================================================
@@ -765,18 +845,19 @@ Memory BIST
 
 ``bist_start`` (registered beside its pad) sets ``bist_hold``, which holds the
 functional logic of all three domains in reset until the next chip reset, so
-BIST never meets traffic. The controller in the core domain tests the 15
-macro ports one after another, each through its BIST port on its own
-functional clock, with a March C- sequence (w0; r0 w1 up; r1 w0 up; r0 w1
-down; r1 w0 down; r0) at full width on the registered read data. Controller
-and engines talk by toggle handshakes through synchronizers. The engines and
+BIST never meets traffic. The controller in the core domain starts one engine
+per clock domain, all three together, and each engine tests its macro ports
+one after another through their BIST ports on its own functional clock, with
+a March C- sequence (w0; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0) at
+full width on the registered read data. The start level and each engine's
+done and fail levels cross through synchronizers. The engines and
 their handshakes reset only from the chip reset, so a PHY without a link or a
 host never stops BIST. ``bist_done`` rises at the end and ``bist_fail`` with
 it if any port failed. Both stay until chip reset.
 
-The ports by engine, and the planned test time at one operation per cycle
-(10 operations per word), are given below. The BIST controller and engines are
-not yet in the RTL.
+The ports by engine, and the test time at one operation per cycle (10
+operations per word), are given below. The engines run together, so the core
+engine sets the total.
 
 ======  =========================================================  ===========  ============
 Engine  Ports                                                      Words        Time
@@ -785,7 +866,7 @@ core    5 buffers, 2 tag table macros, rxq B, txq A, dinq A,       4,608        
         doutq B
 sata    rxq A, txq B                                               1,024        137 us
 usb     dinq B, doutq A                                            512          41 us
-total                                                                           about 570 us
+total                                                                           about 390 us
 ======  =========================================================  ===========  ============
 
 The BIST run is simulated at speed with all three clocks on the final netlist.
@@ -803,15 +884,16 @@ FIS that arrives while one is open is not measured, and a measurement is
 dropped on a setup miss, an offset fault or a link loss. The timer starts only
 when the router's receive reader is idle, so a contended latency reads short.
 
-The targets are given below.
+The targets and the figures measured under ``signoff run --only
+lock,design,bench`` are given below.
 
 =====================  ===========  ============  =============================================  ==================
 Figure                 Bench run    Target        Method                                         Measured
 =====================  ===========  ============  =============================================  ==================
-``read_mbps``          workload     at least 255  payload on the data-in pipe per microsecond    not yet measured
+``read_mbps``          workload     at least 255  payload on the data-in pipe per microsecond    282 MB/s
                                     MB/s          over the steady window (10% to 90% of the
                                                   bytes), five drives streaming reads
-``dma_setup_cycles``   write        at most 10    largest DMA_LATENCY over six phase steps of    not yet measured
+``dma_setup_cycles``   write        at most 10    largest DMA_LATENCY over six phase steps of    6 core cycles
                                     core cycles   the SATA clock against core_clk, drive 4,
                                                   register cleared by a write before each step
 =====================  ===========  ============  =============================================  ==================
