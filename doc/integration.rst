@@ -140,8 +140,8 @@ strap[3]      polarity of ``led_drive[4:0]`` and ``led_host``
 
 The LED pads are 16 mA outputs. ``led_drive[n]`` shows every FIS to or from
 port n except host Data FISes, and ``led_host`` every IU on the command pipe.
-The pad register block sets the pulse stretch and the sense of ``strap[3]``
-and is not yet in the RTL, so both are still to be stated here.
+Each LED stays lit for about 17 ms after the last activity. With
+``strap[3]`` set the LEDs are active low and light during a chip reset.
 
 Test pins
 ==============================================================================

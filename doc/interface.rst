@@ -47,9 +47,9 @@ Port                 Dir  Width  Clock       Timing and function                
 ``bist_fail``        out  1      async       high with ``bist_done`` if a port failed            low
 ``strap[3:0]``       in   4      static      ``strap[2:0]`` bays fitted (0 none, 1 to 5, 6 and
                                              7 mean 5), ``strap[3]`` LED polarity
-``led_drive[4:0]``   out  5      async       activity of drive n: every FIS to or from port n    off
+``led_drive[4:0]``   out  5      async       activity of drive n: every FIS to or from port n    low
                                              except host Data FISes
-``led_host``         out  1      async       activity of the host: every IU on the command pipe  off
+``led_host``         out  1      async       activity of the host: every IU on the command pipe  low
 ===================  ===  =====  ==========  ==================================================  =====================
 
 The analog pads (``usb_ssrx_p``, ``usb_ssrx_n``, ``usb_sstx_p``,
@@ -58,9 +58,10 @@ The analog pads (``usb_ssrx_p``, ``usb_ssrx_n``, ``usb_sstx_p``,
 ``sata_rx_n``, ``sata_tx_p``, ``sata_tx_n``, ``sata_rext``,
 ``sata_refclk_p``, ``sata_refclk_n``, ``sata_avdd[1:0]``,
 ``sata_avss[1:0]``) are wired from the macro pins straight to their pads and
-have no timing. The straps are sampled at every bring-up. The LED stretch and
-the sense of ``strap[3]`` are set by the pad register block, which is not yet
-in the RTL.
+have no timing. The straps are sampled at every bring-up. An LED stays lit
+for 30 to 31 periods of 65,536 core cycles (16.7 to 17.2 ms) after the last
+activity. With ``strap[3]`` set the LED pads are active low, so they light
+while the chip is in reset, because the pad registers reset low.
 
 USB macro interface
 ==============================================================================
@@ -686,7 +687,7 @@ Port group                      USB reset                           SATA reset  
 ``sata_tx_*``                   link running; open host Data FIS    ALIGN                               ALIGN
                                 ended with SYNC
 ``sata_comreset``               unaffected                          low                                 low; COMRESET after release
-``led_drive``, ``led_host``     activity continues (drive resets)   off until bring-up                  off
+``led_drive``, ``led_host``     activity continues (drive resets)   off until bring-up                  low (chip reset), off (BIST)
 ``bist_done``, ``bist_fail``    unaffected                          unaffected                          low (chip reset), running (BIST)
 ==============================  ==================================  ==================================  =================================
 
