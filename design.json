@@ -86,12 +86,14 @@
       "+test=write",
       "+test=enum",
       "+test=fis",
+      "+test=contexts",
       "+test=reset_sata",
       "+test=reset_usb",
       "+test=reset_core",
       "+test=media",
       "+test=bist",
-      "+test=abort"
+      "+test=abort",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

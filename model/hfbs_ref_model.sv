@@ -29,6 +29,7 @@ module hfbs_ref_model;
   longint      medium_lba[DRIVES];
   bit          crc_window[DRIVES];
   bit          write_error_window[DRIVES];
+  bit          full_window[DRIVES];
   bit          unsettled[DRIVES];
 
   // Outcome counts per drive, keyed by sense key and ASC
@@ -49,6 +50,7 @@ module hfbs_ref_model;
       medium_lba[d] = -1;
       crc_window[d] = 1'b0;
       write_error_window[d] = 1'b0;
+      full_window[d] = 1'b0;
       unsettled[d] = 1'b0;
     end
   end
@@ -95,6 +97,10 @@ module hfbs_ref_model;
         shadow[word_key(command.lun, command.lba + b, i)] = word;
       end
     end
+  endfunction
+
+  function automatic bit block_known(int drive, longint lba);
+    return !unknown.exists(block_key(drive, lba));
   endfunction
 
   function automatic void forget_write(host_command command);
@@ -144,6 +150,12 @@ module hfbs_ref_model;
 
   function automatic outcome_t invalid_field();
     return check_condition(8'h05, 8'h24, 8'h00);
+  endfunction
+
+  function automatic outcome_t task_set_full();
+    outcome_t outcome = '{default: 0};
+    outcome.status = STATUS_TASK_SET_FULL;
+    return outcome;
   endfunction
 
   function automatic void allow(host_command command, outcome_t outcome);
@@ -237,6 +249,8 @@ module hfbs_ref_model;
     end else begin
       allow(command, good(1'b0));
     end
+    if (full_window[d] && command.kind != KIND_FLUSH)
+      allow(command, task_set_full());
     if (retry_window[d] || medium_window[d] || crc_window[d] || write_error_window[d] || unsettled[d])
       allow(command, retry());
     if (unsettled[d])
@@ -496,7 +510,8 @@ module hfbs_ref_model;
     end
 
     if (command.lun >= 0 && command.lun < DRIVES && !command.status.response) begin
-      int code = command.status.sense_given ? (int'(command.status.sense_key) << 8) | int'(command.status.asc) : 0;
+      int code = command.status.sense_given ? (int'(command.status.sense_key) << 8) | int'(command.status.asc)
+                                            : int'(command.status.status) << 16;
       if (command.kind == KIND_READ || command.kind == KIND_WRITE || command.kind == KIND_FLUSH)
         outcome_count[command.lun][code]++;
     end
@@ -536,6 +551,12 @@ module hfbs_ref_model;
 
   function automatic int unsigned count_of(int drive, byte key, byte asc);
     int code = (int'(key) << 8) | int'(asc);
+    return outcome_count[drive].exists(code) ? outcome_count[drive][code] : 0;
+  endfunction
+
+  // Block commands of a drive that ended with a status and no sense data
+  function automatic int unsigned status_count(int drive, byte status);
+    int code = int'(status) << 16;
     return outcome_count[drive].exists(code) ? outcome_count[drive][code] : 0;
   endfunction
 

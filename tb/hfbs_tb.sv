@@ -93,6 +93,7 @@ module hfbs_tb;
     void'($value$plusargs("sata_phase_ps=%d", sata_phase_ps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    sata_dev_pkg::trace_frames = $test$plusargs("sata_trace");
     void'($urandom(seed));
   end
 
@@ -171,6 +172,7 @@ module hfbs_tb;
       sata_dev_pkg::auto_activate[d] = 1'b1;
       sata_dev_pkg::queue_depth[d] = 32;
       sata_dev_pkg::order_seed[d] = seed + d;
+      sata_dev_pkg::highest_tag_first[d] = 1'b0;
       sata_dev_pkg::medium_error_lba[d] = -1;
       sata_dev_pkg::crc_bad_nth[d] = 0;
       sata_dev_pkg::r_err_nth[d] = 0;
@@ -238,6 +240,10 @@ module hfbs_tb;
       u_host.submit(command);
     end
   end
+
+  function automatic void note(string text);
+    $display("[%0t] %s", $time, text);
+  endfunction
 
   task automatic usb_cycles(int count);
     repeat (count) @(posedge usb_clk);
@@ -355,7 +361,7 @@ module hfbs_tb;
       read_register(REG_STATUS, value, 1'b0);
       if ((value & 32'h001F_1F01) == wanted)
         break;
-      #(2us);
+      #(1us);
     end while ($realtime < limit);
     if ((value & 32'h001F_1F01) != wanted)
       fail($sformatf("bring-up: STATUS %08h after %0.0f us, expected %08h", value, limit_us, wanted));
@@ -398,6 +404,7 @@ module hfbs_tb;
       command.dropped = 1'b1;
       u_host.outstanding.delete(command.tag);
       u_host.completed.push_back(command);
+      u_host.finished++;
     end
   endfunction
 
@@ -414,7 +421,7 @@ module hfbs_tb;
 
   // Sequential reads, a few outstanding per drive
   task automatic stream_reads(bit [4:0] drives, int reads_per_drive, int blocks, int depth, longint base_lba,
-                              real limit_us, int stop_drive = -1, host_command stop_command = null);
+                              real limit_us);
     // One flat list: a queue per drive in an array lost elements in the
     // simulator used.
     int issued[DRIVES];
@@ -422,38 +429,80 @@ module hfbs_tb;
     host_command live[$];
     host_command kept[$];
     realtime limit = $realtime + limit_us * 1us;
-    bit busy;
+    int unsigned seen;
+    bit busy = 1'b1;
 
     foreach (issued[d])
       issued[d] = 0;
+
+    // The list is rebuilt only when some command has ended. Copying it in
+    // every USB cycle was one of the larger costs of the bench.
+    seen = u_host.finished - 1;
     do begin
-      busy = 1'b0;
-      kept.delete();
-      foreach (open[d])
-        open[d] = 0;
-      foreach (live[i])
-        if (!live[i].done && !live[i].dropped) begin
-          kept.push_back(live[i]);
-          open[live[i].lun]++;
+      if (u_host.finished != seen) begin
+        seen = u_host.finished;
+        busy = 1'b0;
+        kept.delete();
+        foreach (open[d])
+          open[d] = 0;
+        foreach (live[i])
+          if (!live[i].done && !live[i].dropped) begin
+            kept.push_back(live[i]);
+            open[live[i].lun]++;
+          end
+        live = kept;
+        for (int d = 0; d < DRIVES; d++) begin
+          if (!drives[d])
+            continue;
+          while (open[d] < depth && issued[d] < reads_per_drive) begin
+            host_command command = u_host.make_read(d, new_tag(), base_lba + longint'(issued[d]) * blocks, blocks, issued[d][0]);
+            issue(command);
+            live.push_back(command);
+            open[d]++;
+            issued[d]++;
+          end
+          if (open[d] != 0 || issued[d] < reads_per_drive)
+            busy = 1'b1;
         end
-      live = kept;
-      for (int d = 0; d < DRIVES; d++) begin
-        if (!drives[d])
-          continue;
-        while (open[d] < depth && issued[d] < reads_per_drive) begin
-          host_command command = u_host.make_read(d, new_tag(), base_lba + longint'(issued[d]) * blocks, blocks, issued[d][0]);
-          issue(command);
-          live.push_back(command);
-          open[d]++;
-          issued[d]++;
-        end
-        if (open[d] != 0 || issued[d] < reads_per_drive)
-          busy = 1'b1;
       end
       @(posedge usb_clk);
     end while (busy && $realtime < limit);
     if (busy)
       fail($sformatf("reads not finished within %0.0f us", limit_us));
+  endtask
+
+  // One read to every drive at once
+  task automatic read_each_drive(longint lba, int blocks);
+    for (int d = 0; d < DRIVES; d++)
+      issue(u_host.make_read(d, new_tag(), lba, blocks));
+    wait_idle(300.0);
+  endtask
+
+  // Media of the device model against the reference model's copy
+  function automatic void check_media(int lun, longint lba, int blocks, string what);
+    for (int b = 0; b < blocks; b++) begin
+      if (!u_ref.block_known(lun, lba + b))
+        continue;
+      for (int i = 0; i < 128; i++) begin
+        bit [31:0] stored = sata_dev_pkg::read_word(lun, lba + b, i);
+        bit [31:0] expected = u_ref.media_word(lun, lba + b, i);
+        if (stored != expected) begin
+          fail($sformatf("%s: drive %0d block %0d dword %0d holds %08h, expected %08h", what, lun, lba + b, i, stored, expected));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // A write, then its blocks checked in the device model or read back
+  task automatic write_and_check(int lun, longint lba, int blocks, int write_seed, bit read_back = 1'b0,
+                                 real limit_us = 400.0);
+    host_command write = u_host.make_write(lun, new_tag(), lba, blocks, write_seed);
+    run(write, limit_us);
+    if (read_back)
+      run(u_host.make_read(lun, new_tag(), lba, blocks), limit_us);
+    else
+      check_media(lun, lba, blocks, write.name);
   endtask
 
   // ==========================================================================
@@ -479,18 +528,20 @@ module hfbs_tb;
   end
 
   task automatic test_workload();
-    int reads = 8;
+    int reads = 3;
+    int depth = 2;
     int blocks = 16;
     longint unsigned total;
     int mbps;
 
     void'($value$plusargs("reads=%d", reads));
+    void'($value$plusargs("depth=%d", depth));
     start_chip();
 
     total = longint'(DRIVES) * reads * blocks * 512;
     low_mark = u_host.din_bytes + total / 10;
     high_mark = u_host.din_bytes + total * 9 / 10;
-    stream_reads(5'h1F, reads, blocks, 4, 64, 5000.0);
+    stream_reads(5'h1F, reads, blocks, depth, 64, 2000.0);
     wait_idle(500.0);
 
     if (high_time == 0) begin
@@ -514,14 +565,6 @@ module hfbs_tb;
   // Run: write
   // ==========================================================================
 
-  task automatic write_and_check(int lun, longint lba, int blocks, int write_seed, real limit_us = 600.0);
-    host_command write = u_host.make_write(lun, new_tag(), lba, blocks, write_seed);
-    host_command read;
-    run(write, limit_us);
-    read = u_host.make_read(lun, new_tag(), lba, blocks);
-    run(read, limit_us);
-  endtask
-
   task automatic test_write();
     int fis_before;
     int fis_count;
@@ -538,21 +581,24 @@ module hfbs_tb;
     chip_reset();
     wait_bring_up(5'h1F);
 
-    // 64 KiB with auto-activate set (drive 4) and clear (drive 3)
+    // 24 KiB with auto-activate set (drive 4) and clear (drive 3)
+    note("multi-FIS writes");
     for (int lun = 4; lun >= 3; lun--) begin
       fis_before = sata_host_data_fis(lun);
-      write_and_check(lun, 4096, 128, 10 + lun);
+      write_and_check(lun, 4096, 48, 10 + lun);
       fis_count = sata_host_data_fis(lun) - fis_before;
-      if (fis_count != 8)
-        fail($sformatf("64 KiB write to drive %0d (auto-activate %0b) took %0d host Data FISes, expected 8", lun, sata_dev_pkg::auto_activate[lun], fis_count));
+      if (fis_count != 3)
+        fail($sformatf("24 KiB write to drive %0d (auto-activate %0b) took %0d host Data FISes, expected 3", lun, sata_dev_pkg::auto_activate[lun], fis_count));
     end
 
     // DMA Setup latency, drive 4 alone, over SATA clock phases
+    // Odd steps take two host Data FISes, so DMA Activate is measured too.
+    note("DMA Setup latency");
     for (int phase = 0; phase < phases; phase++) begin
       sata_stretch_ns = sata_period_ns * (phase + 1) / (phases + 1);
       usb_cycles(4);
       write_register(REG_DMA_LATENCY, 32'h0);
-      write_and_check(4, 8192 + 64 * phase, 16 + 16 * (phase % 2), 20 + phase);
+      write_and_check(4, 8192 + 64 * phase, phase % 2 == 0 ? 4 : 17, 20 + phase);
       read_register(REG_DMA_LATENCY, value, 1'b0);
       latency = value[7:0];
       $display("DMA Setup latency, phase step %0d: %0d core cycles", phase, latency);
@@ -565,40 +611,21 @@ module hfbs_tb;
     if (worst > 10)
       fail($sformatf("DMA Setup latency %0d core cycles, above the ceiling of 10", worst));
 
-    // two writes and a read on one drive, in the drive's own order
-    for (int round = 0; round < 3; round++) begin
-      host_command first = u_host.make_write(1, new_tag(), 20000 + 512 * round, 32, 40 + round);
-      host_command second = u_host.make_write(1, new_tag(), 20100 + 512 * round, 16, 50 + round);
-      host_command read = u_host.make_read(1, new_tag(), 20200 + 512 * round, 16);
-      sata_dev_pkg::order_seed[1] = seed * 7 + round;
-      if (round == 1) begin
-        issue(read);
-        issue(second);
-        issue(first);
-      end else begin
-        issue(first);
-        issue(second);
-        issue(read);
-      end
-      wait_idle(800.0);
-      run(u_host.make_read(1, new_tag(), 20000 + 512 * round, 32));
-      run(u_host.make_read(1, new_tag(), 20100 + 512 * round, 16));
-    end
-
     // SYNCHRONIZE CACHE behind outstanding NCQ writes
+    note("flush behind writes");
     batch.delete();
     for (int i = 0; i < 3; i++) begin
-      host_command write = u_host.make_write(2, new_tag(), 30000 + 64 * i, 32, 60 + i);
+      host_command write = u_host.make_write(2, new_tag(), 30000 + 64 * i, 4, 60 + i);
       issue(write);
       batch.push_back(write);
     end
     flush = u_host.make_sync_cache(2, new_tag());
     issue(flush);
     for (int i = 3; i < 5; i++) begin
-      host_command write = u_host.make_write(2, new_tag(), 30000 + 64 * i, 32, 60 + i);
+      host_command write = u_host.make_write(2, new_tag(), 30000 + 64 * i, 4, 60 + i);
       issue(write);
     end
-    wait_idle(1500.0);
+    wait_idle(800.0);
     last_write_done = 0;
     foreach (batch[i])
       if (batch[i].done_at > last_write_done)
@@ -606,7 +633,8 @@ module hfbs_tb;
     if (flush.done && flush.done_at < last_write_done)
       fail("SYNCHRONIZE CACHE ended before the writes issued ahead of it");
     for (int i = 0; i < 5; i++)
-      run(u_host.make_read(2, new_tag(), 30000 + 64 * i, 32));
+      check_media(2, 30000 + 64 * i, 4, "write around SYNCHRONIZE CACHE");
+    run(u_host.make_read(2, new_tag(), 30000 + 64 * 4, 4));
   endtask
 
   // ==========================================================================
@@ -627,6 +655,7 @@ module hfbs_tb;
     wait_bring_up(5'h1F);
 
     // host enumeration
+    note("host enumeration");
     for (int lun = 0; lun < DRIVES; lun++)
       run(u_host.make_inquiry(lun, new_tag(), 36));
     run(u_host.make_report_luns(0, new_tag(), 256));
@@ -640,6 +669,7 @@ module hfbs_tb;
       run(u_host.make_read(lun, new_tag(), 1000 + lun, 4, 1'b1));
 
     // remaining discovery commands and edge cases
+    note("discovery edge cases");
     run(u_host.make_inquiry(2, new_tag(), 20));
     run(u_host.make_inquiry(1, new_tag(), 255, 1'b1));
     run(u_host.make_report_luns(0, new_tag(), 16));
@@ -658,6 +688,7 @@ module hfbs_tb;
     run(u_host.make_read(2, new_tag(), 0, 70000, 1'b1));
 
     // configuration registers
+    note("configuration IUs");
     run(u_host.make_config_read(0, new_tag(), REG_ID));
     run(u_host.make_config_read(0, new_tag(), REG_STATUS));
     run(u_host.make_config_read(0, new_tag(), REG_LINK_ERRORS));
@@ -670,6 +701,7 @@ module hfbs_tb;
     write_register(REG_SIG_TIMEOUT, 32'd1000);
 
     // invalid IU and task management answers
+    note("invalid IU and task management answers");
     command = u_host.make_raw(new_tag(), 8'h07, 16);
     run(command);
     command = u_host.make_tmf(0, new_tag(), 8'h80, 16'h7777);
@@ -684,16 +716,17 @@ module hfbs_tb;
     run(command);
 
     // reads with the context limit at 3 and a slow host
+    note("context limit 3, slow host");
     u_host.din_stall_percent = 30;
     u_host.sts_stall_percent = 30;
-    stream_reads(5'h1F, 6, 8, 6, 5000, 2000.0);
+    stream_reads(5'h1F, 4, 2, 4, 5000, 1000.0);
     u_host.din_stall_percent = 0;
     u_host.sts_stall_percent = 0;
     write_register(REG_CONTROL, 32'h0);
   endtask
 
   // ==========================================================================
-  // Run: FIS boundaries, CRC error, interleave, contexts
+  // Run: FIS boundaries, CRC error, interleave
   // ==========================================================================
 
   task automatic test_fis();
@@ -706,46 +739,102 @@ module hfbs_tb;
     chip_reset();
     wait_bring_up(5'h1F);
 
-    // 2048-dword read from drive 0 in Data FISes of 1000 and 1048 dwords
-    for (int i = 0; i < 3; i++)
-      run(u_host.make_read(0, new_tag(), 100 + 16 * i, 16));
+    // reads from drive 0 in Data FISes of 1000 and 1048 dwords, then 512
+    note("split Data FISes");
+    run(u_host.make_read(0, new_tag(), 100, 16));
+    run(u_host.make_read(0, new_tag(), 140, 20));
 
     // data-in alternating between two streams
+    // The drives wait 4 us before serving, so both commands are out before
+    // either data phase starts. A drive that streams at once keeps the link,
+    // because the host yields on every X_RDY collision.
+    note("two streams");
+    sata_dev_pkg::command_delay[0] = 300;
+    sata_dev_pkg::command_delay[2] = 300;
     switches = u_host.din_stream_switches;
-    first = u_host.make_read(0, new_tag(), 400, 64);
-    second = u_host.make_read(2, new_tag(), 400, 64);
+    first = u_host.make_read(0, new_tag(), 400, 32);
+    second = u_host.make_read(2, new_tag(), 400, 32);
     issue(first);
     issue(second);
-    wait_idle(800.0);
+    wait_idle(300.0);
+    sata_dev_pkg::command_delay[0] = 12;
+    sata_dev_pkg::command_delay[2] = 12;
     switches = u_host.din_stream_switches - switches;
     if (switches < 4)
       fail($sformatf("two concurrent reads switched data-in stream only %0d times", switches));
 
     // one device Data FIS with a bad CRC on drive 1
+    note("bad device CRC");
     sata_dev_pkg::crc_bad_nth[1] = 3;
     u_ref.crc_window[1] = 1'b1;
-    stream_reads(5'h02, 6, 16, 3, 600, 1500.0);
+    stream_reads(5'h02, 5, 8, 3, 600, 800.0);
     wait_idle(500.0);
     u_ref.crc_window[1] = 1'b0;
     if (u_ref.count_of(1, 8'h0B, 8'h47) != 1)
       fail($sformatf("bad CRC on drive 1: %0d commands ended 0B/47h, expected 1", u_ref.count_of(1, 8'h0B, 8'h47)));
     u_ref.link_errors = 1;
     run(u_host.make_config_read(0, new_tag(), REG_LINK_ERRORS));
-    run(u_host.make_read(1, new_tag(), 600, 32));
+    run(u_host.make_read(1, new_tag(), 600, 16));
+  endtask
+
+  // ==========================================================================
+  // Run: contexts and tags exhausted
+  // ==========================================================================
+
+  task automatic test_contexts();
+    host_command reads[$];
+    int good;
+    int full;
+
+    sata_defaults();
+    sata_dev_pkg::queue_depth[2] = 2;
+    chip_reset();
+    wait_bring_up(5'h1F);
 
     // more commands to one drive than it has live contexts
-    for (int i = 0; i < 20; i++)
-      issue(u_host.make_read(3, new_tag(), 7000 + 4 * i, 4));
-    wait_idle(1500.0);
-    write_register(REG_CONTROL, 32'h0000_0002);
+    note("live contexts exhausted");
     for (int i = 0; i < 12; i++)
-      issue(u_host.make_read(3, new_tag(), 8000 + 8 * i, 8));
+      issue(u_host.make_read(3, new_tag(), 7000 + 4 * i, 2));
+    wait_idle(800.0);
+
+    // context limit 2, reads and writes on two drives
+    note("context limit 2");
+    write_register(REG_CONTROL, 32'h0000_0002);
+    for (int i = 0; i < 8; i++)
+      issue(u_host.make_read(3, new_tag(), 8000 + 4 * i, 4));
     for (int i = 0; i < 4; i++)
-      issue(u_host.make_write(4, new_tag(), 8000 + 8 * i, 8, 70 + i));
-    wait_idle(1500.0);
+      issue(u_host.make_write(4, new_tag(), 8000 + 8 * i, 4, 70 + i));
+    wait_idle(800.0);
     write_register(REG_CONTROL, 32'h0);
     for (int i = 0; i < 4; i++)
-      run(u_host.make_read(4, new_tag(), 8000 + 8 * i, 8));
+      check_media(4, 8000 + 8 * i, 4, "write at context limit 2");
+    run(u_host.make_read(4, new_tag(), 8000, 4));
+
+    // more commands than free NCQ tags: drive 2 reports a queue depth of 2
+    note("NCQ tags exhausted");
+    u_ref.full_window[2] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      host_command read = u_host.make_read(2, new_tag(), 9000 + 8 * i, 8);
+      issue(read);
+      reads.push_back(read);
+    end
+    issue(u_host.make_read(1, new_tag(), 9000, 8));
+    wait_idle(800.0);
+    u_ref.full_window[2] = 1'b0;
+    good = 0;
+    full = 0;
+    foreach (reads[i])
+      if (reads[i].done && reads[i].status.status == STATUS_GOOD)
+        good++;
+      else if (reads[i].done && reads[i].status.status == STATUS_TASK_SET_FULL)
+        full++;
+    $display("drive 2 at depth 2: %0d reads GOOD, %0d TASK SET FULL", good, full);
+    if (full == 0)
+      fail("eight reads to a drive of queue depth 2 met no TASK SET FULL");
+    if (good < 2)
+      fail($sformatf("eight reads to a drive of queue depth 2: only %0d ended GOOD", good));
+    for (int i = 0; i < 2; i++)
+      run(u_host.make_read(2, new_tag(), 9100 + 8 * i, 8));
   endtask
 
   // ==========================================================================
@@ -753,18 +842,20 @@ module hfbs_tb;
   // ==========================================================================
 
   task automatic sata_reset_in_traffic(bit [4:0] present_after);
+    host_command early;
     host_command after;
-    host_command write = u_host.make_write(1, new_tag(), 50000, 64, 80);
+    host_command write = u_host.make_write(1, new_tag(), 50000, 16, 80);
     longint unsigned mark;
 
     issue(write);
-    mark = u_host.din_bytes + 16384;
+    mark = u_host.din_bytes + 4096;
     fork
-      stream_reads(5'h1D, 4, 16, 3, 40000, 3000.0);
+      stream_reads(5'h1D, 3, 8, 3, 40000, 1500.0);
       begin
-        wait_din(mark, 1000.0);
+        wait_din(mark, 500.0);
 
         // link loss in mid-traffic
+        note("link loss");
         allow_reset_outcomes();
         expect_down();
         sata_dev_pkg::link_enable = 1'b0;
@@ -772,16 +863,20 @@ module hfbs_tb;
         allow_reset_outcomes();
         sata_dev_pkg::link_enable = 1'b1;
 
-        // access in the first cycle after the link returns
+        // an access while the PHY is still down, and one in the first
+        // cycle after it is ready
         @(posedge usb_clk);
-        after = u_host.make_read(0, new_tag(), 60000, 8);
+        early = u_host.make_read(0, new_tag(), 60000, 8);
+        issue(early);
+        wait (sata_dev_pkg::phy_ready);
+        @(posedge usb_clk);
+        after = u_host.make_read(2, new_tag(), 60000, 8);
         issue(after);
       end
     join
-    wait_idle(500.0);
+    wait_idle(300.0);
     wait_bring_up(present_after);
-    for (int d = 0; d < DRIVES; d++)
-      run(u_host.make_read(d, new_tag(), 61000, 16));
+    read_each_drive(61000, 4);
   endtask
 
   task automatic test_reset_sata();
@@ -789,6 +884,7 @@ module hfbs_tb;
     sata_reset_in_traffic(5'h1F);
 
     // port disable takes effect at the next bring-up
+    note("port 4 disabled");
     write_register(REG_CONTROL, 32'h0000_1000);
     sata_reset_in_traffic(5'h0F);
     run(u_host.make_read(4, new_tag(), 0, 1));
@@ -797,7 +893,7 @@ module hfbs_tb;
     sata_link_loss(2.0);
     expect_down();
     wait_bring_up(5'h1F);
-    write_and_check(1, 50000, 64, 81);
+    write_and_check(1, 50000, 16, 81, 1'b1);
   endtask
 
   // ==========================================================================
@@ -822,41 +918,43 @@ module hfbs_tb;
     longint unsigned mark;
 
     start_chip();
-    write_register(REG_SIG_TIMEOUT, 32'd16);
 
-    // reset during a host Data FIS of a 64 KiB write
-    write = u_host.make_write(1, new_tag(), 9000, 128, 90);
+    // Two units keep the signature timeout below 20 us
+    write_register(REG_SIG_TIMEOUT, 32'd2);
+
+    // reset during a host Data FIS of a 16 KiB write
+    note("USB reset during a host Data FIS");
+    write = u_host.make_write(1, new_tag(), 9000, 32, 90);
     issue(write);
     for (int d = 0; d < DRIVES; d++)
       if (d != 1)
-        issue(u_host.make_read(d, new_tag(), 9000, 64));
+        issue(u_host.make_read(d, new_tag(), 9000, 8));
     mark = u_host.dout_words + 1024;
-    wait_dout(mark, 500.0);
+    wait_dout(mark, 300.0);
     usb_reset_pulse(2.0);
 
     // access in the first cycle after the reset ends
-    after = u_host.make_read(1, new_tag(), 12000, 16);
+    after = u_host.make_read(1, new_tag(), 12000, 8);
     issue(after);
-    wait_done(after, 800.0);
+    wait_done(after, 400.0);
     wait_idle(200.0);
-    for (int d = 0; d < DRIVES; d++)
-      run(u_host.make_read(d, new_tag(), 13000, 16));
-    write_and_check(1, 9000, 128, 91);
+    read_each_drive(13000, 4);
+    write_and_check(1, 9000, 16, 91);
 
     // a drive that never returns its signature after SRST
+    note("missing signature");
     sata_dev_pkg::no_signature[2] = 1'b1;
-    long_read = u_host.make_read(2, new_tag(), 14000, 128);
+    long_read = u_host.make_read(2, new_tag(), 14000, 16);
     issue(long_read);
-    issue(u_host.make_read(0, new_tag(), 14000, 64));
-    issue(u_host.make_read(3, new_tag(), 14000, 64));
-    wait_data(long_read, 4, 500.0);
+    issue(u_host.make_read(0, new_tag(), 14000, 8));
+    issue(u_host.make_read(3, new_tag(), 14000, 8));
+    wait_data(long_read, 4, 300.0);
     usb_reset_pulse(1.0);
-    after = u_host.make_read(0, new_tag(), 15000, 16);
+    after = u_host.make_read(0, new_tag(), 15000, 8);
     issue(after);
-    wait_done(after, 1000.0);
-    wait_bring_up(5'h1B, 600.0);
-    for (int d = 0; d < DRIVES; d++)
-      run(u_host.make_read(d, new_tag(), 16000, 16));
+    wait_done(after, 400.0);
+    wait_bring_up(5'h1B, 300.0);
+    read_each_drive(16000, 4);
     run(u_host.make_report_luns(0, new_tag(), 64));
     run(u_host.make_test_unit_ready(2, new_tag()));
   endtask
@@ -871,14 +969,15 @@ module hfbs_tb;
     longint unsigned mark;
 
     start_chip();
-    issue(u_host.make_write(3, new_tag(), 17000, 64, 95));
+    issue(u_host.make_write(3, new_tag(), 17000, 16, 95));
     for (int d = 0; d < DRIVES; d++)
       if (d != 3)
-        issue(u_host.make_read(d, new_tag(), 17000, 64));
-    mark = u_host.din_bytes + 16384;
-    wait_din(mark, 1000.0);
+        issue(u_host.make_read(d, new_tag(), 17000, 16));
+    mark = u_host.din_bytes + 8192;
+    wait_din(mark, 300.0);
 
     // chip reset in mid-traffic; the macro stays out of reset
+    note("chip reset in traffic");
     allow_drop_all();
     rst_n = 1'b0;
     usb_cycles(3);
@@ -895,13 +994,12 @@ module hfbs_tb;
     after = u_host.make_read(0, new_tag(), 18000, 8);
     issue(after);
     wait_done(id, 100.0);
-    wait_done(after, 400.0);
-    wait_bring_up(5'h1F);
+    wait_done(after, 300.0);
+    wait_bring_up(5'h1F, 300.0);
     run(u_host.make_config_read(0, new_tag(), REG_SIG_TIMEOUT));
     run(u_host.make_config_read(0, new_tag(), REG_LINK_ERRORS));
-    for (int d = 0; d < DRIVES; d++)
-      run(u_host.make_read(d, new_tag(), 18000, 16));
-    write_and_check(3, 17000, 64, 96);
+    read_each_drive(18000, 4);
+    write_and_check(3, 17000, 16, 96, 1'b1);
   endtask
 
   // ==========================================================================
@@ -927,25 +1025,25 @@ module hfbs_tb;
   endfunction
 
   task automatic test_media();
-    longint bad_lba = 2000 + 16 * 3 + 5;
+    longint bad_lba = 2000 + 4 * 2 + 1;
     realtime phase_start;
     realtime failed_at;
-    host_command recovery;
     int failed_writes;
     host_command writes[$];
 
     start_chip();
 
     // medium error on drive 2 with every drive streaming
+    note("medium error");
     sata_dev_pkg::medium_error_lba[2] = bad_lba;
     u_ref.medium_window[2] = 1'b1;
     u_ref.medium_lba[2] = bad_lba;
     phase_start = $realtime;
     fork
-      stream_reads(5'h1B, 10, 16, 3, 2000, 3000.0);
-      stream_reads(5'h04, 8, 16, 4, 2000, 3000.0);
+      stream_reads(5'h1B, 4, 4, 3, 2000, 1000.0);
+      stream_reads(5'h04, 5, 4, 4, 2000, 1000.0);
     join
-    wait_idle(500.0);
+    wait_idle(300.0);
     u_ref.medium_window[2] = 1'b0;
     if (u_ref.count_of(2, 8'h03, 8'h11) != 1)
       fail($sformatf("medium error on drive 2: %0d commands ended 03/11h, expected 1", u_ref.count_of(2, 8'h03, 8'h11)));
@@ -954,25 +1052,25 @@ module hfbs_tb;
       fail("medium error on drive 2 was not reported");
     else if (others_done_between(failed_at - 60us, failed_at + 60us) < 2)
       fail("other drives completed fewer than 2 commands within 60 us of the medium error");
-    recovery = u_host.make_read(2, new_tag(), 2000, 48);
-    run(recovery, 400.0);
-    run(u_host.make_read(2, new_tag(), 2000 + 16 * 4, 32));
+    run(u_host.make_read(2, new_tag(), 2000, 8), 300.0);
+    run(u_host.make_read(2, new_tag(), 2000 + 4 * 3, 4));
 
     // R_ERR on a host Data FIS of drive 2, other drives streaming
+    note("R_ERR on a host Data FIS");
     sata_dev_pkg::medium_error_lba[2] = -1;
     sata_dev_pkg::r_err_nth[2] = 2;
     u_ref.write_error_window[2] = 1'b1;
     phase_start = $realtime;
     fork
-      stream_reads(5'h1B, 6, 16, 3, 3000, 3000.0);
+      stream_reads(5'h1B, 3, 4, 3, 3000, 1000.0);
       for (int i = 0; i < 4; i++) begin
-        host_command write = u_host.make_write(2, new_tag(), 3000 + 32 * i, 32, 100 + i);
+        host_command write = u_host.make_write(2, new_tag(), 3000 + 32 * i, 4, 100 + i);
         issue(write);
         writes.push_back(write);
         #(2us);
       end
     join
-    wait_idle(800.0);
+    wait_idle(500.0);
     u_ref.write_error_window[2] = 1'b0;
     failed_writes = 0;
     foreach (writes[i])
@@ -984,7 +1082,7 @@ module hfbs_tb;
     if (failed_at != 0 && others_done_between(failed_at - 60us, failed_at + 60us) < 2)
       fail("other drives completed fewer than 2 commands within 60 us of the R_ERR failure");
     foreach (writes[i])
-      write_and_check(2, writes[i].lba, writes[i].blocks, 110 + i);
+      write_and_check(2, writes[i].lba, writes[i].blocks, 110 + i, i == 0);
   endtask
 
   // ==========================================================================
@@ -996,20 +1094,21 @@ module hfbs_tb;
 
     start_chip();
     for (int d = 0; d < DRIVES; d++)
-      issue(u_host.make_read(d, new_tag(), 500, 64));
-    wait_din(8192, 1000.0);
+      issue(u_host.make_read(d, new_tag(), 500, 16));
+    wait_din(2048, 300.0);
 
     // BIST start in traffic holds every functional domain in reset
+    note("BIST start");
     allow_drop_all();
     bist_start = 1'b1;
     usb_cycles(6);
     u_host.drop_all();
     bist_hold_seen = 1'b1;
-    limit = $realtime + 3000us;
+    limit = $realtime + 1000us;
     while (!bist_done && $realtime < limit)
       @(posedge core_clk);
     if (!bist_done)
-      fail("bist_done not raised within 3000 us");
+      fail("bist_done not raised within 1000 us");
     else if (bist_fail)
       fail("bist_fail raised");
     else
@@ -1026,9 +1125,8 @@ module hfbs_tb;
     usb_cycles(8);
     if (bist_done || bist_fail)
       fail("bist_done or bist_fail still high after chip reset");
-    wait_bring_up(5'h1F);
-    for (int d = 0; d < DRIVES; d++)
-      run(u_host.make_read(d, new_tag(), 500, 16));
+    wait_bring_up(5'h1F, 300.0);
+    read_each_drive(500, 4);
   endtask
 
   // ==========================================================================
@@ -1047,14 +1145,15 @@ module hfbs_tb;
     start_chip();
 
     // ABORT TASK of a long read on drive 0
-    victim = u_host.make_read(0, new_tag(), 21000, 256);
+    note("ABORT TASK");
+    victim = u_host.make_read(0, new_tag(), 21000, 32);
     victim_tag = victim.tag;
-    sibling = u_host.make_read(0, new_tag(), 22000, 64);
+    sibling = u_host.make_read(0, new_tag(), 22000, 16);
     sibling.extra.push_back(u_ref.retry());
     issue(victim);
     issue(sibling);
-    issue(u_host.make_read(1, new_tag(), 21000, 64));
-    wait_data(victim, 1024, 500.0);
+    issue(u_host.make_read(1, new_tag(), 21000, 16));
+    wait_data(victim, 1024, 300.0);
 
     query = u_host.make_tmf(0, new_tag(), 8'h80, victim_tag);
     query.forced.push_back(u_ref.response(8'h08));
@@ -1062,7 +1161,7 @@ module hfbs_tb;
 
     abort = u_host.make_tmf(0, new_tag(), 8'h01, victim_tag);
     issue(abort);
-    wait_done(abort, 800.0);
+    wait_done(abort, 400.0);
     if (abort.done) begin
       forget(victim);
       if (victim.done && victim.status.status == STATUS_GOOD)
@@ -1070,60 +1169,163 @@ module hfbs_tb;
     end
 
     // nothing more on the aborted tag, then the tag on another drive
-    usb_cycles(1000);
-    reuse = u_host.make_read(2, victim_tag, 21000, 64);
+    usb_cycles(200);
+    reuse = u_host.make_read(2, victim_tag, 21000, 4);
     issue(reuse);
-    wait_idle(800.0);
+    wait_idle(300.0);
 
     query = u_host.make_tmf(0, new_tag(), 8'h80, victim_tag);
     run(query);
 
     // LOGICAL UNIT RESET with commands outstanding on drive 3
+    note("LOGICAL UNIT RESET");
     batch.delete();
     for (int i = 0; i < 4; i++) begin
-      host_command read = u_host.make_read(3, new_tag(), 23000 + 64 * i, 64);
+      host_command read = u_host.make_read(3, new_tag(), 23000 + 64 * i, 8);
       issue(read);
       batch.push_back(read);
     end
-    issue(u_host.make_read(4, new_tag(), 23000, 64));
-    wait_data(batch[0], 512, 500.0);
+    issue(u_host.make_read(4, new_tag(), 23000, 8));
+    wait_data(batch[0], 512, 300.0);
     abort = u_host.make_tmf(3, new_tag(), 8'h08, 16'h0);
     issue(abort);
-    wait_done(abort, 800.0);
+    wait_done(abort, 400.0);
     if (abort.done)
       forget_lun(3);
-    usb_cycles(500);
-    wait_idle(500.0);
+    usb_cycles(200);
+    wait_idle(300.0);
     for (int i = 0; i < 4; i++)
-      run(u_host.make_read(3, new_tag(), 23000 + 64 * i, 64));
+      issue(u_host.make_read(3, new_tag(), 23000 + 64 * i, 4));
+    wait_idle(300.0);
 
     // I_T NEXUS RESET with every drive busy
+    note("I_T NEXUS RESET");
     batch.delete();
     for (int d = 0; d < DRIVES; d++) begin
-      host_command read = u_host.make_read(d, new_tag(), 24000, 64);
+      host_command read = u_host.make_read(d, new_tag(), 24000, 8);
       issue(read);
       batch.push_back(read);
     end
-    wait_data(batch[4], 512, 500.0);
+    wait_data(batch[4], 512, 300.0);
     abort = u_host.make_tmf(0, new_tag(), 8'h10, 16'h0);
     issue(abort);
-    wait_done(abort, 1500.0);
+    wait_done(abort, 600.0);
     if (abort.done)
       for (int d = 0; d < DRIVES; d++)
         forget_lun(d);
-    usb_cycles(500);
-    for (int d = 0; d < DRIVES; d++)
-      run(u_host.make_read(d, new_tag(), 24000, 16));
+    usb_cycles(200);
+    read_each_drive(24000, 4);
+  endtask
+
+  // ==========================================================================
+  // Run: protocol model counterexamples
+  // ==========================================================================
+
+  // Two writes and a read on one drive, served highest tag first, so the drive
+  // asks for the second write while the first one's data sits in its slice.
+  task automatic shared_slice_case(int lun, int write_seed);
+    host_command first = u_host.make_write(lun, new_tag(), 40000, 8, write_seed);
+    host_command second = u_host.make_write(lun, new_tag(), 40100, 4, write_seed + 1);
+    host_command read = u_host.make_read(lun, new_tag(), 40200, 4);
+    int prefetched = -1;
+
+    sata_dev_pkg::highest_tag_first[lun] = 1'b1;
+    sata_dev_pkg::command_delay[lun] = 300;
+    issue(first);
+    issue(second);
+    issue(read);
+    while (!second.done && !second.dropped && first.dout_bytes == 0)
+      @(posedge usb_clk);
+    while (!second.done && !second.dropped)
+      @(posedge usb_clk);
+    prefetched = first.dout_bytes;
+    wait_idle(300.0);
+    sata_dev_pkg::highest_tag_first[lun] = 1'b0;
+    sata_dev_pkg::command_delay[lun] = 12;
+
+    // the case is reached only if the drive served the first write last
+    // and its data was already requested by then
+    if (first.done && second.done && first.done_at <= second.done_at)
+      fail($sformatf("drive %0d served the first write before the second; slice case not reached", lun));
+    if (prefetched == 0)
+      fail($sformatf("drive %0d: no data-out for the first write before the second ended; slice case not reached", lun));
+    $display("drive %0d: %0d bytes of the first write requested before the second ended", lun, prefetched);
+    check_media(lun, 40000, 8, first.name);
+    check_media(lun, 40100, 4, second.name);
+  endtask
+
+  task automatic test_protocol();
+    host_command victim;
+    host_command abort;
+    host_command next;
+    host_command failing;
+
+    sata_defaults();
+    sata_dev_pkg::auto_activate[3] = 1'b0;
+    chip_reset();
+    wait_bring_up(5'h1F);
+
+    // slice per live context: auto-activate set (drive 1) and clear (drive 3)
+    note("two writes and a read in the drive's order");
+    shared_slice_case(1, 40);
+    shared_slice_case(3, 50);
+
+    // A single context per drive makes the next command reuse the context
+    // of the failed one, and a stalled data-in pipe keeps its words in the
+    // staging buffer when it fails.
+    write_register(REG_CONTROL, 32'h0000_0001);
+    u_host.din_stall_percent = 70;
+
+    note("ABORT TASK, next read in the same context");
+    victim = u_host.make_read(0, new_tag(), 26000, 32);
+    issue(victim);
+    wait_data(victim, 512, 300.0);
+    abort = u_host.make_tmf(0, new_tag(), 8'h01, victim.tag);
+    issue(abort);
+    wait_done(abort, 400.0);
+    if (abort.done)
+      forget(victim);
+    next = u_host.make_read(0, new_tag(), 27000, 8);
+    issue(next);
+    wait_idle(400.0);
+
+    note("bad device CRC, next read in the same context");
+    sata_dev_pkg::crc_bad_nth[4] = 1;
+    failing = u_host.make_read(4, new_tag(), 28000, 8);
+    failing.extra.push_back(u_ref.check_condition(8'h0B, 8'h47, 8'h00));
+    issue(failing);
+    next = u_host.make_read(4, new_tag(), 29000, 4);
+    issue(next);
+    wait_idle(400.0);
+    if (!(failing.done && failing.status.status == STATUS_CHECK))
+      fail("read with a bad device CRC on drive 4 did not end with CHECK CONDITION");
+
+    u_host.din_stall_percent = 0;
+    write_register(REG_CONTROL, 32'h0);
+    read_each_drive(29500, 4);
   endtask
 
   // ==========================================================================
   // Sequence, watchdog and verdict
   // ==========================================================================
 
+  // Each run's limit is about three times its length, so a hang under a
+  // mutant costs little simulation.
+  function automatic int watchdog_default(string name);
+    case (name)
+      "bist":       return 2500;
+      "reset_sata": return 2500;
+      "reset_usb":  return 2500;
+      "media":      return 2500;
+      "abort":      return 2500;
+      default:      return 2000;
+    endcase
+  endfunction
+
   initial begin
     int limit_us;
     #(1ps);
-    limit_us = watchdog_us != 0 ? watchdog_us : 20000;
+    limit_us = watchdog_us != 0 ? watchdog_us : watchdog_default(test_name);
     #(limit_us * 1us);
     $display("BENCH FAIL watchdog: %s still running after %0d us", test_name, limit_us);
     $finish;
@@ -1139,17 +1341,19 @@ module hfbs_tb;
       "write":      test_write();
       "enum":       test_enum();
       "fis":        test_fis();
+      "contexts":   test_contexts();
       "reset_sata": test_reset_sata();
       "reset_usb":  test_reset_usb();
       "reset_core": test_reset_core();
       "media":      test_media();
       "bist":       test_bist();
       "abort":      test_abort();
+      "protocol":   test_protocol();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     // every command answered and checked
-    wait_idle(500.0);
+    wait_idle(300.0);
     usb_cycles(20);
     if (u_ref.checked != u_host.history.size())
       fail($sformatf("%0d commands issued, %0d checked", u_host.history.size(), u_ref.checked));

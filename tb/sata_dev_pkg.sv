@@ -63,7 +63,7 @@ package sata_dev_pkg;
   // feedback taps of x^16 + x^15 + x^13 + x^4 + 1 (A011h), and output bit n
   // of the dword is the bit shifted out in step n. scrambler_next gives the
   // state for the following dword.
-  function automatic bit [31:0] scrambler_word(bit [15:0] state);
+  function automatic bit [31:0] scrambler_word_serial(bit [15:0] state);
     bit [31:0] word;
     for (int n = 0; n < 32; n++) begin
       word[n] = state[15];
@@ -72,14 +72,14 @@ package sata_dev_pkg;
     return word;
   endfunction
 
-  function automatic bit [15:0] scrambler_next(bit [15:0] state);
+  function automatic bit [15:0] scrambler_next_serial(bit [15:0] state);
     for (int n = 0; n < 32; n++)
       state = state[15] ? {state[14:0], 1'b0} ^ 16'hA011 : {state[14:0], 1'b0};
     return state;
   endfunction
 
   // CRC-32 over one dword, bit 31 first, no reflection
-  function automatic bit [31:0] crc_word(bit [31:0] crc, bit [31:0] data);
+  function automatic bit [31:0] crc_word_serial(bit [31:0] crc, bit [31:0] data);
     for (int n = 31; n >= 0; n--) begin
       bit feedback = crc[31] ^ data[n];
       crc = {crc[30:0], 1'b0};
@@ -87,6 +87,39 @@ package sata_dev_pkg;
         crc ^= 32'h04C1_1DB7;
     end
     return crc;
+  endfunction
+
+  // Byte tables
+  // Scrambler and CRC are linear, so each is the XOR of one table entry per
+  // input byte. The bit-serial forms above fill the tables once, which keeps
+  // 64 LFSR steps and 32 CRC steps per dword out of every link cycle.
+  bit [31:0] scrambler_word_table[2][256];
+  bit [15:0] scrambler_next_table[2][256];
+  bit [31:0] crc_table[4][256];
+
+  function automatic void build_tables();
+    for (int v = 0; v < 256; v++) begin
+      for (int b = 0; b < 2; b++) begin
+        scrambler_word_table[b][v] = scrambler_word_serial(16'(v) << (8 * b));
+        scrambler_next_table[b][v] = scrambler_next_serial(16'(v) << (8 * b));
+      end
+      for (int b = 0; b < 4; b++)
+        crc_table[b][v] = crc_word_serial(32'(v) << (8 * b), 32'h0);
+    end
+  endfunction
+
+  function automatic bit [31:0] scrambler_word(bit [15:0] state);
+    return scrambler_word_table[0][state[7:0]] ^ scrambler_word_table[1][state[15:8]];
+  endfunction
+
+  function automatic bit [15:0] scrambler_next(bit [15:0] state);
+    return scrambler_next_table[0][state[7:0]] ^ scrambler_next_table[1][state[15:8]];
+  endfunction
+
+  // The data dword enters the CRC register before the 32 shifts
+  function automatic bit [31:0] crc_word(bit [31:0] crc, bit [31:0] data);
+    bit [31:0] x = crc ^ data;
+    return crc_table[0][x[7:0]] ^ crc_table[1][x[15:8]] ^ crc_table[2][x[23:16]] ^ crc_table[3][x[31:24]];
   endfunction
 
   // ==========================================================================
@@ -103,9 +136,10 @@ package sata_dev_pkg;
   int unsigned queue_depth[DRIVES] = '{default: 32};
   longint      capacity_blocks[DRIVES] = '{64'd1953525168, 64'd3907029168, 64'd7814037168, 64'd976773168, 64'd11721045168};
   int unsigned order_seed[DRIVES] = '{1, 2, 3, 4, 5};
-  int unsigned signature_delay[DRIVES] = '{default: 150};
+  int unsigned signature_delay[DRIVES] = '{default: 16};
   int unsigned command_delay[DRIVES] = '{default: 12};
   int unsigned data_fis_split[DRIVES] = '{default: 0};
+  bit          highest_tag_first[DRIVES] = '{default: 1'b0};
 
   // per drive error injection
   longint      medium_error_lba[DRIVES] = '{default: -1};
@@ -126,6 +160,7 @@ package sata_dev_pkg;
   int unsigned link_seed = 1;
 
   // checks
+  bit          trace_frames = 1'b0;
   int unsigned abandon_frames = 400;
   int unsigned sdb_merge_percent = 25;
 
@@ -155,9 +190,10 @@ package sata_dev_pkg;
       queue_depth[d] = 32;
       capacity_blocks[d] = DEFAULT_CAPACITY[d];
       order_seed[d] = d + 1;
-      signature_delay[d] = 150;
+      signature_delay[d] = 16;
       command_delay[d] = 12;
       data_fis_split[d] = 0;
+      highest_tag_first[d] = 1'b0;
       medium_error_lba[d] = -1;
       crc_bad_nth[d] = 0;
       r_err_nth[d] = 0;

@@ -505,7 +505,7 @@ module sata_device;
 
     case (command)
       ATA_IDENTIFY:
-        respond_later(d, R_IDENTIFY, 40);
+        respond_later(d, R_IDENTIFY, 8);
       ATA_READ_LOG_EXT:
         if (log_10h && count == 16'd1) begin
           respond_later(d, R_LOG, 20);
@@ -884,7 +884,7 @@ module sata_device;
     for (int t = 0; t < 32; t++)
       count += queued[d][t];
     order_rng[d] = xorshift(order_rng[d]);
-    pick = int'(order_rng[d] % count);
+    pick = highest_tag_first[d] ? count - 1 : int'(order_rng[d] % count);
     for (int t = 0; t < 32 && tag < 0; t++)
       if (queued[d][t]) begin
         if (pick == 0)
@@ -1140,6 +1140,9 @@ module sata_device;
 
   function automatic void tx_finish(bit ok);
     frames_sent++;
+    if (trace_frames)
+      $display("[%0t] sata_device: port %0d sent FIS %02h of %0d dwords, %s", $time,
+               tx_source == PM_SOURCE ? PM_PORT : tx_source, outbox[tx_source][0][7:0], outbox_len[tx_source], ok ? "R_OK" : "refused");
     frame_done(tx_source, ok);
     frame_tick();
   endfunction
@@ -1156,6 +1159,8 @@ module sata_device;
       return;
     end
     received = rx_frame.pop_back();
+    if (trace_frames)
+      $display("[%0t] sata_device: port %0d received FIS %02h of %0d dwords", $time, rx_frame[0][11:8], rx_frame[0][7:0], rx_frame.size());
     foreach (rx_frame[i])
       crc = crc_word(crc, rx_frame[i]);
     if (crc != received) begin
@@ -1391,6 +1396,7 @@ module sata_device;
   // ==========================================================================
 
   initial begin
+    build_tables();
     for (int s = 0; s < SOURCES; s++) begin
       outbox_full[s] = 1'b0;
       outbox_tries[s] = 0;

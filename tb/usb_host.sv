@@ -39,7 +39,9 @@ module usb_host;
   burst_t      bursts[$];
   int          burst_index = 0;
 
-  bit [31:0]   sts_words[$];
+  // status IU being received; one word more than the longest IU
+  bit [31:0]   sts_words[17];
+  int          sts_count = 0;
   bit [15:0]   sts_first_stream;
 
   // last offered words, for the stability checks
@@ -60,6 +62,9 @@ module usb_host;
   bit [15:0]       din_previous_stream = 16'hFFFF;
   int unsigned     dout_requests = 0;
   longint unsigned dout_words = 0;
+
+  // commands ended, with status or dropped
+  int unsigned     finished = 0;
 
   // ==========================================================================
   // IU builders
@@ -312,6 +317,7 @@ module usb_host;
       list[i].dropped = 1'b1;
       list[i].done_at = $realtime;
       completed.push_back(list[i]);
+      finished++;
     end
     outstanding.delete();
     send_queue.delete();
@@ -319,7 +325,7 @@ module usb_host;
     send_index = 0;
     bursts.delete();
     burst_index = 0;
-    sts_words.delete();
+    sts_count = 0;
     cmd_valid = 1'b0;
     cmd_last = 1'b0;
     dout_valid = 1'b0;
@@ -333,43 +339,43 @@ module usb_host;
   // Status IU parser
   // ==========================================================================
 
-  function automatic byte unsigned word_byte(bit [31:0] words[$], int index);
-    if (index / 4 >= words.size())
+  function automatic byte unsigned word_byte(int index);
+    if (index / 4 >= sts_count)
       return 8'h00;
-    return words[index / 4][8 * (index % 4) +: 8];
+    return sts_words[index / 4][8 * (index % 4) +: 8];
   endfunction
 
-  function automatic void take_status(bit [31:0] words[$], bit [15:0] stream);
+  function automatic void take_status(bit [15:0] stream);
     iu_status_t status;
     host_command command;
-    byte unsigned iu_id = word_byte(words, 0);
+    byte unsigned iu_id = word_byte(0);
     int sense_length;
 
     status = '{default: 0};
-    status.tag = {word_byte(words, 2), word_byte(words, 3)};
-    status.length = 4 * words.size();
+    status.tag = {word_byte(2), word_byte(3)};
+    status.length = 4 * sts_count;
 
     if (status.tag != stream)
       fail($sformatf("status IU tag %0d on stream %0d", status.tag, stream));
 
     if (iu_id == 8'h04) begin
       status.response = 1'b1;
-      status.response_code = word_byte(words, 7);
+      status.response_code = word_byte(7);
       if (status.length != 8)
         fail($sformatf("RESPONSE IU tag %0d is %0d bytes, not 8", status.tag, status.length));
     end else if (iu_id == 8'h03) begin
-      status.status = word_byte(words, 6);
-      sense_length = {word_byte(words, 14), word_byte(words, 15)};
+      status.status = word_byte(6);
+      sense_length = {word_byte(14), word_byte(15)};
       if (sense_length != 0) begin
         status.sense_given = 1'b1;
-        status.sense_key = word_byte(words, 18) & 8'h0F;
-        status.info_valid = word_byte(words, 16)[7];
-        status.info = {word_byte(words, 19), word_byte(words, 20), word_byte(words, 21), word_byte(words, 22)};
-        status.asc = word_byte(words, 28);
-        status.ascq = word_byte(words, 29);
-        status.sense_format_ok = sense_length == 18 && status.length == 36 && (word_byte(words, 16) & 8'h7F) == 8'h70 && word_byte(words, 23) == 8'h0A;
+        status.sense_key = word_byte(18) & 8'h0F;
+        status.info_valid = word_byte(16)[7];
+        status.info = {word_byte(19), word_byte(20), word_byte(21), word_byte(22)};
+        status.asc = word_byte(28);
+        status.ascq = word_byte(29);
+        status.sense_format_ok = sense_length == 18 && status.length == 36 && (word_byte(16) & 8'h7F) == 8'h70 && word_byte(23) == 8'h0A;
         if (!status.sense_format_ok)
-          fail($sformatf("SENSE IU tag %0d: sense length %0d, IU %0d bytes, byte 0 %02h, byte 7 %02h", status.tag, sense_length, status.length, word_byte(words, 16), word_byte(words, 23)));
+          fail($sformatf("SENSE IU tag %0d: sense length %0d, IU %0d bytes, byte 0 %02h, byte 7 %02h", status.tag, sense_length, status.length, word_byte(16), word_byte(23)));
       end else if (status.length != 16) begin
         fail($sformatf("SENSE IU tag %0d without sense is %0d bytes, not 16", status.tag, status.length));
       end
@@ -390,6 +396,7 @@ module usb_host;
     command.done_at = $realtime;
     outstanding.delete(status.tag);
     completed.push_back(command);
+    finished++;
   endfunction
 
   // ==========================================================================
@@ -462,17 +469,18 @@ module usb_host;
 
     // status pipe
     if (sts_taken) begin
-      if (sts_words.size() == 0)
+      if (sts_count == 0)
         sts_first_stream = sts_stream_in;
       else if (sts_stream_in != sts_first_stream)
         fail($sformatf("status IU changes stream from %0d to %0d", sts_first_stream, sts_stream_in));
-      sts_words.push_back(sts_data_in);
+      sts_words[sts_count] = sts_data_in;
+      sts_count++;
       if (sts_last_in) begin
-        take_status(sts_words, sts_first_stream);
-        sts_words.delete();
-      end else if (sts_words.size() > 16) begin
+        take_status(sts_first_stream);
+        sts_count = 0;
+      end else if (sts_count > 16) begin
         fail("status IU longer than 64 bytes");
-        sts_words.delete();
+        sts_count = 0;
       end
     end
     sts_ready = $urandom_range(99) >= sts_stall_percent;
