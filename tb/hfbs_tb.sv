@@ -1055,7 +1055,8 @@ module hfbs_tb;
     run(u_host.make_read(2, new_tag(), 2000, 8), 300.0);
     run(u_host.make_read(2, new_tag(), 2000 + 4 * 3, 4));
 
-    // R_ERR on a host Data FIS of drive 2, other drives streaming
+    // R_ERR on the second host Data FIS of a write to drive 2, after its DMA
+    // Activate, with other drives streaming
     note("R_ERR on a host Data FIS");
     sata_dev_pkg::medium_error_lba[2] = -1;
     sata_dev_pkg::r_err_nth[2] = 2;
@@ -1064,7 +1065,7 @@ module hfbs_tb;
     fork
       stream_reads(5'h1B, 3, 4, 3, 3000, 1000.0);
       for (int i = 0; i < 4; i++) begin
-        host_command write = u_host.make_write(2, new_tag(), 3000 + 32 * i, 4, 100 + i);
+        host_command write = u_host.make_write(2, new_tag(), 3000 + 32 * i, 17, 100 + i);
         issue(write);
         writes.push_back(write);
         #(2us);
@@ -1082,7 +1083,7 @@ module hfbs_tb;
     if (failed_at != 0 && others_done_between(failed_at - 60us, failed_at + 60us) < 2)
       fail("other drives completed fewer than 2 commands within 60 us of the R_ERR failure");
     foreach (writes[i])
-      write_and_check(2, writes[i].lba, writes[i].blocks, 110 + i, i == 0);
+      write_and_check(2, writes[i].lba, 4, 110 + i, i == 0);
   endtask
 
   // ==========================================================================

@@ -156,8 +156,13 @@ package sata_dev_pkg;
   int unsigned rx_hold_per_mille = 2;
   int unsigned rx_hold_cycles = 48;
   int unsigned hold_slack = 32;
-  int unsigned oob_cycles = 60;
   int unsigned link_seed = 1;
+
+  // OOB from a COMRESET (or the return of the cable) to phy_ready, and from
+  // a port start to the drive's link, at the shortest that SATA allows: six
+  // COMRESET bursts of 106.7 ns with gaps of 320 ns, the same for COMINIT,
+  // and six COMWAKE bursts with gaps of 106.7 ns each way, 7.68 us in all.
+  int unsigned oob_cycles = 576;
 
   // checks
   bit          trace_frames = 1'b0;
@@ -180,7 +185,7 @@ package sata_dev_pkg;
     rx_hold_per_mille = 2;
     rx_hold_cycles = 48;
     hold_slack = 32;
-    oob_cycles = 60;
+    oob_cycles = 576;
     link_seed = 1;
     abandon_frames = 400;
     sdb_merge_percent = 25;
