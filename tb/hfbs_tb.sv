@@ -196,12 +196,6 @@ module hfbs_tb;
     return sata_dev_pkg::capacity_blocks[drive];
   endfunction
 
-  task automatic sata_link_loss(real duration_us);
-    sata_dev_pkg::link_enable = 1'b0;
-    #(duration_us * 1us);
-    sata_dev_pkg::link_enable = 1'b1;
-  endtask
-
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -881,7 +875,6 @@ module hfbs_tb;
 
   task automatic test_reset_sata();
     start_chip();
-    sata_reset_in_traffic(5'h1F);
 
     // port disable takes effect at the next bring-up
     note("port 4 disabled");
@@ -889,10 +882,11 @@ module hfbs_tb;
     sata_reset_in_traffic(5'h0F);
     run(u_host.make_read(4, new_tag(), 0, 1));
     run(u_host.make_report_luns(0, new_tag(), 64));
+
+    // and ends at the one after
+    note("port 4 enabled");
     write_register(REG_CONTROL, 32'h0);
-    sata_link_loss(2.0);
-    expect_down();
-    wait_bring_up(5'h1F);
+    sata_reset_in_traffic(5'h1F);
     write_and_check(1, 50000, 16, 81, 1'b1);
   endtask
 
