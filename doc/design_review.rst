@@ -24,9 +24,9 @@ The findings of the first review are given below.
 =====  =========================================  ========  =============================================  ===========================================
 Id     Failing case                               Severity  Fix                                            Covering test or run
 =====  =========================================  ========  =============================================  ===========================================
-DR-1   A 64 KiB write gets one 8 KiB Data FIS,    high      DMA Setup with auto-activate and DMA Activate  bench ``write``: 64 KiB to drive 4
+DR-1   A 64 KiB write gets one 8 KiB Data FIS,    high      DMA Setup with auto-activate and DMA Activate  bench ``write``: 24 KiB to drive 4
        then the drive's DMA Activate goes                   are both grant requests; a host Data FIS is    (auto-activate set) and drive 3 (clear),
-       unanswered and the command hangs.                    at most 8 KiB and each later one waits for     eight host Data FISes each, GOOD
+       unanswered and the command hangs.                    at most 8 KiB and each later one waits for     three host Data FISes each, GOOD
        Without auto-activate the bridge would               DMA Activate.                                  *[run pending]*
        send data unasked.
 DR-2   The 32-bit queues carried no FIS           high      Each SRAM queue has a flop record FIFO with    bench ``fis``: Data FISes of 1000 and 1048
@@ -96,8 +96,8 @@ R2-1   An aborted command stays live in its       high      ABORT TASK resets th
                                                             the SRST.
 R2-2   Prefetched write data fills the drive's    high      A slice per live context; data-out is          model ``fbs_shared_slice``, deadlock found
        staging buffer, and the link deadlocks               requested only up to the slice's free room.    as expected; ``fbs_messages``, no error;
-       when the drive picks another tag.                                                                   bench ``write``: two writes and a read on
-                                                                                                           one drive in the drive's own order
+       when the drive picks another tag.                                                                   bench ``protocol``: two writes and a read
+                                                                                                           on one drive, served highest tag first
                                                                                                            *[run pending]*
 R2-3   SYNCHRONIZE CACHE sends a non-queued       high      Issue to that drive stops, the drive drains,   bench ``write``: SYNCHRONIZE CACHE behind
        FLUSH CACHE EXT while NCQ commands are               FLUSH CACHE EXT goes alone, then issue         three NCQ writes on drive 2, with writes
@@ -105,7 +105,7 @@ R2-3   SYNCHRONIZE CACHE sends a non-queued       high      Issue to that drive 
                                                                                                            non-queued command with NCQ outstanding
                                                                                                            *[run pending]*
 R2-4   USB reset recovery waits forever on a      high      ``tx_abort`` ends the open frame with SYNC     bench ``reset_usb``: reset during a host
-       host Data FIS that will get no more data,            and drains it; a signature timeout disables    Data FIS of a 64 KiB write, then a drive
+       host Data FIS that will get no more data,            and drains it; a signature timeout disables    Data FIS of a 16 KiB write, then a drive
        or on a drive that never returns its                 the port and frees its tags.                   without signature after SRST
        signature.                                                                                          *[run pending]*
 R2-5   A far-side reset clears FIFO flops         high      The far reset crosses as a four-phase          bench ``reset_sata``, ``reset_usb``,
@@ -135,7 +135,7 @@ M-2    The release of the last command arrives    high      The log read waits f
 M-3    After an error SDB a host Data FIS is      high      No further Data FIS to that drive after an     model ``fbs_messages``, no error; bench
        sent to a drive in its error state.                  error SDB.                                     ``media``, R_ERR phase *[run pending]*
 M-4    With one slice shared by a drive's         high      A slice per live context.                      model ``fbs_shared_slice``, deadlock found
-       contexts, the drive picks another tag                                                               as expected; bench ``write``
+       contexts, the drive picks another tag                                                               as expected; bench ``protocol``
        than the one whose data fills the slice,                                                            *[run pending]*
        and the link deadlocks.
 M-5    A context fails while it holds the         medium    It finishes that Data FIS with zero fill and   model ``router_pipeline``, no error; bench
@@ -143,6 +143,8 @@ M-5    A context fails while it holds the         medium    It finishes that Dat
        left short or reads a freed slice.                   grant ends.
 M-6    A failed context is freed while its read   high      A failed context is freed only after every     model ``router_fail_no_drain``, invariant
        words sit in the buffer or the pipeline,             read word of it in the staging buffer or the   fails as expected; ``router_pipeline``, no
-       and they leave on data-in under the next             mover's pipeline has been dropped.             error; bench ``abort`` *[run pending]*
-       command in that context.
+       and they leave on data-in under the next             mover's pipeline has been dropped.             error; bench ``protocol``: a read in the
+       command in that context.                                                                            context of a read failed by ABORT TASK or
+                                                                                                           a bad device CRC, one context per drive
+                                                                                                           *[run pending]*
 =====  =========================================  ========  =============================================  ===========================================

@@ -590,9 +590,11 @@ The models leave out the following, which the testbench covers instead:
   a drive reset, and the latency figure. Its buffer port gives receive writes
   priority over transmit reads, the reverse of the RTL.
 
-Each counterexample is a bench case: the shared-slice deadlock by two writes
-and a read on one drive served in the drive's own order (run ``write``), and
-the undrained failure by tag reuse after ABORT TASK (run ``abort``).
+Each counterexample is a bench case in run ``protocol``: the shared-slice
+deadlock by two writes and a read on one drive served highest tag first, and
+the undrained failure by a read in the context of a read that ABORT TASK or a
+bad device CRC has failed, with one context per drive and a stalled data-in
+pipe.
 
 Floorplan and clocking
 ==============================================================================
@@ -802,9 +804,10 @@ The targets are given below.
 =====================  ===========  ============  =============================================  ==================
 Figure                 Bench run    Target        Method                                         Measured
 =====================  ===========  ============  =============================================  ==================
-``read_mbps``          workload     at least 255  payload on the data-in pipe per microsecond    not yet measured
+``read_mbps``          workload     at least 255  payload on the data-in pipe per microsecond    275 MB/s
                                     MB/s          over the steady window (10% to 90% of the
-                                                  bytes), five drives streaming reads
+                                                  bytes), five drives streaming three 8 KiB
+                                                  reads each, two outstanding
 ``dma_setup_cycles``   write        at most 10    largest DMA_LATENCY over six phase steps of    not yet measured
                                     core cycles   the SATA clock against core_clk, drive 4,
                                                   register cleared by a write before each step

@@ -23,4 +23,5 @@ flow-ci            detailed placement         not timed   not timed  n/a       s
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
-(cell count and LIVE_CONTEXTS), ``flow-base.rst`` (first placement).
+(cell count and LIVE_CONTEXTS), ``flow-base.rst`` (first placement),
+``bench-time.rst`` (bench run time under the sign-off command).

@@ -8,7 +8,7 @@ and runs them as NCQ commands on five SATA drives behind one port multiplier ove
 ![Placed chip, first placement run](runs/layout_place.png)
 
 The design is not signed off. It is at the trial-netlist stage: the full RTL, protocol models,
-documents, constraints and the flow through placement exist; five of the ten bench runs fail on design faults.
+documents, constraints and the flow through placement exist; five of the twelve bench runs fail on design faults.
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ measured it (records in `runs/`).
 | Utilization over the L | 53% | 80.6% on the planned die | flow-ci |
 | PHY quarter kept free, pin edges to the elbow | yes | yes | flow-base |
 | Scan | four balanced chains | 3784, 3781, 3783, 3782 flops (check allows 2 of spread) | flow-ci |
-| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 276 MB/s (bench run built with the bench's own flags) | `+test=workload` |
-| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 17 to 20 over six SATA clock phases (missed) | `+test=write` |
+| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 275 MB/s (sign-off command's build, steady window of 358 us) | `+test=workload` |
+| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 16 to 20 over six SATA clock phases (missed) | `+test=write` |
 | Protocol models | no error, no deadlock | pass; both counterexample variants fail as required | model-protocol |
 | Control outputs known after reset (four-state) | none unknown | pass | `make xcheck` |
 | Sign-off | SIGNOFF PASS | lock and design pass, bench open; `--early` passes sdc, constrained and exceptions | `signoff run --only lock,design,bench`, `--early` on flow-ci |
