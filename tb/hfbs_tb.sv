@@ -1222,17 +1222,14 @@ module hfbs_tb;
     host_command first = u_host.make_write(lun, new_tag(), 40000, 8, write_seed);
     host_command second = u_host.make_write(lun, new_tag(), 40100, 4, write_seed + 1);
     host_command read = u_host.make_read(lun, new_tag(), 40200, 4);
-    int prefetched = -1;
+    int prefetched;
 
     sata_dev_pkg::highest_tag_first[lun] = 1'b1;
     sata_dev_pkg::command_delay[lun] = 300;
     issue(first);
     issue(second);
     issue(read);
-    while (!second.done && !second.dropped && first.dout_bytes == 0)
-      @(posedge usb_clk);
-    while (!second.done && !second.dropped)
-      @(posedge usb_clk);
+    wait_done(second, 300.0);
     prefetched = first.dout_bytes;
     wait_idle(300.0);
     sata_dev_pkg::highest_tag_first[lun] = 1'b0;
