@@ -28,10 +28,10 @@ The findings of the first review are given below.
 =====  =========================================  ========  =============================================  ===========================================
 Id     Failing case                               Severity  Fix                                            Covering test or run
 =====  =========================================  ========  =============================================  ===========================================
-DR-1   A 64 KiB write gets one 8 KiB Data FIS,    high      DMA Setup with auto-activate and DMA Activate  bench ``write``: 64 KiB to drive 4
+DR-1   A 64 KiB write gets one 8 KiB Data FIS,    high      DMA Setup with auto-activate and DMA Activate  bench ``write``: 24 KiB to drive 4
        then the drive's DMA Activate goes                   are both grant requests; a host Data FIS is    (auto-activate set) and drive 3 (clear),
-       unanswered and the command hangs.                    at most 8 KiB and each later one waits for     eight host Data FISes each, GOOD; pass
-       Without auto-activate the bridge would               DMA Activate.
+       unanswered and the command hangs.                    at most 8 KiB and each later one waits for     three host Data FISes each, GOOD
+       Without auto-activate the bridge would               DMA Activate.                                  pass
        send data unasked.
 DR-2   The 32-bit queues carried no FIS           high      Each SRAM queue has a flop record FIFO with    bench ``fis``: Data FISes of 1000 and 1048
        boundary, CRC result, stream or last, so             its own Gray pointers for boundaries,          dwords, one bad device CRC, data-in
@@ -109,17 +109,18 @@ R2-1   An aborted command stays live in its       high      ABORT TASK resets th
                                                             is ended with SYNC before the SRST.
 R2-2   Prefetched write data fills the drive's    high      A slice per live context; data-out is          model ``fbs_shared_slice``, deadlock found
        staging buffer, and the link deadlocks               requested only up to the slice's free room.    as expected; ``fbs_messages``, no error;
-       when the drive picks another tag.                                                                   bench ``write``: two writes and a read on
-                                                                                                           one drive in the drive's own order; pass
+       when the drive picks another tag.                                                                   bench ``protocol``: two writes and a read
+                                                                                                           on one drive, served highest tag first
+                                                                                                           pass
 R2-3   SYNCHRONIZE CACHE sends a non-queued       high      Issue to that drive stops, the drive drains,   bench ``write``: SYNCHRONIZE CACHE behind
        FLUSH CACHE EXT while NCQ commands are               FLUSH CACHE EXT goes alone, then issue         three NCQ writes on drive 2, with writes
        outstanding, which the drive aborts.                 resumes; other drives continue.                queued after it; device model flags a
                                                                                                            non-queued command with NCQ outstanding;
                                                                                                            pass
 R2-4   USB reset recovery waits forever on a      high      ``tx_abort`` ends the open frame with SYNC     bench ``reset_usb``: reset during a host
-       host Data FIS that will get no more data,            and drains it; a signature timeout disables    Data FIS of a 64 KiB write, then a drive
-       or on a drive that never returns its                 the port and frees its tags.                   without signature after SRST; pass
-       signature.
+       host Data FIS that will get no more data,            and drains it; a signature timeout disables    Data FIS of a 16 KiB write, then a drive
+       or on a drive that never returns its                 the port and frees its tags.                   without signature after SRST
+       signature.                                                                                          pass
 R2-5   A far-side reset clears FIFO flops         high      The far reset crosses as a four-phase          bench ``reset_sata``, ``reset_usb``,
        asynchronously while the running side                handshake of synchronized levels; the running  ``reset_core``; pass. Sign-off clock-domain
        samples them.                                        side drops ``up`` and then clears its          crossing check *[run pending]*
@@ -147,14 +148,16 @@ M-2    The release of the last command arrives    high      The log read waits f
 M-3    After an error SDB a host Data FIS is      high      No further Data FIS to that drive after an     model ``fbs_messages``, no error; bench
        sent to a drive in its error state.                  error SDB.                                     ``media``, R_ERR phase; pass
 M-4    With one slice shared by a drive's         high      A slice per live context.                      model ``fbs_shared_slice``, deadlock found
-       contexts, the drive picks another tag                                                               as expected; bench ``write``; pass
-       than the one whose data fills the slice,
+       contexts, the drive picks another tag                                                               as expected; bench ``protocol``
+       than the one whose data fills the slice,                                                            pass
        and the link deadlocks.
 M-5    A context fails while it holds the         medium    It finishes that Data FIS with zero fill and   model ``router_pipeline``, no error; bench
        turnaround grant, and its Data FIS is                no buffer read, and is freed only after the    ``media``, R_ERR phase; pass
        left short or reads a freed slice.                   grant ends.
 M-6    A failed context is freed while its read   high      A failed context is freed only after every     model ``router_fail_no_drain``, invariant
        words sit in the buffer or the pipeline,             read word of it in the staging buffer or the   fails as expected; ``router_pipeline``, no
-       and they leave on data-in under the next             mover's pipeline has been dropped.             error; bench ``abort``; pass
-       command in that context.
+       and they leave on data-in under the next             mover's pipeline has been dropped.             error; bench ``protocol``: a read in the
+       command in that context.                                                                            context of a read failed by ABORT TASK or
+                                                                                                           a bad device CRC, one context per drive
+                                                                                                           pass
 =====  =========================================  ========  =============================================  ===========================================
