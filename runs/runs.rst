@@ -20,8 +20,22 @@ sizing-l4          synthesis                  not timed   not timed  n/a       n
 flow-ci            detailed placement         not timed   not timed  n/a       see log    not run     1.965 mm2 cells, 90,027
                    (LIVE_CONTEXTS 4)                                                                  instances, 80.6% of the L;
                                                                                                       early sign-off PARTIAL, 4 pass
+flow-die3660       detailed placement         -2.71       -101.65    n/a       not run    not run     1.982 mm2 cells, 91,314
+                   (3660 um die)              (core                                                   instances, 53.0% of the L
+                                              -1.23)
+flow-grt1          global route (failed,      -1.21 at    -14.51     614       5          not run     53% of the L; after the
+                   5 overflows)               placement,             hold                             tree and repair -0.342 ns
+                                              -0.80 core             buffers
+flow-full1         detailed route (running    -0.19 at    -0.19      1058      0          see log     1.987 mm2 cells, 91,486
+                   at this record)            placement,             hold                             instances, 53.1% of the L;
+                                              core +0.21;            buffers                          chains 3812/3812/3812/3811
+                                              -0.274
+                                              after tree
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
 (cell count and LIVE_CONTEXTS), ``flow-base.rst`` (first placement),
-``bench-time.rst`` (bench run time under the sign-off command).
+``flow-die3660.rst`` (placements on the 3660 um die, flow-die3660 and
+flow-grt1), ``flow-full1.rst`` (first pass to GDS), ``bench-time.rst`` (bench
+run time under the sign-off command), ``netlist-checks.rst`` (scan shift and
+four-state check on netlists).

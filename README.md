@@ -5,28 +5,34 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Placed chip, first placement run](runs/layout_place.png)
+![Placed chip on the 3660 um die](runs/layout_place.png)
 
-The design is not signed off. It is at the trial-netlist stage: the full RTL, protocol models,
-documents, constraints and the flow through placement exist; five of the twelve bench runs fail on design faults.
+The design is not signed off. The full RTL passes all ten bench runs under the sign-off
+command, and the placed chip meets the core clock and every floorplan target. The first full
+pass to a filled GDS (`make signoff`) is under way and its results are not yet recorded.
 
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with the run that
-measured it (records in `runs/`).
+measured it (records in `runs/`). Slack is at the slow corner in the flow's `func` constraints
+with 5% OCV, ideal clocks at placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 118 MHz, WNS >= -0.42 ns at placement | -2.574 ns (TNS -116.7 ns) | flow-base (earlier RTL, LIVE_CONTEXTS 8) |
-| Placed cells | about 31,000 | 90,027 instances placed at LIVE_CONTEXTS 4 (69,332 logic cells synthesized) | flow-ci, sizing-l4 |
-| Utilization over the L | 53% | 80.6% on the planned die | flow-ci |
-| PHY quarter kept free, pin edges to the elbow | yes | yes | flow-base |
-| Scan | four balanced chains | 3784, 3781, 3783, 3782 flops (check allows 2 of spread) | flow-ci |
-| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 275 MB/s (sign-off command's build, steady window of 358 us) | `+test=workload` |
-| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 16 to 20 over six SATA clock phases (missed) | `+test=write` |
+| Core clock at placement | 118 MHz, core WNS >= -0.42 ns | core_clk +0.21 ns; worst of all groups -0.19 ns (`scan_out[3]` against its 8 ns bound) | flow-full1 at 5826ea0 |
+| Setup after the clock tree and repair | met at sign-off | -0.274 ns, 1058 hold buffers | flow-full1 at 5826ea0 |
+| Global route | no overflow | 0 overflow (5 in flow-grt1, before the macro pin-edge fix) | flow-full1, flow-grt1 |
+| Placed cells | about 31,000 | 91,486 instances placed at LIVE_CONTEXTS 4 (2.9 times the plan) | flow-full1 |
+| Utilization over the L | 53% +/- 3 | 53.1% (1.987 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full1 |
+| PHY quarter kept free, pin edges to the elbow, macro orientations | yes | yes | flow-full1 (floorplan check) |
+| Scan | four balanced chains | 3812, 3812, 3812, 3811 flops | flow-full1 |
+| Spare groups within 200 um of every flop | yes | 137 groups, farthest flop 179.2 um at placement | flow-full1 |
+| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 282 MB/s | `+test=workload` under `signoff run --only bench`, 695a0eb |
+| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 at every one of six SATA clock phase steps | `+test=write`, same run |
+| Bench | all runs pass, under 40 s together | 10 of 10 pass; 92 s together (missed) | same run |
 | Protocol models | no error, no deadlock | pass; both counterexample variants fail as required | model-protocol |
-| Control outputs known after reset (four-state) | none unknown | pass | `make xcheck` |
-| Sign-off | SIGNOFF PASS | lock and design pass, bench open; `--early` passes sdc, constrained and exceptions | `signoff run --only lock,design,bench`, `--early` on flow-ci |
+| Control outputs known after reset (four-state) | none unknown | pass on the RTL core | `make xcheck` |
+| Sign-off | SIGNOFF PASS | lock, design and bench pass; the full run has not finished | `signoff run --only lock,design,bench` |
 
 Open items stand in `signoff/pending`.
 
@@ -43,7 +49,8 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make xcheck` | four-state reset check in Icarus |
 | `make lint` | Verilator lint of the chip |
 | `make views` | regenerates the PHY LEF and Liberty views |
-| `make flow-synth`, `flow-floorplan`, `flow-place` | flow stages |
+| `make signoff` | the flow to the filled GDS, the sign-off command and the project's own checks (hours, outside CI) |
+| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages |
 
 ## Layout of the repository
 
