@@ -13,7 +13,7 @@ covered the plan as revised. The Murphi models of the protocol added findings
 of their own. Each finding below gives the failing case, its severity, the fix
 now in the design (or the reason for none) and the test or run that covers
 it. Bench runs are named by their ``+test`` name, and their results are from
-``signoff run --only lock,design,bench``, under which all ten runs pass. Flow
+``signoff run --only lock,design,bench``, under which all twelve runs pass. Flow
 runs are named as in the run records. A run marked *[run pending]* does not
 exist yet, and its result will be entered here. The pending sign-off checks
 belong to ``make signoff``, which runs the flow to the filled GDS and then the

@@ -892,7 +892,7 @@ lock,design,bench`` are given below.
 =====================  ===========  ============  =============================================  ==================
 Figure                 Bench run    Target        Method                                         Measured
 =====================  ===========  ============  =============================================  ==================
-``read_mbps``          workload     at least 255  payload on the data-in pipe per microsecond    282 MB/s
+``read_mbps``          workload     at least 255  payload on the data-in pipe per microsecond    284 MB/s
                                     MB/s          over the steady window (10% to 90% of the
                                                   bytes), five drives streaming three 8 KiB
                                                   reads each, two outstanding

@@ -7,7 +7,7 @@ and runs them as NCQ commands on five SATA drives behind one port multiplier ove
 
 ![Placed chip on the 3660 um die](runs/layout_place.png)
 
-The design is not signed off. The full RTL passes all ten bench runs under the sign-off
+The design is not signed off. The full RTL passes all twelve bench runs under the sign-off
 command, and the placed chip meets the core clock and every floorplan target. The first full
 pass to a filled GDS (`make signoff`) is under way and its results are not yet recorded.
 
@@ -27,9 +27,9 @@ with 5% OCV, ideal clocks at placement.
 | PHY quarter kept free, pin edges to the elbow, macro orientations | yes | yes | flow-full1 (floorplan check) |
 | Scan | four balanced chains | 3812, 3812, 3812, 3811 flops | flow-full1 |
 | Spare groups within 200 um of every flop | yes | 137 groups, farthest flop 179.2 um at placement | flow-full1 |
-| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 282 MB/s | `+test=workload` under `signoff run --only bench`, 695a0eb |
+| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload` under `signoff run --only lock,design,bench`, 08d7920 |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 at every one of six SATA clock phase steps | `+test=write`, same run |
-| Bench | all runs pass, under 40 s together | 10 of 10 pass; 92 s together (missed) | same run |
+| Bench | all runs pass, under 40 s together | 12 of 12 pass; 33.4 s together | same run |
 | Protocol models | no error, no deadlock | pass; both counterexample variants fail as required | model-protocol |
 | Control outputs known after reset (four-state) | none unknown | pass on the RTL core | `make xcheck` |
 | Sign-off | SIGNOFF PASS | lock, design and bench pass; the full run has not finished | `signoff run --only lock,design,bench` |
