@@ -210,6 +210,67 @@ foreach unit $units {
   incr length [llength $members]
 }
 
+# ---------------------------------------------------------------- chain pads
+# Each chain takes the scan pad pair nearest to its flops: of every way to
+# pair the four chains with the four pad pairs, the one with the least total
+# distance from a chain's centroid to its scan output pad.
+proc ::hfbs_permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [::hfbs_permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
+set centroids {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set members [dict get $chain_members $chain]
+  foreach inst $members {
+    lassign [::hfbs_centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend centroids [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+set pad_points {}
+for {set pair 0} {$pair < $chains} {incr pair} {
+  set pad [$block findInst u_pad_scan_out_$pair]
+  if {$pad eq "NULL"} {
+    utl::error FLW 969 "after_global_place.tcl: scan output pad $pair is missing"
+  }
+  lappend pad_points [::hfbs_centre $pad]
+}
+set pairs {}
+set best_order {}
+set best_total 0.0
+for {set pair 0} {$pair < $chains} {incr pair} {
+  lappend pairs $pair
+}
+foreach order [::hfbs_permutations $pairs] {
+  set total 0.0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [lindex $centroids $chain] cx cy
+    lassign [lindex $pad_points [lindex $order $chain]] px py
+    set total [expr {$total + hypot($cx - $px, $cy - $py)}]
+  }
+  if {$best_order eq "" || $total < $best_total} {
+    set best_order $order
+    set best_total $total
+  }
+}
+set by_pad {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  dict set by_pad [lindex $best_order $chain] [dict get $chain_members $chain]
+}
+set chain_members $by_pad
+
 # ---------------------------------------------------------------- chain ends
 # A scan output shows its chain's last flop in every mode, so each chain ends
 # on a flop with a functional reset, which keeps the pad known after reset.
