@@ -122,9 +122,12 @@ set_false_path -hold -to $slow_outputs
 
 # ---------------------------------------------------------------- PHY status pins
 # The SATA PHY's phy_ready and the USB macro's rst_n_out change with no
-# relation to any clock, and their views give them no timing arc, so no path
-# starts at them and they carry no constraint. Each enters a two-flop
-# synchronizer or a reset synchronizer of its own domain.
+# relation to any clock (their views give them no arc), and each enters a
+# register or a reset synchronizer of its own domain. The bound keeps the
+# wire from the macro pin short. No clock launches them, so there is no hold
+# relation to remove.
+set phy_status [get_pins {u_sata_phy/phy_ready u_usb_macro/rst_n_out}]
+set_max_delay 8.0 -ignore_clock_latency -from $phy_status
 
 # ---------------------------------------------------------------- scan pads
 if {$test_mode_shift} {
