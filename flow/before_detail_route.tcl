@@ -8,10 +8,21 @@
 # pins. The placer fills widest first, so plain fillers only close the
 # remainders of three sites or less, and it needs them to close every gap.
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The plain fillers come out again at once. Antenna repair after routing
+# needs free sites for its diodes, and with every site filled the placer
+# cannot legalize them (DPL-0036); the fill step after routing closes what
+# is left.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_connect
 
 set decaps 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
     incr decaps
   }
