@@ -30,9 +30,13 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" \
 
 # ---------------------------------------------------------------- fill
 # Metal and top-metal fill come from the kit's script. Its Activ and poly
-# step is left out, so Activ and GatPoly density rest on the cells alone.
+# step takes over half an hour on this die, so fill_activ.py draws the same
+# pattern in tiles instead.
 klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd no_activ \
-  -rd output_file="$output" "$work/7_sealed.gds" > "$work/7_fill.log" 2>&1
+  -rd output_file="$work/7_metal_fill.gds" "$work/7_sealed.gds" > "$work/7_fill.log" 2>&1
+
+klayout -n sg13g2 -zz -r "$(dirname "$0")/fill_activ.py" \
+  -rd input="$work/7_metal_fill.gds" -rd output="$output" > "$work/7_fill_activ.log" 2>&1
 
 test -s "$output" || { echo "finish_gds.sh: no $output"; exit 1; }
 echo "finish_gds.sh: wrote $output"
