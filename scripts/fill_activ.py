@@ -68,13 +68,14 @@ DFPAD          = (41, 0)
 PWELL_BLOCK    = (46, 21)
 
 # ---------------------------------------------------------------- black boxes
-# The PHY cells are empty in this GDS, and their licensed layouts are merged
-# later. Lower-left corner and size in um on the die. Nothing is filled in
-# them, so the AFil.g2 and AFil.g3 windows over them are judged here on the
-# empty outline and must be judged again on the merged layout.
+# The PHY cells (u_usb_macro, u_sata_phy) are empty in this GDS, and their
+# licensed layouts are merged later. Lower-left corner and size in um on the
+# die. Nothing is filled in them, so the AFil.g2 and AFil.g3 windows over
+# them are judged here on the empty outline and must be judged again on the
+# merged layout.
 BLACK_BOXES = {
-    "u_usb_macro": (2294.88, 1309.14, 1000.0, 480.0),
-    "u_sata_phy":  (1869.60,  366.66,  520.0, 560.0),
+    "usb_phy_ctrl": (2294.88, 1309.14, 1000.0, 480.0),
+    "sata_phy":     (1869.60,  366.66,  520.0, 560.0),
 }
 
 # ---------------------------------------------------------------- read
@@ -130,11 +131,20 @@ for child in top.each_child_cell():
 margin = dbu_of(max(rules["AFil_c"], rules["AFil_d"], rules["AFil_e"], rules["AFil_i"],
                     rules["GFil_d"], rules["GFil_e"], rules["GFil_f"]))
 
+# A black box placed anywhere but in the table stops the run, because its
+# area would be filled.
+black_box_cells = {layout.cell(name).cell_index(): name for name in BLACK_BOXES if layout.has_cell(name)}
+
 block_set = set(block_cells)
 blocks = db.Region()
 for instance in top.each_inst():
     if instance.cell_index in block_set:
         blocks.insert(instance.bbox())
+    elif instance.cell_index in black_box_cells:
+        name = black_box_cells[instance.cell_index]
+        x, y = BLACK_BOXES[name][:2]
+        if instance.cplx_trans != db.ICplxTrans(dbu_of(x), dbu_of(y)):
+            fail(f"{name} is placed at {instance.dcplx_trans}, not at r0 ({x}, {y})")
 for x, y, width, height in BLACK_BOXES.values():
     blocks.insert(db.Box(dbu_of(x), dbu_of(y), dbu_of(x + width), dbu_of(y + height)))
 blocks = blocks.merged().sized(margin)
