@@ -1,33 +1,40 @@
 # ============================================================================
 # layout_picture.py
-# Picture of a DEF or GDS layout for the run records
+# Picture of a placed or routed chip from its instance boxes
 # ============================================================================
 
-# Usage: klayout -zz -r scripts/layout_picture.py -rd layout=FILE -rd output=PNG [-rd lefs="A.lef B.lef"]
+# Usage: klayout -zz -r scripts/layout_picture.py -rd boxes=BOXES.txt -rd output=PNG
+# The boxes come from scripts/layout_boxes.tcl.
 import klayout.db as db
 import klayout.lay as lay
 
-options = db.LoadLayoutOptions()
-if "lefs" in globals() and lefs:
-    config = options.lefdef_config
-    config.lef_files = lefs.split()
-    config.produce_cell_outlines = True
-    config.cell_outline_layer = "OUTLINE (255/0)"
-    config.read_lef_with_def = False
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("chip")
+kinds = {"die": 1, "core": 2, "cell": 3, "sram": 4, "phy": 5, "pad": 6}
+layers = {kind: layout.layer(number, 0) for kind, number in kinds.items()}
+
+with open(boxes) as handle:
+    for line in handle:
+        kind, x0, y0, x1, y1 = line.split()
+        top.shapes(layers[kind]).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
 
 view = lay.LayoutView()
-view.set_config("background-color", "#000000")
+view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.load_layout(layout, options, True)
-view.set_config("text-visible", "false")
-view.max_hier()
+index = view.create_layout(True)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell_name = "chip"
 
-# Cell outlines only for a DEF; every drawn layer for a GDS
-if "lefs" in globals() and lefs:
-    layer = view.begin_layers()
-    while not layer.at_end():
-        node = layer.current()
-        node.visible = node.source_layer == 255
-        layer.next()
+colours = {"die": 0x404040, "core": 0x808080, "cell": 0x3a7bd5, "sram": 0xe0902a, "phy": 0x2aa04a, "pad": 0x9050c0}
+for kind, number in kinds.items():
+    node = lay.LayerProperties()
+    node.source = f"{number}/0@1"
+    node.fill_color = colours[kind]
+    node.frame_color = colours[kind]
+    node.dither_pattern = 1 if kind in ("die", "core") else 0
+    view.insert_layer(view.end_layers(), node)
+
+view.max_hier()
 view.zoom_fit()
-view.save_image(output, 900, 900)
+view.save_image(output, 800, 800)

@@ -5,7 +5,7 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Placed chip on the 3660 um die](runs/layout_place.png)
+![Placed chip on the 3660 um die: standard cells blue, SRAMs orange, PHY macros green, pads purple (flow-full1)](runs/layout_place.png)
 
 The design is not signed off. The full RTL passes all twelve bench runs under the sign-off
 command, and the placed chip meets the core clock and every floorplan target. The first full
