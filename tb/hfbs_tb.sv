@@ -252,6 +252,14 @@ module hfbs_tb;
     @(posedge usb_clk);
   endtask
 
+  task automatic wait_sent(host_command command, real limit_us);
+    realtime limit = $realtime + limit_us * 1us;
+    while (!command.sent && $realtime < limit)
+      @(posedge usb_clk);
+    if (!command.sent)
+      fail($sformatf("%s: IU not sent within %0.1f us", command.name, limit_us));
+  endtask
+
   task automatic wait_idle(real limit_us);
     realtime limit = $realtime + limit_us * 1us;
     host_command list[$];
@@ -553,6 +561,24 @@ module hfbs_tb;
         fail($sformatf("led_drive[%0d] never changed during traffic", d));
     if (led_host_changes == 0)
       fail("led_host never changed during traffic");
+
+    // one drive alone must still fill the link to the floor
+    note("drive 1 streaming alone");
+    total = longint'(4) * blocks * 512;
+    low_time = 0;
+    high_time = 0;
+    low_mark = u_host.din_bytes + total / 10;
+    high_mark = u_host.din_bytes + total * 9 / 10;
+    stream_reads(5'h02, 4, blocks, depth, 4096, 1000.0);
+    wait_idle(300.0);
+    if (high_time == 0) begin
+      fail("drive 1 alone: steady window not reached");
+    end else begin
+      mbps = int'(real'(high_bytes - low_bytes) / ((high_time - low_time) / 1us));
+      $display("drive 1 alone: %0d MB/s on data-in", mbps);
+      if (mbps < 255)
+        fail($sformatf("drive 1 alone: %0d MB/s on data-in, below the floor of 255", mbps));
+    end
   endtask
 
   // ==========================================================================
@@ -629,6 +655,36 @@ module hfbs_tb;
     for (int i = 0; i < 5; i++)
       check_media(2, 30000 + 64 * i, 4, "write around SYNCHRONIZE CACHE");
     run(u_host.make_read(2, new_tag(), 30000 + 64 * 4, 4));
+
+    // writes in every live slot, data held back
+    // In round n each drive gets n writes and serves the newest tag first,
+    // while the host sends no data-out until the DMA Setups are in. The
+    // grant must wait for the first word in the slice.
+    note("writes in every live slot, data held back");
+    for (int d = 0; d < DRIVES; d++) begin
+      sata_dev_pkg::highest_tag_first[d] = 1'b1;
+      sata_dev_pkg::command_delay[d] = 1500;
+    end
+    for (int count = 1; count <= 4; count++) begin
+      batch.delete();
+      u_host.dout_gap_percent = 100;
+      for (int i = 0; i < count; i++)
+        for (int d = 0; d < DRIVES; d++) begin
+          host_command write = u_host.make_write(d, new_tag(), 32000 + 64 * count + 16 * i, 2, 120 + 8 * d + 2 * count + i);
+          issue(write);
+          batch.push_back(write);
+        end
+      wait_sent(batch[batch.size() - 1], 200.0);
+      #(30us);
+      u_host.dout_gap_percent = 0;
+      wait_idle(400.0);
+      foreach (batch[i])
+        check_media(batch[i].lun, batch[i].lba, 2, batch[i].name);
+    end
+    for (int d = 0; d < DRIVES; d++) begin
+      sata_dev_pkg::highest_tag_first[d] = 1'b0;
+      sata_dev_pkg::command_delay[d] = 12;
+    end
   endtask
 
   // ==========================================================================
@@ -777,6 +833,7 @@ module hfbs_tb;
 
   task automatic test_contexts();
     host_command reads[$];
+    host_command deep[$];
     int good;
     int full;
 
@@ -829,6 +886,26 @@ module hfbs_tb;
       fail($sformatf("eight reads to a drive of queue depth 2: only %0d ended GOOD", good));
     for (int i = 0; i < 2; i++)
       run(u_host.make_read(2, new_tag(), 9100 + 8 * i, 8));
+
+    // 26 commands per drive held in the issue order, so the tag mapper
+    // hands out tags up to 25; the drives serve once all are queued
+    note("NCQ tags above 24");
+    deep.delete();
+    for (int d = 0; d < DRIVES; d++)
+      if (d != 2)
+        sata_dev_pkg::command_delay[d] = 4000;
+    for (int i = 0; i < 26; i++)
+      for (int d = 0; d < DRIVES; d++)
+        if (d != 2) begin
+          host_command read = u_host.make_read(d, new_tag(), 11000 + 2 * i, 1);
+          issue(read);
+          deep.push_back(read);
+        end
+    wait_sent(deep[deep.size() - 1], 200.0);
+    #(5us);
+    for (int d = 0; d < DRIVES; d++)
+      sata_dev_pkg::command_delay[d] = 12;
+    wait_idle(800.0);
   endtask
 
   // ==========================================================================
@@ -1136,13 +1213,19 @@ module hfbs_tb;
     host_command reuse;
     host_command batch[$];
     bit [15:0] victim_tag;
+    bit [15:0] twin_tag;
 
     start_chip();
 
     // ABORT TASK of a long read on drive 0
+    // The victim's UAS tag has bit 9 set and its twin with bit 9 clear is
+    // left unused, so a scan that compares fewer than 16 bits answers wrong.
     note("ABORT TASK");
-    victim = u_host.make_read(0, new_tag(), 21000, 32);
-    victim_tag = victim.tag;
+    do begin
+      twin_tag = new_tag() & ~16'h0200;
+      victim_tag = twin_tag | 16'h0200;
+    end while (u_host.tag_busy(victim_tag) || u_host.tag_busy(twin_tag));
+    victim = u_host.make_read(0, victim_tag, 21000, 32);
     sibling = u_host.make_read(0, new_tag(), 22000, 16);
     sibling.extra.push_back(u_ref.retry());
     issue(victim);
@@ -1153,6 +1236,7 @@ module hfbs_tb;
     query = u_host.make_tmf(0, new_tag(), 8'h80, victim_tag);
     query.forced.push_back(u_ref.response(8'h08));
     run(query);
+    run(u_host.make_tmf(0, new_tag(), 8'h80, twin_tag));
 
     abort = u_host.make_tmf(0, new_tag(), 8'h01, victim_tag);
     issue(abort);
