@@ -369,6 +369,10 @@ module hfbs_tb;
       fail($sformatf("bring-up: STATUS %08h after %0.0f us, expected %08h", value, limit_us, wanted));
     else
       $display("[%0t] bring-up done, STATUS %08h", $time, value);
+    for (int d = 0; d < DRIVES; d++)
+      if (present_mask[d] && sata_dev_pkg::aa_enabled[d] != sata_dev_pkg::auto_activate[d])
+        fail($sformatf("bring-up: drive %0d has auto-activate %0s, but %0s it", d,
+                       sata_dev_pkg::aa_enabled[d] ? "enabled" : "disabled", sata_dev_pkg::auto_activate[d] ? "supports" : "does not support"));
     expect_drives(present_mask);
   endtask
 
@@ -595,6 +599,8 @@ module hfbs_tb;
     host_command batch[$];
     host_command flush;
     realtime last_write_done;
+    realtime limit;
+    int waiting;
 
     sata_defaults();
     sata_dev_pkg::auto_activate[3] = 1'b0;
@@ -675,7 +681,16 @@ module hfbs_tb;
           batch.push_back(write);
         end
       wait_sent(batch[batch.size() - 1], 200.0);
-      #(30us);
+      limit = $realtime + 100us;
+      do begin
+        waiting = 0;
+        for (int d = 0; d < DRIVES; d++)
+          waiting += u_sata.grant_open[d];
+        @(posedge usb_clk);
+      end while (waiting < DRIVES && $realtime < limit);
+      for (int d = 0; d < DRIVES; d++)
+        if (!u_sata.grant_open[d])
+          fail($sformatf("round %0d: drive %0d asked for no data before data-out began; case not reached", count, d));
       u_host.dout_gap_percent = 0;
       wait_idle(400.0);
       foreach (batch[i])
@@ -694,6 +709,7 @@ module hfbs_tb;
   task automatic test_enum();
     bit [31:0] value;
     host_command command;
+    host_command deep[$];
 
     sata_defaults();
     chip_reset();
@@ -773,6 +789,26 @@ module hfbs_tb;
     u_host.din_stall_percent = 0;
     u_host.sts_stall_percent = 0;
     write_register(REG_CONTROL, 32'h0);
+
+    // 26 commands per drive held in the issue order, so the tag mapper
+    // hands out tags up to 25; the drives serve once all are queued
+    note("NCQ tags above 24");
+    for (int d = 0; d < DRIVES; d++)
+      sata_dev_pkg::command_delay[d] = 4000;
+    for (int i = 0; i < 26; i++)
+      for (int d = 0; d < DRIVES; d++) begin
+        host_command read = u_host.make_read(d, new_tag(), 11000 + 2 * i, 1);
+        issue(read);
+        deep.push_back(read);
+      end
+    wait_sent(deep[deep.size() - 1], 200.0);
+    #(5us);
+    for (int d = 0; d < DRIVES; d++)
+      sata_dev_pkg::command_delay[d] = 12;
+    wait_idle(800.0);
+    for (int d = 0; d < DRIVES; d++)
+      if (sata_dev_pkg::highest_ncq_tag[d] < 24)
+        fail($sformatf("drive %0d: highest NCQ tag %0d, below 24; case not reached", d, sata_dev_pkg::highest_ncq_tag[d]));
   endtask
 
   // ==========================================================================
@@ -833,7 +869,6 @@ module hfbs_tb;
 
   task automatic test_contexts();
     host_command reads[$];
-    host_command deep[$];
     int good;
     int full;
 
@@ -886,26 +921,6 @@ module hfbs_tb;
       fail($sformatf("eight reads to a drive of queue depth 2: only %0d ended GOOD", good));
     for (int i = 0; i < 2; i++)
       run(u_host.make_read(2, new_tag(), 9100 + 8 * i, 8));
-
-    // 26 commands per drive held in the issue order, so the tag mapper
-    // hands out tags up to 25; the drives serve once all are queued
-    note("NCQ tags above 24");
-    deep.delete();
-    for (int d = 0; d < DRIVES; d++)
-      if (d != 2)
-        sata_dev_pkg::command_delay[d] = 4000;
-    for (int i = 0; i < 26; i++)
-      for (int d = 0; d < DRIVES; d++)
-        if (d != 2) begin
-          host_command read = u_host.make_read(d, new_tag(), 11000 + 2 * i, 1);
-          issue(read);
-          deep.push_back(read);
-        end
-    wait_sent(deep[deep.size() - 1], 200.0);
-    #(5us);
-    for (int d = 0; d < DRIVES; d++)
-      sata_dev_pkg::command_delay[d] = 12;
-    wait_idle(800.0);
   endtask
 
   // ==========================================================================

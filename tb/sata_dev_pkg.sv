@@ -354,6 +354,7 @@ package sata_dev_pkg;
   // ==========================================================================
 
   int unsigned host_data_fis_count[DRIVES];
+  int unsigned highest_ncq_tag[DRIVES];
   int unsigned device_data_fis_count[DRIVES];
   int unsigned commands_done[DRIVES];
   int unsigned ncq_errors[DRIVES];

@@ -480,6 +480,8 @@ module sata_device;
 
     sactive[d][tag] = 1'b1;
     queued[d][tag] = 1'b1;
+    if (tag > int'(highest_ncq_tag[d]))
+      highest_ncq_tag[d] = tag;
     cmd_write[d][tag] = write;
     cmd_lba[d][tag] = lba;
     cmd_blocks[d][tag] = features == 16'h0 ? 65536 : int'(features);
