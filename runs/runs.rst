@@ -38,4 +38,5 @@ Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
 ``flow-die3660.rst`` (placements on the 3660 um die, flow-die3660 and
 flow-grt1), ``flow-full1.rst`` (first pass to GDS), ``bench-time.rst`` (bench
 run time under the sign-off command), ``netlist-checks.rst`` (scan shift and
-four-state check on netlists).
+four-state check on netlists), ``mutants.rst`` (mutant check and its
+survivors).

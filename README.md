@@ -27,10 +27,10 @@ with 5% OCV, ideal clocks at placement.
 | PHY quarter kept free, pin edges to the elbow, macro orientations | yes | yes | flow-full1 (floorplan check) |
 | Scan | four balanced chains | 3812, 3812, 3812, 3811 flops | flow-full1 |
 | Spare groups within 200 um of every flop | yes | 137 groups, farthest flop 179.2 um at placement | flow-full1 |
-| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload` under `signoff run --only lock,design,bench`, 08d7920 |
+| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload` under `signoff run --only lock,design,bench,mutants`, ebbffb4 |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 at every one of six SATA clock phase steps | `+test=write`, same run |
-| Bench | all runs pass, under 40 s together | 12 of 12 pass; 33.4 s together | same run |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 16 of 30 (missed); the control draw passes | `signoff run --only mutants` in CI, 84b28f4 |
+| Bench | all runs pass, under 40 s together | 12 of 12 pass; 32.4 s together | same run |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 21 of 30 (missed); 16 of 20 in control logic | `signoff run --only lock,design,bench,mutants`, ebbffb4 |
 | Coverage | 90% of lines and of branches | 96.2% of lines, 93.5% of branches | `signoff run --only coverage`, 16b7f79 |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | 78,089 | `signoff run --only size`, 5826ea0 |
 | Protocol models | no error, no deadlock | pass; both counterexample variants fail as required | model-protocol |
