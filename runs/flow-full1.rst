@@ -51,5 +51,11 @@ first attempt failed twice at the edges of the stage:
   placement, which leaves free sites for diodes; the fill step after
   routing closes them.
 
-The second attempt resumed from the global route with that change (commit
-of the filler fix), on the same RTL and placement.
+The second attempt resumed from the global route with that change, on the
+same RTL and placement. The router converged the same way (34,324, 8,364,
+7,518, 285 and 71 violations after the first five passes, none after 49),
+the antenna check found 39 violations and the repair placed 64 diodes, and
+the router then began its incremental pass. That pass, the fill step, the
+final report, the GDS with seal ring and fill, and the sign-off run had not
+finished when this record was written, so no DRC, LVS, IR, antenna or
+extracted timing figure of the routed chip exists yet.

@@ -9,7 +9,8 @@ and runs them as NCQ commands on five SATA drives behind one port multiplier ove
 
 The design is not signed off. The full RTL passes all twelve bench runs under the sign-off
 command, and the placed chip meets the core clock and every floorplan target. The first full
-pass to a filled GDS (`make signoff`) is under way and its results are not yet recorded.
+pass to a filled GDS (run flow-full1) routes the chip to no violation, but its routed database,
+GDS and sign-off run have not been completed, so no layout sign-off figure exists yet.
 
 ## Targets and results
 
