@@ -55,7 +55,8 @@ The second attempt resumed from the global route with that change, on the
 same RTL and placement. The router converged the same way (34,324, 8,364,
 7,518, 285 and 71 violations after the first five passes, none after 49),
 the antenna check found 39 violations and the repair placed 64 diodes, and
-the router then began its incremental pass. That pass, the fill step, the
+the router then began its incremental pass (720 violations at 80% of its
+first iteration when this record was written). That pass, the fill step, the
 final report, the GDS with seal ring and fill, and the sign-off run had not
 finished when this record was written, so no DRC, LVS, IR, antenna or
 extracted timing figure of the routed chip exists yet.
