@@ -71,6 +71,7 @@ signoff: flow-gds flow-views-build
 	scripts/check_pending.sh $(OWN_DIR)/check_floorplan.log floorplan || status=1; \
 	CHECK_ODB=$(FINAL_DIR)/6_final.odb openroad -no_init -exit scripts/check_final.tcl > $(OWN_DIR)/check_final.log 2>&1; \
 	scripts/check_pending.sh $(OWN_DIR)/check_final.log final || status=1; \
+	$(MAKE) --no-print-directory flow-sram-clocks SRAM_CLOCKS_DIR=$(abspath $(OWN_DIR))/sram_clocks || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_DIR)/6_final.v > $(OWN_DIR)/scan_shift.log 2>&1 || status=1; \
 	grep -E '^SCAN (PASS|FAIL)' $(OWN_DIR)/scan_shift.log || echo "scan shift did not finish"; \
 	$(MAKE) --no-print-directory xcheck-netlist NETLIST=$(FINAL_DIR)/6_final.v > $(OWN_DIR)/xcheck_netlist.log 2>&1 || status=1; \

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PHY_VIEWS = views/usb_phy_ctrl.lef views/sata_phy.lef \
             $(foreach m,usb_phy_ctrl sata_phy,$(foreach c,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,views/$(m)_$(c).lib))
 
-.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-check flow-early flow-ci
+.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-check flow-early flow-ci flow-sram-clocks
 
 # ---------------------------------------------------------------- PHY views
 # The flow reads the committed views; a fresh copy under build/ lets sign-off
@@ -73,6 +73,22 @@ flow-check:
 # names that match nothing, exceptions and the limits' budgets
 flow-early:
 	signoff run signoff/hfbs_chip.toml --early $(FLOW_PLACED)
+
+# SRAM clock arrival against the registers and the hold buffers after the
+# tree, one corner a session (design review DR-12). A late SRAM clock passes
+# only while signoff/pending lists it.
+SRAM_CLOCKS_DIR ?= $(FLOW_WORK)/sram_clocks
+
+flow-sram-clocks:
+	mkdir -p $(SRAM_CLOCKS_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/report_sram_clocks.tcl \
+	    REPORT_ODB=4_1_cts.odb REPORT_SDC=4_cts.sdc REPORT_OUT=$(SRAM_CLOCKS_DIR)/$$corner.txt \
+	    RUN_LOG_NAME_STEM=sram_clocks_$$corner run > $(SRAM_CLOCKS_DIR)/$$corner.log 2>&1; \
+	  scripts/check_pending.sh $(SRAM_CLOCKS_DIR)/$$corner.txt sram || status=1; \
+	done; \
+	exit $$status
 
 # CI: flow through placement on a clean checkout, then both checks. A missed
 # floorplan target passes only while its row stands in signoff/pending.
