@@ -65,7 +65,7 @@ OWN_DIR   = $(BUILD)/own
 signoff: flow-gds flow-views-build
 	mkdir -p $(OWN_DIR)
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/hfbs_chip || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hfbs_chip || status=1; \
 	CHECK_ODB=$(FINAL_DIR)/3_place.odb CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan.log 2>&1; \
 	scripts/check_pending.sh $(OWN_DIR)/check_floorplan.log floorplan || status=1; \
