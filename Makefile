@@ -18,7 +18,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: all lint sim model views xcheck ci ci-function ci-flow signoff clean
+.PHONY: all lint sim model views xcheck ci ci-function ci-flow signoff current-density clean
 
 all: lint sim
 
@@ -76,6 +76,15 @@ signoff: flow-gds flow-views-build
 	$(MAKE) --no-print-directory xcheck-netlist NETLIST=$(FINAL_DIR)/6_final.v > $(OWN_DIR)/xcheck_netlist.log 2>&1 || status=1; \
 	grep -E '^XCHECK' $(OWN_DIR)/xcheck_netlist.log || echo "netlist four-state check did not finish"; \
 	exit $$status
+
+# ---------------------------------------------------------------- supply current density, from the sign-off IR run
+FLOW_HOME ?= /opt/orfs/flow
+
+current-density:
+	mkdir -p $(OWN_DIR)
+	set -o pipefail; openroad -python -no_init -exit scripts/check_current_density.py \
+	  --odb $(FINAL_DIR)/6_final.odb --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --limit-pct 70 $(BUILD)/signoff/hfbs_chip/ir/*.current.csv 2>&1 | tee $(OWN_DIR)/current_density.log
 
 clean:
 	rm -rf $(BUILD)/*
