@@ -76,6 +76,8 @@ signoff: flow-gds flow-views-build
 	grep -E '^SCAN (PASS|FAIL)' $(OWN_DIR)/scan_shift.log || echo "scan shift did not finish"; \
 	$(MAKE) --no-print-directory xcheck-netlist NETLIST=$(FINAL_DIR)/6_final.v > $(OWN_DIR)/xcheck_netlist.log 2>&1 || status=1; \
 	grep -E '^XCHECK' $(OWN_DIR)/xcheck_netlist.log || echo "netlist four-state check did not finish"; \
+	$(MAKE) --no-print-directory current-density > /dev/null 2>&1; \
+	scripts/check_pending.sh $(OWN_DIR)/current_density.log current || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- supply current density, from the sign-off IR run

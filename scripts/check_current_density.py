@@ -429,6 +429,12 @@ def main():
     summary = (f"worst {use:.2f} % of the DC limit on {worst_net} {worst_layer} at "
                f"({x:.3f}, {y:.3f}), limit {args.limit_pct:g} %, {len(unjudged)} unjudged, "
                f"{time.time() - start:.0f} s")
+    # One line per failing layer, keyed for the pending list
+    for net_name, layer, (count, layer_use, x, y) in results:
+        if layer_use >= args.limit_pct:
+            print(f"FAIL: density over the limit on {net_name} {layer}, {layer_use:.2f} % at ({x:.3f}, {y:.3f})")
+    if unjudged:
+        print(f"FAIL: unjudged segments, {len(unjudged)} on the supply nets")
     if unjudged or use >= args.limit_pct:
         print(f"check_current: FAIL {summary}")
         return 1

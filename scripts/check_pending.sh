@@ -1,12 +1,13 @@
 #!/bin/bash
 # ============================================================================
 # check_pending.sh
-# Floorplan check result against the pending list
+# Own check result against the pending list
 # ============================================================================
 # Each FAIL line of an own check carries its key in the words after "FAIL:",
 # up to the first colon or digit; a FAIL passes only while signoff/pending
-# lists <prefix>_<key>. The prefix is floorplan for check_floorplan.tcl and
-# final for check_final.tcl.
+# lists <prefix>_<key>. The prefix is floorplan for check_floorplan.tcl,
+# final for check_final.tcl, sram for report_sram_clocks.tcl and current
+# for check_current_density.py.
 set -u
 log=$1
 prefix=${2:-floorplan}
