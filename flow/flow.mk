@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PHY_VIEWS = views/usb_phy_ctrl.lef views/sata_phy.lef \
             $(foreach m,usb_phy_ctrl sata_phy,$(foreach c,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,views/$(m)_$(c).lib))
 
-.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-check flow-early flow-ci flow-sram-clocks
+.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-check flow-early flow-ci flow-sram-clocks flow-eco
 
 # ---------------------------------------------------------------- PHY views
 # The flow reads the committed views; a fresh copy under build/ lets sign-off
@@ -62,6 +62,30 @@ flow-final: flow-views
 # Seal ring and fill on the merged GDS
 flow-gds: flow-final
 	scripts/finish_gds.sh $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/7_filled.gds
+
+# ---------------------------------------------------------------- ECO
+# Timing repair on the routed chip with the parasitics of a sign-off run, in a
+# variant of its own; the flow's final report, GDS, seal ring and fill follow.
+ECO_FROM     ?= base
+ECO_VARIANT  ?= eco
+ECO_SIGNOFF  ?= $(CURDIR)/build/signoff/hfbs_chip
+ECO_SPEF_SLOW ?= parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST ?= parasitics/fast_1p32V_m40C.spef
+ECO_SOURCE    = $(FLOW_WORK)/results/ihp-sg13g2/hfbs_chip/$(ECO_FROM)
+ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/hfbs_chip/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
+
+flow-eco: flow-views
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc \
+	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SIGNOFF)/$(ECO_SPEF_FAST) run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
+	scripts/finish_gds.sh $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/7_filled.gds
 
 # ---------------------------------------------------------------- checks
 # Floorplan, scan and layer targets, the grid's connectivity and legal macros

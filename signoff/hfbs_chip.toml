@@ -6,10 +6,15 @@
 include = "signoff/hfbs_chip.limits.toml"
 design  = "design.json"
 
+# The flow variant whose layout is judged: base, or eco after a timing ECO
+# on the routed database (signoff run ... -D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hfbs_chip/base/2_0_mapped.v"
-odb   = "build/flow/results/ihp-sg13g2/hfbs_chip/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/hfbs_chip/base/7_filled.gds"
+odb   = "build/flow/results/ihp-sg13g2/hfbs_chip/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/hfbs_chip/$variant/7_filled.gds"
 
 # ============================================================================
 # Corners
