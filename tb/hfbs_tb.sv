@@ -700,6 +700,92 @@ module hfbs_tb;
       sata_dev_pkg::highest_tag_first[d] = 1'b0;
       sata_dev_pkg::command_delay[d] = 12;
     end
+
+    data_router_alternation();
+  endtask
+
+  // Data FISes and router FISes both waiting
+  // Drives 0 and 1 open their grants before any data-out, so the second
+  // 8 KiB Data FIS waits all through the first. A read to drive 2 and a
+  // LOGICAL UNIT RESET of drive 3 arrive early in the first Data FIS, so
+  // their two router FISes wait behind it as well.
+  task automatic data_router_alternation();
+    host_command writes[$];
+    host_command read;
+    host_command reset;
+    longint unsigned mark;
+    realtime limit;
+    int first;
+    int second;
+    int between;
+    int after_first;
+    int data_fis_before;
+    bit requests_early;
+
+    note("Data FISes and router FISes alternate");
+    u_host.dout_gap_percent = 100;
+    for (int d = 0; d < 2; d++) begin
+      host_command write = u_host.make_write(d, new_tag(), 36000, 16, 140 + d);
+      issue(write);
+      writes.push_back(write);
+    end
+    limit = $realtime + 100us;
+    while (!(u_sata.grant_open[0] && u_sata.grant_open[1]) && $realtime < limit)
+      @(posedge usb_clk);
+    if (!(u_sata.grant_open[0] && u_sata.grant_open[1]))
+      fail("drives 0 and 1 did not both open a write grant before data-out; case not reached");
+
+    u_sata.host_log_port.delete();
+    u_sata.host_log_type.delete();
+    u_sata.host_log_time.delete();
+    u_sata.host_log_on = 1'b1;
+    data_fis_before = sata_host_data_fis(0) + sata_host_data_fis(1);
+    mark = u_host.dout_words;
+    u_host.dout_gap_percent = 0;
+    wait_dout(mark + 256, 100.0);
+
+    read = u_host.make_read(2, new_tag(), 36000, 1);
+    reset = u_host.make_tmf(3, new_tag(), 8'h08, 16'h0);
+    issue(read);
+    issue(reset);
+    wait_sent(read, 50.0);
+    wait_sent(reset, 50.0);
+    requests_early = sata_host_data_fis(0) + sata_host_data_fis(1) == data_fis_before;
+    wait_done(reset, 400.0);
+    if (reset.done)
+      forget_lun(3);
+    wait_idle(400.0);
+    u_sata.host_log_on = 1'b0;
+
+    // frames from the end of the first Data FIS to the start of the next
+    first = -1;
+    second = -1;
+    between = 0;
+    after_first = 0;
+    foreach (u_sata.host_log_type[i]) begin
+      bit data = u_sata.host_log_type[i] == 8'h46;
+      if (first < 0) begin
+        if (data)
+          first = i;
+      end else if (second < 0) begin
+        if (data)
+          second = i;
+        else
+          between++;
+      end
+      if (first >= 0 && i != first && !data && (u_sata.host_log_port[i] == 2 || u_sata.host_log_port[i] == 3))
+        after_first++;
+    end
+    if (first < 0 || second < 0 || u_sata.host_log_port[first] == u_sata.host_log_port[second])
+      fail("the two 8 KiB writes did not give Data FISes to drives 0 and 1; case not reached");
+    else if (!requests_early || after_first < 2)
+      fail($sformatf("the read and the reset were not both waiting behind the first Data FIS (%0d router FISes to drives 2 and 3 after it); case not reached",
+                     after_first));
+    else if (between > 1)
+      fail($sformatf("%0d router FISes between the Data FISes of drives %0d and %0d, while both kinds waited",
+                     between, u_sata.host_log_port[first], u_sata.host_log_port[second]));
+    foreach (writes[i])
+      check_media(writes[i].lun, 36000, 16, writes[i].name);
   endtask
 
   // ==========================================================================
@@ -789,6 +875,11 @@ module hfbs_tb;
     u_host.din_stall_percent = 0;
     u_host.sts_stall_percent = 0;
     write_register(REG_CONTROL, 32'h0);
+
+    // Drive 2 runs eight reads more first, so its deep queue below starts
+    // at another place in its issue order than the other drives' queues.
+    note("eight reads on drive 2");
+    stream_reads(5'h04, 8, 1, 8, 10000, 300.0);
 
     // 26 commands per drive held in the issue order, so the tag mapper
     // hands out tags up to 25; the drives serve once all are queued
@@ -980,6 +1071,71 @@ module hfbs_tb;
     write_register(REG_CONTROL, 32'h0);
     sata_reset_in_traffic(5'h1F);
     write_and_check(1, 50000, 16, 81, 1'b1);
+
+    readiness_during_drain();
+  endtask
+
+  // Readiness returning during a drain
+  // Drive 0 alone is brought up again, with one context, so its later
+  // commands wait in the issue order across a link loss. The status pipe is
+  // stalled until the drive has taken SET FEATURES, so those commands are
+  // still draining with the retry code when the drive gets ready. The drive
+  // answers SET FEATURES late, and the stall ends at a different point of
+  // that wait in each of three rounds. Nothing in this step may reset the
+  // drive with SRST.
+  task automatic readiness_during_drain();
+    int unsigned soft_before = sata_dev_pkg::soft_resets[0];
+    realtime limit;
+
+    note("readiness returning during a drain");
+    write_register(REG_CONTROL, 32'h0000_1E01);
+    sata_dev_pkg::features_delay[0] = 120;
+    for (int round = 0; round < 3; round++) begin
+      host_command held[$];
+      int retried = 0;
+      int good = 0;
+
+      sata_dev_pkg::command_delay[0] = 1000000;
+      for (int i = 0; i < 10; i++) begin
+        host_command read = u_host.make_read(0, new_tag(), 52000 + 64 * round + 4 * i, 1);
+        issue(read);
+        held.push_back(read);
+      end
+      wait_sent(held[held.size() - 1], 100.0);
+      #(5us);
+
+      u_host.sts_stall_percent = 100;
+      allow_reset_outcomes();
+      expect_down();
+      sata_dev_pkg::link_enable = 1'b0;
+      #(3us);
+      sata_dev_pkg::link_enable = 1'b1;
+      sata_dev_pkg::command_delay[0] = 12;
+
+      limit = $realtime + 200us;
+      while (sata_dev_pkg::aa_enabled[0] && $realtime < limit)
+        @(posedge usb_clk);
+      while (!sata_dev_pkg::aa_enabled[0] && $realtime < limit)
+        @(posedge usb_clk);
+      if (!sata_dev_pkg::aa_enabled[0])
+        fail($sformatf("round %0d: drive 0 got no SET FEATURES within 200 us", round));
+      usb_cycles(210 + 5 * round);
+      u_host.sts_stall_percent = 0;
+      wait_idle(300.0);
+      wait_bring_up(5'h01);
+
+      foreach (held[i])
+        if (held[i].done && held[i].status.status == STATUS_GOOD)
+          good++;
+        else if (held[i].done)
+          retried++;
+      $display("round %0d: %0d held reads retried, %0d ended GOOD", round, retried, good);
+      if (retried == 0 || good == 0)
+        fail($sformatf("round %0d: the held reads did not drain across the return of readiness; case not reached", round));
+    end
+    sata_dev_pkg::features_delay[0] = 10;
+    if (sata_dev_pkg::soft_resets[0] != soft_before)
+      fail($sformatf("drive 0 got %0d SRST in a step without any cause for a drive reset", sata_dev_pkg::soft_resets[0] - soft_before));
   endtask
 
   // ==========================================================================

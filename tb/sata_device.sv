@@ -171,6 +171,12 @@ module sata_device;
   int unsigned  seen_r_err_nth[DRIVES];
   int unsigned  r_err_count[DRIVES];
 
+  // host frames with a good CRC, in arrival order, while the log is on
+  bit           host_log_on = 1'b0;
+  int           host_log_port[$];
+  bit [7:0]     host_log_type[$];
+  realtime      host_log_time[$];
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -519,7 +525,7 @@ module sata_device;
         if ((features[7:0] == 8'h10 || features[7:0] == 8'h90) && count[7:0] == 8'h02) begin
           if (auto_activate[d]) begin
             aa_enabled[d] = features[7:0] == 8'h10;
-            respond_later(d, R_REG, 10);
+            respond_later(d, R_REG, int'(features_delay[d]));
           end else begin
             violation(V_UNSUPPORTED_COMMAND, d, "SET FEATURES auto-activate on a drive without it");
             respond_later(d, R_REG, 10, ST_ERROR, ER_ABRT);
@@ -554,6 +560,7 @@ module sata_device;
           clear_drive(d);
           phase[d] = D_SRST;
           drive_resets[d]++;
+          soft_resets[d]++;
         end
       end else if (phase[d] == D_SRST) begin
         phase[d] = D_SIG_WAIT;
@@ -1169,6 +1176,11 @@ module sata_device;
       violation(V_HOST_CRC, rx_frame[0][11:8], $sformatf("FIS type %02h, CRC %08h, expected %08h", rx_frame[0][7:0], received, crc));
       rx_result_ok = 1'b0;
     end else begin
+      if (host_log_on) begin
+        host_log_port.push_back(int'(rx_frame[0][11:8]));
+        host_log_type.push_back(rx_frame[0][7:0]);
+        host_log_time.push_back($realtime);
+      end
       rx_result_ok = host_frame();
     end
     frame_tick();
