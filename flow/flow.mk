@@ -54,7 +54,7 @@ flow-route: flow-views
 
 # The PHY macros are black boxes with abstracts only, so their cells stay
 # empty in the merged GDS, like the SRAMs' placeholder cells.
-GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|usb_phy_ctrl|sata_phy
+GDS_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|usb_phy_ctrl|sata_phy
 
 flow-final: flow-views
 	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
