@@ -97,9 +97,11 @@ foreach row [$block getRows] {
   if {[dict exists $row_cells $y]} {
     set spans [lsort -integer -index 0 [dict get $row_cells $y]]
   }
+  # Rows are cut at macros, so several rows share a y: keep to this one
   set reach [$box xMin]
   foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
     lassign $span left right
+    if {$right <= [$box xMin] || $left > [$box xMax]} continue
     if {$left - $reach >= $decap_width} {
       incr open_gaps
       if {$example eq ""} {
