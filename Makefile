@@ -59,14 +59,15 @@ ci: ci-function flow-ci xcheck
 # Rebuilds the chip from RTL to the filled GDS, runs the sign-off command and
 # the project's own checks, and fails if any of them fails. A missed target of
 # an own check passes only while signoff/pending lists it.
-FINAL_DIR = $(BUILD)/flow/results/ihp-sg13g2/hfbs_chip/base
+SIGNOFF_VARIANT ?= base
+FINAL_DIR = $(BUILD)/flow/results/ihp-sg13g2/hfbs_chip/$(SIGNOFF_VARIANT)
 OWN_DIR   = $(BUILD)/own
 
 signoff: flow-gds flow-views-build
 	mkdir -p $(OWN_DIR)
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hfbs_chip || status=1; \
-	CHECK_ODB=$(FINAL_DIR)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hfbs_chip || status=1; \
+	CHECK_ODB=$(BUILD)/flow/results/ihp-sg13g2/hfbs_chip/base/3_place.odb CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(OWN_DIR)/check_floorplan.log 2>&1; \
 	scripts/check_pending.sh $(OWN_DIR)/check_floorplan.log floorplan || status=1; \
 	CHECK_ODB=$(FINAL_DIR)/6_final.odb openroad -no_init -exit scripts/check_final.tcl > $(OWN_DIR)/check_final.log 2>&1; \

@@ -104,21 +104,33 @@ set digital_outputs [concat $slow_outputs $scan_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
 set_load 10.0 $digital_outputs
 
-source /opt/signoff/sdc.tcl
-
 # ---------------------------------------------------------------- slow pads
-# Reset, straps, test controls and the BIST start are asynchronous to
-# core_clk and each is registered beside its pad. The bound keeps the pad to
-# register wire short, and hold is not checked because no clock launches them.
-set_max_delay 8.0 -ignore_clock_latency -from $slow_inputs
-# Slow input pads carry no clock, so they have no hold relation.
-set_false_path -hold -from $slow_inputs
+if {$test_mode_shift} {
+  # In shift the tester drives and strobes every pin on the shift clock, and
+  # the pad reset reaches every flop through the test muxes, so these pins
+  # take the tester budget like the scan pads. Budgets at pads count from
+  # the edge at the clock pad.
+  set shift_clock [list -clock core_clk]
+  set_input_delay  {*}$shift_clock -min 0.0  $slow_inputs
+  set_input_delay  {*}$shift_clock -max 16.0 $slow_inputs
+  set_output_delay {*}$shift_clock -min 0.0  $slow_outputs
+  set_output_delay {*}$shift_clock -max 16.0 $slow_outputs
+} else {
+  # Reset, straps, test controls and the BIST start are asynchronous to
+  # core_clk and each is registered beside its pad. The bound keeps the pad
+  # to register wire short, and hold is not checked because no clock
+  # launches them.
+  set_max_delay 8.0 -ignore_clock_latency -from $slow_inputs
+  # Slow input pads carry no clock, so they have no hold relation.
+  set_false_path -hold -from $slow_inputs
 
-# LEDs and BIST results change at human or end-of-test rates from a register
-# beside the pad. The bound covers the register, wire and output pad.
-set_max_delay 8.0 -ignore_clock_latency -to $slow_outputs
-# Slow output pads are read by nothing synchronous to core_clk.
-set_false_path -hold -to $slow_outputs
+  # LEDs and BIST results change at human or end-of-test rates from a
+  # register beside the pad. The bound covers the register, wire and output
+  # pad.
+  set_max_delay 8.0 -ignore_clock_latency -to $slow_outputs
+  # Slow output pads are read by nothing synchronous to core_clk.
+  set_false_path -hold -to $slow_outputs
+}
 
 # ---------------------------------------------------------------- PHY status pins
 # The SATA PHY's phy_ready and the USB macro's rst_n_out change with no
@@ -131,7 +143,6 @@ set_max_delay 8.0 -ignore_clock_latency -from $phy_status
 
 # ---------------------------------------------------------------- scan pads
 if {$test_mode_shift} {
-  set shift_clock [at_mean_arrival core_clk]
   set_input_delay  {*}$shift_clock -min 2.0  $scan_inputs
   set_input_delay  {*}$shift_clock -max 16.0 $scan_inputs
   set_output_delay {*}$shift_clock -min 0.0  $scan_outputs
@@ -140,10 +151,13 @@ if {$test_mode_shift} {
   # Outside shift the scan pads carry no data, so they are bounded like the
   # other test pins instead of being held to the tester budget.
   set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
+
   # Scan inputs have no launching clock outside shift.
   set_false_path -hold -from $scan_inputs
+
   # The scan outputs are last chain flops, read by no one outside shift.
   set_max_delay 8.0 -ignore_clock_latency -to $scan_outputs
+
   # Scan outputs are captured by no clock outside shift.
   set_false_path -hold -to $scan_outputs
 }

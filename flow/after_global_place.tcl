@@ -427,12 +427,14 @@ proc ::hfbs_add_spare_group {block db index x y cells} {
     if {[::hfbs_is_flop $inst]} {
       set flop $inst
     } else {
-      $inst setDoNotTouch 1
+      lappend ::hfbs_spare_keep $inst
     }
   }
-  $tie setDoNotTouch 1
+  lappend ::hfbs_spare_keep $tie
   return $flop
 }
+
+set ::hfbs_spare_keep {}
 
 set spare_flops {}
 set groups 0
@@ -472,4 +474,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 965 [format "after_global_place.tcl: %d spare groups, farthest flop %.1f um from a spare flop" \
   $groups [ord::dbu_to_microns [expr {round($worst)}]]]
 
+# The spares get their supplies before dont_touch is set, because
+# global_connect leaves the pins of a dont_touch instance unconnected.
 global_connect
+foreach inst $::hfbs_spare_keep {
+  $inst setDoNotTouch 1
+}

@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose

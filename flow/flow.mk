@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PHY_VIEWS = views/usb_phy_ctrl.lef views/sata_phy.lef \
             $(foreach m,usb_phy_ctrl sata_phy,$(foreach c,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,views/$(m)_$(c).lib))
 
-.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-check flow-early flow-ci flow-sram-clocks flow-eco
+.PHONY: flow-views flow-views-build flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-check flow-early flow-ci flow-sram-clocks flow-eco flow-fix
 
 # ---------------------------------------------------------------- PHY views
 # The flow reads the committed views; a fresh copy under build/ lets sign-off
@@ -62,6 +62,20 @@ flow-final: flow-views
 # Seal ring and fill on the merged GDS
 flow-gds: flow-final
 	scripts/finish_gds.sh $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/7_filled.gds
+
+# ---------------------------------------------------------------- spare supplies
+# Joins the spare cells' supply pins on a finished database, in a variant of
+# its own; the layout and netlist are unchanged and are copied.
+FIX_FROM    ?= base
+FIX_VARIANT ?= fix
+FIX_SOURCE   = $(FLOW_WORK)/results/ihp-sg13g2/hfbs_chip/$(FIX_FROM)
+FIX_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hfbs_chip/$(FIX_VARIANT)
+
+flow-fix:
+	mkdir -p $(FIX_RESULTS)
+	FIX_ODB=$(FIX_SOURCE)/6_final.odb FIX_OUT=$(FIX_RESULTS)/6_final.odb \
+	  openroad -no_init -exit flow/connect_spares.tcl
+	cp $(FIX_SOURCE)/6_final.v $(FIX_SOURCE)/6_final.sdc $(FIX_SOURCE)/6_final.gds $(FIX_SOURCE)/7_filled.gds $(FIX_RESULTS)/
 
 # ---------------------------------------------------------------- ECO
 # Timing repair on the routed chip with the parasitics of a sign-off run, in a

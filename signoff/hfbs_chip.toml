@@ -116,10 +116,10 @@ reason = "board load of 10 pF on the outside pin of each output pad"
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched into four chains after synthesis"
+reason = "scan flops are swapped and stitched into four chains after synthesis; the scan enable reaches them from the register beside its pad, so the scan flops' own enables are held as well"
 
 # ============================================================================
 # Power
@@ -144,6 +144,15 @@ scheme = "synchroniser"
 from   = ["u_core.*publish_gray*", "u_core.*taken_gray*", "u_core.*record_read_gray*",
           "u_core.*write_gray*", "u_core.*read_gray*", "u_core.*r_total*", "u_core.*record_read_pointer*"]
 reason = "Gray-coded queue and FIFO pointers, one bit changing per step, each bit through a sync_cell; synthesis shares the top bit of some pointers with their binary counters"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_txs.write_pointer[3]", "u_core.u_usb.u_cmd_fifo.read_pointer[4]",
+          "u_core.u_usb.u_dinq.publish_pointer[8]", "u_core.u_usb.u_dinq.record_publish_pointer[3]",
+          "u_core.u_usb.u_doutq.publish_pointer[8]", "u_core.u_usb.u_doutq.record_publish_pointer[3]",
+          "u_core.u_usb.u_dreq_fifo.read_pointer[2]", "u_core.u_usb.u_sts_fifo.read_pointer[4]",
+          "u_core.u_usb.u_sts_head.read_pointer[2]"]
+reason = "top bits of Gray pointers, equal to the top bit of the binary count, which keeps the binary register's name in the final netlist; each goes through a sync_cell"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -175,6 +184,18 @@ reason = "FIFO words and queue records, written before the write pointer that pu
 scheme = "reset"
 from   = ["rst_n"]
 reason = "chip reset pad into the reset synchronizer beside it"
+modes  = ["func", "bist"]
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_io.u_rst_sync.stage2", "u_core.u_bist.u_ctrl.bist_hold", "u_sata_phy.phy_ready", "u_usb_macro.rst_n_out"]
+reason = "the synchronized chip reset, the BIST hold and the PHY reset sources, each into the reset synchronizer of the domain it resets"
+modes  = ["func", "bist"]
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sata_phy.phy_ready"]
+reason = "SATA PHY ready, a level with no clock, into the core through a sync_cell and into the link's pin register"
 modes  = ["func", "bist"]
 
 [[crossing]]
