@@ -31,6 +31,10 @@ flow-full1         detailed route (running    -0.19 at    -0.19      1058      0
                                               core +0.21;            buffers                          chains 3812/3812/3812/3811
                                               -0.274
                                               after tree
+flow-full2         routed, sealed and filled  -2.69 at    -333.5     -0.043    0          0 router,   1.987 mm2 cells placed,
+                   GDS; sign-off run (see     sign-off    (sign-     at sign-  (global    DRC deck    99,244 cells routed,
+                   flow-full2.rst)            (slow,      off)       off       route)     see         53.1% of the L
+                                              func)                  (fast)               record
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
@@ -39,4 +43,7 @@ Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
 flow-grt1), ``flow-full1.rst`` (first pass to GDS), ``bench-time.rst`` (bench
 run time under the sign-off command), ``netlist-checks.rst`` (scan shift and
 four-state check on netlists), ``mutants.rst`` (mutant check and its
-survivors).
+survivors), ``flow-full2.rst`` (first pass to a routed GDS and its
+sign-off), ``sram-clocks.rst`` (SRAM clocks after the tree),
+``current-density.rst`` (supply current density check), ``rtl-freeze.rst``
+(frozen RTL, measured area and die outline).

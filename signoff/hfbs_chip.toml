@@ -117,9 +117,9 @@ reason = "board load of 10 pF on the outside pin of each output pad"
 
 [[inserted]]
 hold   = { scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "VDD", "VSS", "IOVDD", "IOVSS"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched into four chains after synthesis; the scan enable reaches them from the register beside its pad, so the scan flops' own enables are held as well"
+reason = "scan flops are swapped and stitched into four chains after synthesis; the scan enable reaches them from the register beside its pad, so the scan flops' own enables are held as well; the supply ports of the RTL's pad ring are not ports of the netlist that the layout gives"
 
 # ============================================================================
 # Power
@@ -190,12 +190,6 @@ modes  = ["func", "bist"]
 scheme = "reset"
 from   = ["u_core.u_io.u_rst_sync.stage2", "u_core.u_bist.u_ctrl.bist_hold", "u_sata_phy.phy_ready", "u_usb_macro.rst_n_out"]
 reason = "the synchronized chip reset, the BIST hold and the PHY reset sources, each into the reset synchronizer of the domain it resets"
-modes  = ["func", "bist"]
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sata_phy.phy_ready"]
-reason = "SATA PHY ready, a level with no clock, into the core through a sync_cell and into the link's pin register"
 modes  = ["func", "bist"]
 
 [[crossing]]

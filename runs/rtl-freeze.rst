@@ -1,0 +1,49 @@
+======================
+Run record: RTL freeze
+======================
+
+1. Frozen RTL
+=============
+
+The RTL is frozen at commit 6fdd8a3, the last change to ``rtl/`` (git tree
+``4a4ea7e3`` of ``rtl/``). Run flow-full2 took exactly this RTL from
+synthesis to the routed and filled GDS. Any later change to ``rtl/`` needs
+a reason from a report, a design review row or a failing test, named in
+its commit message.
+
+2. Measured area
+================
+
+The areas below were measured on the placed database of flow-full2 by the
+project's floorplan check (``scripts/check_floorplan.tcl``). Standard cells
+include the scan flops, spares, taps and placement buffers, but not the
+fill and decap that routing adds.
+
+==============================  ===============================
+Figure                          flow-full2, placed
+==============================  ===============================
+standard cells                  1.987 mm2 in 91,473 instances
+SRAM macros (11)                1.431 mm2
+cells and SRAMs                 3.418 mm2
+the L (core box less the PHY    6.441 mm2
+quarter)
+utilization over the L          53.1%
+==============================  ===============================
+
+3. Die outline
+==============
+
+The requirements set the utilization of standard cells and SRAMs over the
+L, the core box less its south-east PHY quarter, at 53%. The L must
+therefore hold 3.418 / 0.53 = 6.45 mm2. The L is three quarters of a
+square core box of side s, so s = (4 x 6.45 / 3)^0.5 = 2.93 mm, and the
+core box is 2930 um on the 0.48 um site and 0.42 um row grid (364.80 to
+3295.20 um by 366.66 to 3296.16 um). Each side then needs 365 um for the
+seal ring, bond pads, I/O cells and core ring, which gives the die of
+3660 x 3660 um. The PHY quarter is 1464.96 x 1462.86 um in core
+coordinates.
+
+The plan's budget was about 31,000 cells on a 3.1 mm die. The specified
+queues, contexts and scan need three times that (99,244 cells in the
+routed chip), and the die was derived from the measured area instead.
+This miss stands in the pending list as ``final_cells``.

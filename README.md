@@ -5,40 +5,54 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Placed chip on the 3660 um die: standard cells blue, SRAMs orange, PHY macros green, pads purple (flow-full1)](runs/layout_place.png)
+![Routed chip on the 3660 um die (flow-full2, from the flow's final report)](runs/layout_routed.png)
 
-The design is not signed off. The full RTL passes all twelve bench runs under the sign-off
-command, and the placed chip meets the core clock and every floorplan target. The first full
-pass to a filled GDS (run flow-full1) routes the chip to no violation, but its routed database,
-GDS and sign-off run have not been completed, so no layout sign-off figure exists yet.
+The design is not signed off. The RTL is frozen at commit 6fdd8a3 (`runs/rtl-freeze.rst`). Run
+flow-full2 took it in one pass from synthesis to a routed, sealed and filled GDS, with no
+detailed-routing or antenna violation, and the sign-off command was run on that layout. Its
+setup slack misses the core clock by 2.69 ns at the slow corner, because long nets route round
+the SRAM rows, and the shift mode misses hold and removal at the pads; every miss stands in
+`signoff/pending` with its figure. Two sign-off runs were stopped by the kernel for want of
+memory, so the layout checks (DRC, LVS, IR, routing, macros) were run in a third run of their
+own (see below).
 
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with the run that
-measured it (records in `runs/`). Slack is at the slow corner in the flow's `func` constraints
-with 5% OCV, ideal clocks at placement.
+measured it (records in `runs/`). Sign-off figures come from `signoff run` on the layout of
+flow-full2 at commit f309892 (variant `fix`: the routed database with the spare cells' supply
+pins joined), with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at placement | 118 MHz, core WNS >= -0.42 ns | core_clk +0.21 ns; worst of all groups -0.19 ns (`scan_out[3]` against its 8 ns bound) | flow-full1 at 5826ea0 |
-| Setup after the clock tree and repair | met at sign-off | -0.274 ns, 1058 hold buffers | flow-full1 at 5826ea0 |
-| Global route | no overflow | 0 overflow (5 in flow-grt1, before the macro pin-edge fix) | flow-full1, flow-grt1 |
-| Placed cells | about 31,000 | 91,486 instances placed at LIVE_CONTEXTS 4 (2.9 times the plan) | flow-full1 |
-| Utilization over the L | 53% +/- 3 | 53.1% (1.987 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full1 |
-| PHY quarter kept free, pin edges to the elbow, macro orientations | yes | yes | flow-full1 (floorplan check) |
-| Scan | four balanced chains | 3812, 3812, 3812, 3811 flops | flow-full1 |
-| Spare groups within 200 um of every flop | yes | 137 groups, farthest flop 179.2 um at placement | flow-full1 |
-| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload` under `signoff run --only lock,design,bench,mutants`, ebbffb4 |
-| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 at every one of six SATA clock phase steps | `+test=write`, same run |
-| Bench | all runs pass, under 40 s together | 12 of 12 pass; 32.4 s together | same run |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 21 of 30 (missed); 16 of 20 in control logic | `signoff run --only lock,design,bench,mutants`, ebbffb4 |
-| Coverage | 90% of lines and of branches | 96.2% of lines, 93.5% of branches | `signoff run --only coverage`, 16b7f79 |
-| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | 78,089 | `signoff run --only size`, 5826ea0 |
-| Protocol models | no error, no deadlock | pass; both counterexample variants fail as required | model-protocol |
-| Control outputs known after reset (four-state) | none unknown | pass on the RTL core | `make xcheck` |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the full run has not finished | `signoff run --only lock,design,bench` |
+| Setup, `func` and `bist`, slow corner | >= 0 | -2.69 ns, 694 endpoints (missed) | sign-off, flow-full2 |
+| Hold, `func` and `bist`, fast corner | >= 0 | -0.043 ns, 4 endpoints (missed) | sign-off, flow-full2 |
+| Shift mode at 40 ns | setup, hold, removal >= 0 | removal -3.46 ns from `rst_n`, hold -3.42 ns at the `test_mode` pad register (missed) | sign-off, flow-full2 |
+| Clock pin slew at typical | <= 150 ps | 559 ps on 45 of 15,249 pins (missed) | sign-off, flow-full2 |
+| Slew and capacitance | Liberty and SDC limits | 295 slew and 118 capacitance misses at slow (missed) | sign-off, flow-full2 |
+| Constraints, exceptions, crossings of clocks | per the limits | sdc, exceptions, constrained pass; crossings miss one single-stage capture of `phy_ready` | sign-off, flow-full2 |
+| Equivalence of final and synthesised netlists | proved | every register proved; the supply ports differ (missed) | sign-off, flow-full2 |
+| Gate-level bench on both netlists | passes | 24 of 24 | sign-off, flow-full2 (base) |
+| Power grid connected | yes | pass (after the spare supply fix) | sign-off, flow-full2 |
+| Detailed routing and antennas | no violation | 0 router violations, 0 antenna violations (`check_antennas`) | flow-full2, sign-off `antenna` |
+| Global route | no overflow | 0 overflow, 11.0 m of wire | flow-full2 |
+| Utilization over the L | 53% +/- 3 | 53.1% (1.987 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full2 (floorplan check) |
+| Placed cells | about 31,000 | 99,244 in the routed chip (3.2 times the plan, missed) | flow-full2 (`check_final.tcl`) |
+| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 137 groups, farthest flop 179.8 um | flow-full2 (`check_final.tcl`) |
+| Scan | four balanced chains, shift passes on the final netlist | 3811, 3812, 3812, 3812 flops; shift passes | flow-full2 (`make scan-shift`) |
+| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | 0.22 to 1.43 ns at slow; 4 pins late by up to 0.115 ns at fast (missed); 60 hold buffers into SRAM inputs | flow-full2 (`runs/sram-clocks.rst`) |
+| Control outputs known after reset (four-state) | none unknown | RTL core passes; final netlist fails (`scan_out[3]` unknown) | `make xcheck`, `make xcheck-netlist` |
+| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload`, sign-off bench |
+| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 | `+test=write`, sign-off bench |
+| Bench | all runs pass, under 40 s together | 12 of 12 pass (15 items) | sign-off bench, flow-full2 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (missed); 16 of 20 | `signoff run --only lock,design,bench,mutants`, cfc6bae |
+| Coverage | 90% of lines and of branches | pass | sign-off coverage, flow-full2 |
+| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, flow-full2 |
+| Sign-off | SIGNOFF PASS | not reached; see `signoff/pending` | |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. The project's own checks are `scripts/check_floorplan.tcl`,
+`scripts/check_final.tcl`, `scripts/report_sram_clocks.tcl`, `scripts/check_current_density.py`,
+`make scan-shift` and `make xcheck-netlist`. Each was seen to fail on a bad input.
 
 ## Use
 
@@ -53,7 +67,10 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make xcheck` | four-state reset check in Icarus |
 | `make lint` | Verilator lint of the chip |
 | `make views` | regenerates the PHY LEF and Liberty views |
-| `make signoff` | the flow to the filled GDS, the sign-off command and the project's own checks (hours, outside CI) |
+| `make signoff` | the flow to the filled GDS, the sign-off command and the project's own checks (hours, outside CI); `SIGNOFF_VARIANT=fix` judges the layout after `make flow-fix` |
+| `make flow-fix` | joins the spare cells' supply pins on the routed database, as variant `fix` |
+| `make flow-eco` | timing repair on the routed database with the sign-off parasitics, as variant `eco` |
+| `make flow-sram-clocks`, `make current-density` | SRAM clock arrival after the tree; supply current density from the IR run |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages |
 
 ## Layout of the repository
