@@ -233,3 +233,14 @@ their own, at ``-j 3``, on the same layout::
 
   signoff run signoff/hfbs_chip.toml -D variant=fix --only ir,routing,macros,lvs,drc -j 3 --out build/signoff/layout
 
+The run had not finished at this record, after 63 minutes: the DRC decks
+(the kit's density deck and five extra rule decks) and the LVS extraction
+were still running, and the IR check, which needs the workload's activity,
+had not started. No figure of DRC, LVS, IR or the routing check is
+therefore claimed here. The routing check had written tile reports with
+44 ``Metal Spacing`` markers on Metal2 to Metal4 in its strip 37, in
+columns at fixed x (for example 1224.86 um at six heights), which the flow's
+router had not reported. Their cause has not been read. Without the IR
+current files the supply current density check (``make current-density``)
+could not run, and it fails for that reason.
+
