@@ -233,11 +233,18 @@ their own, at ``-j 3``, on the same layout::
 
   signoff run signoff/hfbs_chip.toml -D variant=fix --only ir,routing,macros,lvs,drc -j 3 --out build/signoff/layout
 
-The run had not finished at this record, after 63 minutes: the DRC decks
-(the kit's density deck and five extra rule decks) and the LVS extraction
+LVS finished after 68 minutes, with 27 of its 28 items passing::
+
+  fail opens: 25 opens: sata_avdd[0] is in 2 pieces, the smallest with u_sata_phy/avdd[0] (2129.60, 646.66), sata_avdd[1] is in 2 pieces, [...]
+
+The 25 opens are the analog nets between the PHY macros and their pads,
+which the flow leaves unrouted; they are also the 25 analog nets without
+parasitics in section 7. The PHY macros and SRAMs were compared as black
+boxes. The rest of the run had not finished at this record, after 76
+minutes: the DRC decks (the kit's density deck and five extra rule decks)
 were still running, and the IR check, which needs the workload's activity,
-had not started. No figure of DRC, LVS, IR or the routing check is
-therefore claimed here. The routing check had written tile reports with
+had not started. No figure of DRC, IR or the routing check is therefore
+claimed here. The routing check had written tile reports with
 44 ``Metal Spacing`` markers on Metal2 to Metal4 in its strip 37, in
 columns at fixed x (for example 1224.86 um at six heights), which the flow's
 router had not reported. Their cause has not been read. Without the IR

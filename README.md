@@ -13,9 +13,9 @@ detailed-routing or antenna violation, and the sign-off command was run on that 
 setup slack misses the core clock by 2.69 ns at the slow corner, because long nets route round
 the SRAM rows, and the shift mode misses hold and removal at the pads; every miss stands in
 `signoff/pending` with its figure. Two sign-off runs were stopped by the kernel for want of
-memory, and the layout checks (DRC, LVS, IR, routing and macros) run on their own had not
-finished at this record, so no DRC, LVS, IR or current density figure exists yet
-(`runs/flow-full2.rst`, section 8).
+memory, and of the layout checks run on their own only LVS had finished at this record (25
+opens, the unrouted analog nets between the PHY macros and their pads), so no DRC, IR or
+current density figure exists yet (`runs/flow-full2.rst`, section 8).
 
 ## Targets and results
 
@@ -49,7 +49,8 @@ pins joined), with extracted parasitics and 5% OCV.
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (missed); 16 of 20 | `signoff run --only lock,design,bench,mutants`, cfc6bae |
 | Coverage | 90% of lines and of branches | pass | sign-off coverage, flow-full2 |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, flow-full2 |
-| DRC, LVS, IR drop, routing check, supply current density | clean; drop <= 1.6%; under 70% of the DC limits | not measured: the runs did not finish | sign-off layout run, flow-full2 |
+| LVS | every pin and port on its net | 25 opens, the analog nets from the PHY macros to their pads are unrouted (missed) | sign-off layout run, flow-full2 |
+| DRC, IR drop, routing check, supply current density | clean; drop <= 1.6%; under 70% of the DC limits | not measured: the run did not finish | sign-off layout run, flow-full2 |
 | Sign-off | SIGNOFF PASS | not reached; see `signoff/pending` | |
 
 Open items stand in `signoff/pending`. The project's own checks are `scripts/check_floorplan.tcl`,
