@@ -69,8 +69,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
-source [file join $::env(FLOW_DIR) test_hold.tcl]
-::hfbs_test_hold_repair 0.03 0.6
+
+# No hold repair on the test clocking here. On flow-full3 it inserted 3,309
+# buffers for the shift D-pin misses, and func setup fell from +0.023 to
+# -1.502 ns, since the same D pins take crossing paths with little setup
+# margin in func.
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 detailed_placement

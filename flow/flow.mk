@@ -95,7 +95,7 @@ flow-eco: $(ECO_RESULTS)/7_filled.gds
 $(ECO_SOURCE)/5_route.odb:
 	$(MAKE) --no-print-directory flow-route FLOW_VARIANT=$(ECO_FROM)
 
-$(ECO_RESULTS)/7_filled.gds: $(ECO_SOURCE)/5_route.odb flow/eco.tcl flow/test_hold.tcl
+$(ECO_RESULTS)/7_filled.gds: $(ECO_SOURCE)/5_route.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SOURCE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
