@@ -13,7 +13,20 @@ set db    [ord::get_db]
 # ABC's mapping script buffers every high-fanout net, which doubles the cell
 # count; the flow has just removed those buffers. This netlist, before scan,
 # is the synthesised netlist that sign-off sizes and proves against.
-write_verilog $::env(RESULTS_DIR)/2_0_mapped.v
+#
+# The pad ring has made VDD, VSS, IOVDD and IOVSS top ports, which this session
+# still takes for signal inputs, so write_verilog would list them. A fresh
+# session reads them as supply ports and leaves them out, as the final netlist
+# does.
+set mapped_odb    $::env(RESULTS_DIR)/2_0_mapped.odb
+set mapped_script $::env(RESULTS_DIR)/2_0_mapped.tcl
+write_db $mapped_odb
+set script [open $mapped_script w]
+puts $script "read_db $mapped_odb"
+puts $script "write_verilog $::env(RESULTS_DIR)/2_0_mapped.v"
+close $script
+exec $::env(OPENROAD_EXE) -no_init -exit $mapped_script >@ stdout 2>@ stderr
+file delete $mapped_odb $mapped_script
 
 # ============================================================================
 # Scan flops
