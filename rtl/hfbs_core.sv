@@ -267,7 +267,7 @@ module hfbs_core
     .w_valid     (txq_w_valid),
     .w_data      (txq_w_data),
     .w_ready     (txq_w_ready),
-    .w_commit    (txq_w_commit),
+    .w_commit    (txq_w_commit && txq_w_valid && txq_w_ready),
     .w_discard   (1'b0),
     .w_room      (txq_w_room),
     .w_total     (),
