@@ -59,6 +59,9 @@ Commit     Change                                          Reason
 =========  ==============================================  ==========================
 bff7a25    ``phy_ready`` passes a ``sync_cell`` in the     sign-off crossings check
            link before any logic reads it                  of flow-full2
+0f10b4d    ``u_txq`` takes ``w_commit`` only in a cycle    failing test
+           in which it takes a dword (``txq_w_valid``      ``make txq-commit``
+           and ``txq_w_ready``)                            (``txq-commit.rst``)
 =========  ==============================================  ==========================
 
 The bench passes all twelve runs after the change (read 283 to 284 MB/s,
@@ -67,3 +70,8 @@ DMA Setup 6 cycles), and the mutant draw over all modules is unchanged at
 measured areas of section 2 were met again on its placed database (1.987
 mm2 of cells in 91,169 instances, 53.1% of the L), so the die outline
 stands.
+
+After the change of 0f10b4d the bench passes all twelve runs again (read 284
+MB/s, DMA Setup 6 cycles), ``make txq-commit`` and ``make xcheck`` pass, and
+the mutant draw over all modules stays at 24 of 30. No flow has taken this
+RTL yet, so the layout of flow-full3 still holds the queue input of bff7a25.

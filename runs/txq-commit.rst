@@ -311,3 +311,127 @@ after, under the limit of 40 s. The step adds 53 us of simulated time to the
 * ``scripts/run_bench.sh`` builds without the timescale, initial values and
   seed that the sign-off command uses, so its runs do not repeat the
   sign-off runs cycle for cycle.
+
+8. Fix after the freeze
+=======================
+
+Commit 0f10b4d applies the fix of section 5 at the ``u_txq`` instance in
+``hfbs_core.sv``. It is a change after the RTL freeze, and its reason is the
+failing check ``make txq-commit`` of section 4::
+
+  -    .w_commit    (txq_w_commit),
+  +    .w_commit    (txq_w_commit && txq_w_valid && txq_w_ready),
+
+A commit now takes effect only in a cycle in which the queue takes a dword.
+The watch still reads ``txq_w_commit`` ahead of this qualification, so its
+counts of stale commit bits and of waiting last dwords do not depend on the
+fix, and its reach check still holds.
+
+8.1 Queue watch
+---------------
+
+``make txq-commit THREADS=2`` printed the lines below for the ``write`` run on
+the frozen RTL (35909ea)::
+
+  BENCH PASS
+  TXQ [898352044] last router dword waits on a full queue
+  TXQ [940154286] last router dword waits on a full queue
+  TXQ router FISes written             97
+  TXQ data stalls, stale commit set    896
+  TXQ data stalls, stale commit clear  0
+  TXQ router stalls, skid empty        0
+  TXQ commit without valid, router open 0 cycles
+  TXQ last router dword on a full queue 2 (1588 cycles, longest 1587)
+  TXQ records ahead of their last dword 3
+  TXQ partial router commits            2
+  TXQ partial router publishes          1 (1586 cycles, first at 940171234)
+  TXQ FAIL published pointer inside an unfinished router FIS
+
+On 0f10b4d it printed the lines below. The case was reached as before, and
+neither the committed nor the published pointer entered an unfinished
+router FIS::
+
+  BENCH PASS
+  TXQ [898352044] last router dword waits on a full queue
+  TXQ [940154286] last router dword waits on a full queue
+  TXQ router FISes written             97
+  TXQ data stalls, stale commit set    896
+  TXQ data stalls, stale commit clear  0
+  TXQ router stalls, skid empty        0
+  TXQ commit without valid, router open 0 cycles
+  TXQ last router dword on a full queue 2 (1588 cycles, longest 1587)
+  TXQ records ahead of their last dword 3
+  TXQ partial router commits            0
+  TXQ partial router publishes          0 (0 cycles, first at 0)
+  TXQ PASS
+
+The watch was then run on all twelve runs at 0f10b4d. Every run passed its
+bench checks and the watch. The number of router FISes, stale commit bits
+and last-dword waits in each run equal those of section 4, and only the
+partial commits and publishes changed, as listed below.
+
+==========  ===========  ==================  ====================
+Run         Last-dword   Partial commits     Partial publishes
+            waits        (before, after)     (before, after)
+==========  ===========  ==================  ====================
+write       2            2, 0                1, 0
+reset_sata  1            1, 0                0, 0
+reset_usb   1            1, 0                0, 0
+media       1            1, 0                0, 0
+others      0            0, 0                0, 0
+==========  ===========  ==================  ====================
+
+8.2 Sign-off and reset checks
+-----------------------------
+
+The sign-off command was run on 0f10b4d with two threads, first as
+``signoff run signoff/hfbs_chip.toml --only lock,design,bench -j 2`` and then
+with ``--only mutants -j 2``. It printed the lines below, of which the
+line of the draw over all modules is cut after its count::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  bench        15 of 15 items passed, 74 s
+  OPEN  mutants      1 of 2 items passed, 1492 s
+          fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+The figures are given below.
+
+===========================  ==========================================
+Figure                       0f10b4d
+===========================  ==========================================
+``bench_read_mbps``          284
+``bench_dma_setup_cycles``   6
+``rtl_simulation_s``         33.308 (limit 40)
+mutants, all modules         24 of 30 (26 needed), survivors 2, 3, 7,
+                             10, 17 and 24
+mutants, control logic       16 of 20 (14 needed), survivors 93, 94,
+                             101 and 110, mutant 92 set aside
+``make xcheck``              XCHECK PASS 400 cycles, start without
+                             reset caught
+===========================  ==========================================
+
+The survivors are those of the mutants record (``mutants.rst``, sections 3
+and 4).
+The draw over all modules now holds one mutant on the changed line (31,
+``txq_w_ready`` stuck at 0 in the commit expression), which run
+``reset_core`` catches. Two mutants of that draw were proved equivalent,
+against three in the mutants record.
+
+8.3 Not covered
+---------------
+
+* The pins show neither the fault nor the fix. The sign-off bench passed on
+  the frozen RTL as well, and only the watch, which is outside CI, tells the
+  two apart.
+* A router FIS's record can still be written while its last dword waits
+  (3 such records in ``write``, 2 in ``reset_sata``, 1 each in
+  ``reset_usb`` and ``media``). Its fetch bound then lies at the start of
+  the FIS, and ``sata_transmit`` can take the record and open the frame
+  before the FIS is published, sending HOLD until the last dword is written.
+* No flow has taken 0f10b4d. Timing, equivalence and the netlist four-state
+  check are therefore not measured on the fix. The unknown ``scan_out[3]``
+  of the netlist check starts at the select of the commit mux
+  (``xcheck-netlist.rst``, section 5), which this qualification holds low
+  while the skid buffer is empty, but that is not yet shown on a netlist.
+* The held case still reaches dword 4 of the first command FIS only.

@@ -57,8 +57,9 @@ flow-full3 at commit 65bdbc2 (variant `base`), with extracted parasitics and 5% 
 Open items stand in `signoff/pending`. The project's own checks are `scripts/check_floorplan.tcl`,
 `scripts/check_final.tcl`, `scripts/check_analog_straps.tcl`, `scripts/report_sram_clocks.tcl`,
 `scripts/check_current_density.py`, `make scan-shift` and `make xcheck-netlist`. Each was seen to
-fail on a bad input. `make txq-commit` binds a watch on the transmit FIS queue into the bench, and
-it fails on the frozen RTL (`runs/txq-commit.rst`).
+fail on a bad input. `make txq-commit` binds a watch on the transmit FIS queue into the bench. It
+fails on the frozen RTL and passes since the queue's commit input was qualified after the freeze
+(`runs/txq-commit.rst`).
 
 ## Use
 
