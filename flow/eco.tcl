@@ -99,7 +99,10 @@ foreach net $touched {
 }
 utl::info FLW 990 "eco.tcl: [llength $touched] nets rerouted"
 
-global_route -end_incremental
+# The chip's global route already ends with a few overflows at the SRAM
+# edges, which the detailed router clears. Without a bound the incremental
+# route spends its whole congestion budget on them.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
