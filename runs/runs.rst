@@ -56,4 +56,5 @@ parasitics fitted to the extraction of flow-full2), ``xcheck-netlist.rst``
 (the analog nets handed to the routers), ``analog-straps.rst`` (drawn
 straps of the PHY analog nets), ``txq-commit.rst`` (commit of the transmit
 FIS queue against its skid buffer), ``flow-full3.rst`` (second pass to the
-GDS).
+GDS), ``clock-analysis.rst`` (clock slew, func hold and test clocking
+misses of flow-full3 traced to the tree).
