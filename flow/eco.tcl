@@ -52,9 +52,18 @@ report_tns -digits 3
 
 # ---------------------------------------------------------------- positions before
 set block [ord::get_db_block]
+# Master, place and the net on each pin, so that swapped pins count too
+proc ::hfbs_eco_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return $state
+}
 array set before {}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set before([$inst getName]) [::hfbs_eco_state $inst]
 }
 
 # ---------------------------------------------------------------- repair
@@ -83,7 +92,7 @@ check_placement -verbose
 # joined by a new cell unless they are destroyed.
 set touched {}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set now [::hfbs_eco_state $inst]
   set name [$inst getName]
   if {[info exists before($name)] && $before($name) eq $now} continue
   foreach iterm [$inst getITerms] {
