@@ -188,9 +188,12 @@ The worst setup path runs from ``u_core.u_mover.u_din.look_ctx[3]`` to
 ``u_core.u_sb.g_info[0]`` behind the long clock nets that the repair after
 global routing could not mend (``RSZ-0064``). The shift hold misses are D
 pins of USB-domain registers fed from core-domain FIFO words
-(``u_usb.u_sts_fifo.storage`` to ``u_usb.u_sts_tx.spare_data``): on the
-test clocking the repair kept 0.6 ns of setup, which these paths lack, so
-it left them.
+(``u_usb.u_sts_fifo.storage`` to ``u_usb.u_sts_tx.spare_data``). The
+first reading, that the test-clocking repair left them for want of setup
+margin, is wrong: the tree-stage log shows them met. The routed clock
+detours doubled the USB tree's lead over the core tree in test clocking,
+and the functional repair after global routing resized or removed some of
+the test-clocking hold cells (runs/clock-analysis.rst).
 
 The rtl and equiv errors come from the configuration, which listed the
 RTL's supply ports under ``[[inserted]]``, and the crossings miss from its
