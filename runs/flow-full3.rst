@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run record: flow-full3, second pass to GDS
-=========================================
+==========================================
 
 1. Changes since flow-full2
 ===========================
@@ -20,7 +20,8 @@ extraction (``flow/layer_rc.tcl``)     -0.66 ns; Metal5 0.086 against about 0.2 
 shift mode holds ``rst_n``,            shift removal -3.46 ns from ``rst_n``, hold
 ``test_mode`` and ``scan_en``          -3.42 ns at the ``test_mode`` pad register
 hold repair on the test clocking       231 D-pin and 5 SCD-pin hold misses in shift
-after the tree (``flow/test_hold.tcl``)
+after the tree
+(``flow/test_hold.tcl``)
 analog straps before detailed          LVS: 25 opens on the unrouted analog nets
 routing (``flow/analog_straps.tcl``)   (``analog-straps.rst``)
 Metal5 global-route reduction 0.05,    37 overflows at the SRAM side edges in the
@@ -160,8 +161,9 @@ antenna      pass
 crossings    open    14 of 15; the shift entry for ``rst_n`` matched no
                      crossing; ``phy_ready`` passes
 placement,   pass    IR drop 0.43% on VDD and VSS (5.14 mV worst)
-power, grid,
-ir, corners
+power,
+grid, ir,
+corners
 bench        pass    15 of 15, read 284 MB/s, DMA Setup 6 cycles
 parasitics   open    26 nets: the 25 strapped analog nets and
                      ``spare_104_low``
@@ -199,6 +201,9 @@ The rtl and equiv errors come from the configuration, which listed the
 RTL's supply ports under ``[[inserted]]``, and the crossings miss from its
 shift entry for ``rst_n``. Both entries were taken out after the run and
 not run again.
+
+A later run of the sign-off command on the same layout finished every
+check (``signoff-full3.rst``).
 
 8. Own checks
 =============

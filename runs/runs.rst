@@ -28,7 +28,7 @@ flow-grt1          global route (failed,      -1.21 at    -14.51     614       5
                                               -0.80 core             buffers
 flow-full1         detailed route (running    -0.19 at    -0.19      1058      0          see log     1.987 mm2 cells, 91,486
                    at this record)            placement,             hold                             instances, 53.1% of the L;
-                                              core +0.21;            buffers                          chains 3812/3812/3812/3811
+                                              core +0.21             buffers                          chains 3812/3812/3812/3811
                                               -0.274
                                               after tree
 flow-full2         routed, sealed and filled  -2.69 at    -333.5     -0.043    0          0 router,   1.987 mm2 cells placed,
@@ -39,6 +39,13 @@ flow-full3         routed, sealed and filled  -0.753 at   -34.6      -0.993    6
                    GDS with analog straps;    sign-off    (sign-     at sign-  to the     (DRC deck   101,446 cells routed,
                    sign-off run (see          (slow,      off)       off       detailed   not         53.1% of the L
                    flow-full3.rst)            func)                  (fast)    router)    reported)
+signoff-full3      every sign-off check on    -0.753      -34.63     -2.980    n/a        0 router;   102,233 placed cells,
+                   flow-full3; SIGNOFF FAIL   (slow,                 (shift,              drc 9 of    48.2% of the core
+                   (22 pass, drc fails,       func)                  slow)                12 rules
+                   7 open)                                                                fail
+eco-full3          ECO repair; stopped in     +0.023 by   0          -0.109    GRT-0115   not run     89 buffers, 11 hold
+                   detailed routing           own extr.              (own)     after 10               buffers, 64 cells sized
+                   (DRT-1010)                 (estimate)                       (allowed)
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
@@ -57,4 +64,5 @@ parasitics fitted to the extraction of flow-full2), ``xcheck-netlist.rst``
 straps of the PHY analog nets), ``txq-commit.rst`` (commit of the transmit
 FIS queue against its skid buffer), ``flow-full3.rst`` (second pass to the
 GDS), ``clock-analysis.rst`` (clock slew, func hold and test clocking
-misses of flow-full3 traced to the tree).
+misses of flow-full3 traced to the tree), ``signoff-full3.rst`` (every
+sign-off check on flow-full3), ``eco-full3.rst`` (the ECO on flow-full3).

@@ -7,34 +7,38 @@ and runs them as NCQ commands on five SATA drives behind one port multiplier ove
 
 ![Routed chip on the 3660 um die (flow-full3, from the flow's final report)](runs/layout_routed.png)
 
-The design is not signed off. The RTL is frozen at commit 6fdd8a3, with one later change for a
-crossing fault found at sign-off (`runs/rtl-freeze.rst`). Run flow-full3 took it from synthesis to
-a routed, sealed and filled GDS, with the PHY analog nets drawn as straps, no detailed-routing or
-antenna violation, and layer parasitics fitted to the extraction. Its setup slack misses the
-core clock by 0.753 ns at the slow corner on 131 endpoints (2.69 ns on 694 in flow-full2), and
-hold misses remain on scan links behind long clock nets and, in shift, on USB-domain registers
-fed from core-domain FIFO words. The sign-off command ran on this layout for 2 h 17 min, and LVS passes, but it was
-stopped in its main DRC deck, routing check, mutant and gate-level checks, so no run record
-(`runs/signoff.csv`) exists yet (`runs/flow-full3.rst`, section 7). Every miss stands in
-`signoff/pending` with its figure.
+The design is not signed off. The RTL was frozen at commit 6fdd8a3. Two later changes each have a
+reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
+and the transmit queue's commit, which `make txq-commit` showed moving inside a FIS. Run
+flow-full3 took the design of the first change from synthesis to a routed, sealed and filled GDS,
+with the PHY analog nets drawn as straps, no detailed-routing or antenna violation, and layer
+parasitics fitted to the extraction. The sign-off command ran every check on it (3 h 15 min,
+`runs/signoff-full3.rst`). 22 checks pass, among them LVS, routing, gate-level runs, IR drop,
+bench and coverage. DRC fails on fill coverage, fill spacing and TopMetal2 slits, and seven
+checks stay open with their figures in `signoff/pending`. Setup misses the core clock by
+0.753 ns at the slow corner on 131 endpoints. The hold, clock slew and port skew misses are
+traced to the clock tree in `runs/clock-analysis.rst`. The transmit queue change and a flow fix
+for the equivalence check came after this layout, so the layout is older than the RTL.
 
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with the run that
-measured it (records in `runs/`). Sign-off figures come from `signoff run` on the layout of
-flow-full3 at commit 65bdbc2 (variant `base`), with extracted parasitics and 5% OCV.
+measured it (records in `runs/`). Sign-off figures come from `signoff run` at commit 35909ea on the layout
+of flow-full3 (built from commit 65bdbc2, variant `base`), with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, `func` and `bist`, slow corner | >= 0 | -0.753 ns, 131 endpoints, TNS -34.6 ns (missed) | sign-off, flow-full3 |
-| Hold, `func` and `bist` | >= 0 | -1.09 ns at slow, -0.99 ns at fast on SCD pins of `u_sb.g_info[0]` (missed) | sign-off, flow-full3 |
+| Hold, `func` and `bist` | >= 0 | -1.094 ns at slow, -0.993 ns at fast on SCD pins behind the `u_sb.g_info[0]` clock gate (missed) | sign-off, flow-full3 |
 | Shift mode at 40 ns | setup, hold, removal >= 0 | no removal miss; hold -2.98 ns on 304 D pins of USB-domain registers (missed) | sign-off, flow-full3 |
-| Clock pin slew at typical | <= 150 ps | not reported at this record; 559 ps on 45 pins in flow-full2 | sign-off, flow-full2 |
+| Clock pin slew at typical | <= 150 ps | 992.87 ps on 30 of 15,250 pins, on clock nets routed round the SRAMs (missed) | sign-off, flow-full3 |
+| Port registers near the mean clock arrival | within 1.2 ns | one of 20 in shift, 1.5705 ns, the head of scan chain 3 (missed) | sign-off, flow-full3 |
 | Slew and capacitance | Liberty and SDC limits | 97 slew (from the PHY analog pins) and 39 capacitance misses at slow (missed) | sign-off, flow-full3 |
-| Crossings of clocks | per the limits | 14 of 15; `phy_ready` passes; the configuration's shift entry for `rst_n` matched nothing (removed) | sign-off, flow-full3 |
-| Equivalence, final netlist against synthesis and RTL | proved | stopped on the supply ports listed as inserted (missed) | sign-off, flow-full3 |
-| Power grid connected, IR drop | connected; <= 1.6% | pass; 0.43% on VDD and VSS | sign-off, flow-full3 |
-| Detailed routing and antennas | no violation | 0 router violations, 0 antenna violations | flow-full3, sign-off `antenna` |
+| Crossings of clocks | per the limits | pass, 14 of 14 | sign-off, flow-full3 |
+| Equivalence, final netlist against synthesis | proved | 5 of 6: supply ports only in the synthesised netlist (missed); passes on the netlist that the corrected floorplan stage writes | sign-off, flow-full3; `--only equiv` |
+| Final netlist against the RTL (`rtl`) | proved | 4 of 6: 6,794 of 14,680 register next states and 1,177 macro inputs differ, not yet read (missed) | sign-off, flow-full3 |
+| Power grid connected, IR drop | connected; <= 1.6% | pass; 0.43% (5.14 mV) | sign-off, flow-full3 |
+| Detailed routing and antennas | no violation | 0 router violations, 0 antenna violations; routing check 6 of 6 | sign-off, flow-full3 |
 | Global route | no overflow | 6 overflows at SRAM edges, left to the detailed router (missed) | flow-full3 |
 | Utilization over the L | 53% +/- 3 | 53.1% (1.987 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full3 (floorplan check) |
 | Placed cells | about 31,000 | 101,446 in the routed chip (3.27 times the plan, missed) | flow-full3 (`check_final.tcl`) |
@@ -47,12 +51,13 @@ flow-full3 at commit 65bdbc2 (variant `base`), with extracted parasitics and 5% 
 | Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist `scan_out[3]` unknown, gate-model pessimism (missed) | `make xcheck`, `make xcheck-netlist` |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload`, sign-off bench |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 | `+test=write`, sign-off bench |
-| Bench | all runs pass, under 40 s together | 12 of 12 pass (15 items) | sign-off bench, flow-full3 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (missed); 16 of 20 | `signoff run --only lock,design,bench,mutants`, c18c466 |
+| Bench | all runs pass, under 40 s together | 12 of 12 pass (15 items), 35.3 s | sign-off bench, flow-full3 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (missed); 16 of 20 | sign-off, flow-full3; again after the transmit queue change |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, flow-full3 |
-| Coverage | 90% of lines and of branches | pass | sign-off coverage, flow-full3 |
-| DRC, routing check, gate-level runs | clean; pass | not finished (run stopped); the finished decks gave 87 density markers (fill coverage of Metal2 to Metal5 and Activ, Metal2 under 35%) and 3 TopMetal2 slit markers, and the unfinished main deck had written 1,332 markers, most of them pad rules (Pad.fR) and TopMetal1 fill (TM1Fil.c) | sign-off, flow-full3 |
-| Sign-off | SIGNOFF PASS | not reached; see `signoff/pending` | |
+| Coverage | 90% of lines and of branches | 96.4% of lines, 93.9% of branches | sign-off coverage, flow-full3 |
+| DRC | clean | 3 of 12 items: fill coverage under 25% in 800 um windows (Activ and Metal2 to Metal5, 86 windows), Metal2 under 35%, fill spacing (TM1Fil.c 230, M5Fil.c 3), 3 TopMetal2 slits (failed) | sign-off, flow-full3 |
+| Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, flow-full3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, drc fails, 7 open (`signoff/pending`) | sign-off, flow-full3 (`runs/signoff.csv`) |
 
 Open items stand in `signoff/pending`. The project's own checks are `scripts/check_floorplan.tcl`,
 `scripts/check_final.tcl`, `scripts/check_analog_straps.tcl`, `scripts/report_sram_clocks.tcl`,
@@ -77,7 +82,7 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make views` | regenerates the PHY LEF and Liberty views |
 | `make signoff` | the flow to the filled GDS, the sign-off command and the project's own checks (hours, outside CI); `SIGNOFF_VARIANT=eco` judges the layout after `make flow-eco` |
 | `make flow-fix` | joins the spare cells' supply pins on the routed database, as variant `fix` |
-| `make flow-eco` | timing repair on the routed database with its own extraction, as variant `eco` (not yet run on flow-full3) |
+| `make flow-eco` | timing repair on the routed database with its own extraction, as variant `eco` (on flow-full3 it stopped in detailed routing, `runs/eco-full3.rst`) |
 | `make flow-sram-clocks`, `make current-density` | SRAM clock arrival after the tree; supply current density from the IR run |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages |
 
