@@ -105,9 +105,14 @@ Check                         Result  Figures
 floorplan                     pass    53.1% of the L; chains 3811, 3812, 3812, 3813
 final, cells                  fail    101,446 cells (pending ``final_cells``)
 final, decap and spares       pass    139 groups, farthest flop 172.2 um
+SRAM clocks                   pass    no pin late; least lead 0.481 ns (slow) and
+                                      0.168 ns (fast), pending ``sram_late_clock``
+scan shift                    pass    ``SCAN PASS`` on the final netlist
+four-state, netlist           fail    ``XCHECK FAIL 384 of 400 cycles with an
+                                      unknown control output``
+analog straps                 pass    every target met
 current density               fail    79.65% on a VSS Metal1 rail at
                                       (3035.773, 1840.830) um, against 70%
 ============================  ======  ============================================
 
-The SRAM clock, scan shift, netlist four-state and analog strap checks ran
-as well; their lines are in ``signoff-full3-own.txt``.
+Each failing own check stands in ``signoff/pending``.
