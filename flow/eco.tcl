@@ -108,31 +108,6 @@ foreach net $touched {
 }
 utl::info FLW 990 "eco.tcl: [llength $touched] nets rerouted"
 
-# Wires with a non-orthogonal segment stop the detailed router (DRT-1010).
-# The routed database has none, but the repair and legalization above leave
-# some on nets whose cells did not change, so those wires go too.
-set diagonal 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire == "NULL" || [$net isSpecial]} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      set point [$decoder getPoint]
-      if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-        odb::dbWire_destroy $wire
-        incr diagonal
-        break
-      }
-      set last $point
-    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set last {}
-    }
-  }
-}
-utl::info FLW 989 "eco.tcl: $diagonal more nets rerouted for non-orthogonal wires"
 
 # The chip's global route already ends with a few overflows at the SRAM
 # edges, which the detailed router clears. Without a bound the incremental

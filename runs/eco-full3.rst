@@ -64,11 +64,28 @@ then stopped at its first pass::
     Error: eco.tcl, 106 DRT-1010
 
 77 such segments were reported, on nets of inserted buffers (``net50952``)
-and on older nets (``net8478``). The nets of the 26 pin-swapped cells kept
-their old wires, because the ECO compared only master, place and
-orientation. It now compares each pin's net as well. Whether those nets
-carry the non-orthogonal segments has not been shown, and the ECO has not
-been run again.
+and on older nets (``net8478``). The nets of the 26 pin-swapped cells had
+kept their old wires, because the ECO compared only master, place and
+orientation, so the ECO now compares each pin's net as well (10,840 nets
+rerouted instead of 8,533). The detailed route stopped the same way again,
+with 28 segments on other nets.
+
+A scan of every wire in the database (decoding each path and looking for a
+step that changes both coordinates) found no such segment in the routed
+database of flow-full3, none after the repair and legalization, and none
+after the incremental global route. The third attempt still reported::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(615.84, 319.855) end=(616.32, 320.04), layer Metal4 on net net50275
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(654.24, 557.87) end=(653.28, 567.84), layer Metal2 on net net50894
+
+The segments therefore arise inside the detailed router's first pass, not
+in the database that it reads. Many of them start on the same few
+ordinates (557.87, 946.7 and 1069.32 um), which lie on the edges of the
+SRAM rows and the PHY quarter. The cause has not been found. The next step
+is the full detailed route from the kept guides, with every signal wire
+destroyed, which takes about as long as the flow's own detailed route
+(75 min at 14 threads).
 
 5. Not done
 ===========
