@@ -289,35 +289,78 @@ proc ::hfbs_has_reset {inst} {
   return 1
 }
 
+# Port registers are judged against the mean clock arrival of all registers
+# in shift, and the PHY domains and the gated core registers are clocked
+# later than the core register tree there. Both ends of a chain are
+# therefore taken from the core register tree whenever the chain has one.
+proc ::hfbs_on_core_tree {inst} {
+  if {[::hfbs_clock_root $inst] ne "u_pad_core_clk"} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match {sg13g2_*lgcp*} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ::hfbs_nearest {members pad need_reset follower led} {
+  lassign [::hfbs_centre $pad] pad_x pad_y
+  foreach core_only {1 0} {
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      set inst [lindex $members $index]
+      set name [$inst getName]
+      if {[dict exists $follower $name] || [dict exists $led $name]} {
+        continue
+      }
+      if {($need_reset && ![::hfbs_has_reset $inst]) || ($core_only && ![::hfbs_on_core_tree $inst])} {
+        continue
+      }
+      lassign [::hfbs_centre $inst] x y
+      set distance [expr {hypot($x - $pad_x, $y - $pad_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best >= 0} {
+      return [list $best [expr {$best_distance / [ord::microns_to_dbu 1.0]}]]
+    }
+  }
+  return {-1 0}
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set pad [$block findInst u_pad_scan_out_$chain]
   if {$pad eq "NULL"} {
     utl::error FLW 966 "after_global_place.tcl: scan output pad of chain $chain is missing"
   }
-  lassign [::hfbs_centre $pad] pad_x pad_y
   set members [dict get $chain_members $chain]
-  set best -1
-  set best_distance 0
-  for {set index 0} {$index < [llength $members]} {incr index} {
-    set inst [lindex $members $index]
-    set name [$inst getName]
-    if {[dict exists $follower $name] || [dict exists $led $name] || ![::hfbs_has_reset $inst]} {
-      continue
-    }
-    lassign [::hfbs_centre $inst] x y
-    set distance [expr {hypot($x - $pad_x, $y - $pad_y)}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-  }
+  lassign [::hfbs_nearest $members $pad 1 $follower $led] best distance
   if {$best < 0} {
     utl::error FLW 967 "after_global_place.tcl: chain $chain has no flop with a reset to end on"
   }
   set last [lindex $members $best]
-  dict set chain_members $chain [concat [lreplace $members $best $best] [list $last]]
+  set members [concat [lreplace $members $best $best] [list $last]]
   utl::info FLW 968 [format "after_global_place.tcl: chain %d ends on %s, %.1f um from its pad" \
-    $chain [$last getName] [expr {$best_distance / [ord::microns_to_dbu 1.0]}]]
+    $chain [$last getName] $distance]
+
+  set pad [$block findInst u_pad_scan_in_$chain]
+  if {$pad eq "NULL"} {
+    utl::error FLW 963 "after_global_place.tcl: scan pads of chain $chain are missing"
+  }
+  lassign [::hfbs_nearest [lrange $members 0 end-1] $pad 0 $follower $led] best distance
+  if {$best > 0} {
+    set first [lindex $members $best]
+    set members [concat [list $first] [lreplace $members $best $best]]
+  }
+  set first [lindex $members 0]
+  dict set chain_members $chain $members
+  utl::info FLW 959 [format "after_global_place.tcl: chain %d starts on %s%s" \
+    $chain [$first getName] [expr {[::hfbs_on_core_tree $first] ? ", on the core register tree" : ""}]]
 }
 
 # ---------------------------------------------------------------- stitch

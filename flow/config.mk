@@ -136,6 +136,16 @@ export SPARE_PITCH   = 200
 export CTS_CLUSTER_SIZE        = 8
 export CTS_CLUSTER_DIAMETER    = 60
 export CTS_BUF_DISTANCE        = 100
+
+# The flow takes CTS_ARGS in place of the three settings above, so they are
+# repeated. The macro tree's clusters are held to 200 um and four sinks,
+# because at the default of 2000 um one of its nets joined leaf buffers
+# 1890 um apart and was routed 6900 um long (runs/clock-analysis.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 200
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_DIR)/after_cts.tcl
 export HOLD_SLACK_MARGIN       = 0.05
@@ -149,6 +159,7 @@ export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL           = $(FLOW_DIR)/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/after_global_route.tcl
 # Six overflows were left after 60 iterations at the SRAM edges in
 # flow-full3; the detailed router clears such local overflow.
 export GLOBAL_ROUTE_ARGS              = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose

@@ -5,7 +5,7 @@
 
 # pdngen joins the ring to the pad rails on the east and west sides only. On
 # the north and south sides, where the ring runs on TopMetal2 with VDD
-# outside, each VDD pad gets a TopMetal2 strap from its TopMetal2 pin (23.5
+# outside, each VDD pad gets three TopMetal2 fingers from its TopMetal2 pin (23.5
 # to 38.5 um deep) to the VDD ring, and each VSS pad gets the VSS TopMetal1
 # stripes under it carried on to its TopMetal1 rail (2 to 20 um deep). Both
 # are plain overlaps on one layer, so no via is drawn outside the ring.
@@ -68,9 +68,17 @@ foreach pad [$block getInsts] {
     }
     set pin_end [expr {$inner + $sign * [::hfbs_dbu 38.5]}]
     set ring_end [expr {$sign > 0 ? [$ring yMin] : [$ring yMax]}]
-    odb::dbSBox_create $vdd_feed $topmetal2 \
-      [expr {[$box xMin] + [::hfbs_dbu 7.5]}] [expr {min($pin_end, $ring_end)}] \
-      [expr {[$box xMax] - [::hfbs_dbu 7.5]}] [expr {max($pin_end, $ring_end)}] STRIPE
+    # Three fingers of 18 um, 5.5 um apart, over the 65 um between the
+    # pad's edges less 7.5 um: one strap that wide would need slits (rule
+    # Slt.c, TopMetal2 wider than 30 um), and 5.5 um keeps the wide-line
+    # spacing of rule TM2.bR.
+    set finger_x [expr {[$box xMin] + [::hfbs_dbu 7.5]}]
+    for {set finger 0} {$finger < 3} {incr finger} {
+      odb::dbSBox_create $vdd_feed $topmetal2 \
+        $finger_x [expr {min($pin_end, $ring_end)}] \
+        [expr {$finger_x + [::hfbs_dbu 18]}] [expr {max($pin_end, $ring_end)}] STRIPE
+      incr finger_x [::hfbs_dbu 23.5]
+    }
     incr fed
   } else {
     set fingers 0
