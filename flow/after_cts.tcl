@@ -10,13 +10,9 @@ set ::clock_tree_built 1
 read_sdc $::env(HFBS_SDC)
 estimate_parasitics -placement
 
-# Test clock taps, then buffers on the long clock nets, the new taps
-# included, both ahead of the repair, which then sees the new latencies
+# Test clock taps ahead of the repair, which then sees the new latencies
 source [file join $::env(FLOW_DIR) test_hold.tcl]
 ::hfbs_test_clock_taps
-estimate_parasitics -placement
-source [file join $::env(FLOW_DIR) clock_split.tcl]
-::hfbs_split_clock_nets 600 300 250
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -24,10 +24,17 @@ set lengths {}
 set stream [open $report r]
 gets $stream
 while {[gets $stream line] >= 0} {
-  set fields [split $line ,]
-  dict set lengths [lindex $fields 0] [lindex $fields 1]
+  # Rows are "grt: NET LENGTH PINS"
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 4 || [lindex $fields 0] ne "grt:" || ![string is double -strict [lindex $fields 2]]} {
+    utl::error FLW 941 "probe_grt.tcl: unread line in $report: $line"
+  }
+  dict set lengths [lindex $fields 1] [lindex $fields 2]
 }
 close $stream
+if {[dict size $lengths] == 0} {
+  utl::error FLW 942 "probe_grt.tcl: no net lengths in $report"
+}
 
 set long 0
 set detoured 0

@@ -1,0 +1,168 @@
+==========================================
+Run record: flow-full4, third pass to GDS
+==========================================
+
+1. Changes since flow-full3
+===========================
+
+Run flow-full4 rebuilt the chip from synthesis on a new machine, with the
+RTL of the transmit queue commit fix and the flow changes that
+``clock-analysis.rst`` and the sign-off of flow-full3 called for. The table
+lists them with the report that gave each reason.
+
+===================================  =================================================
+Change                               Reason (flow-full3)
+===================================  =================================================
+test clock taps                      USB and SATA registers 3.28 and 2.06 ns after
+(``flow/test_hold.tcl``)             the core registers in shift at slow, since both
+                                     mux ``A1`` inputs hung at macro tree leaves
+chains start and end on the core     shift port register ``g_sync_publish[8]`` stage 1,
+register tree                        1.5705 ns from the mean (limit 1.2 ns)
+(``flow/after_global_place.tcl``)
+macro tree clusters of 4 sinks       macro tree net of 1890 um pin box routed 6900 um,
+within 200 um (``CTS_ARGS``)         func hold -1.094 ns
+test clocking hold repair again      the repair after global routing resized or
+after global routing                 removed delay cells of the test clocking
+(``flow/after_global_route.tcl``)
+VDD feeds as three 18 um TopMetal2   Slt.c.TM2 on the 65 um straps
+fingers (``flow/pad_straps.tcl``)
+equivalence netlist written from a   equiv: supply nets listed as ports
+fresh read of the database
+===================================  =================================================
+
+2. Synthesis, floorplan and placement
+=====================================
+
+Synthesis took 2 min, and the floorplan and placement stages 13 min at
+eight threads. The floorplan check passed every target::
+
+  pass: L utilization 53.1% (cells 1.989 mm2 in 91387 instances, SRAMs 1.431 mm2, L 6.441 mm2)
+  pass: scan chains of 3812, 3812, 3812, 3812 flops
+  check_floorplan: every target met
+
+Every chain now starts and ends on a register of the core register tree::
+
+  [INFO FLW-0959] after_global_place.tcl: chain 3 starts on u_core.g_buf\[1\].u_buf.dout_q\[0\]$_DFF_P_, on the core register tree
+  [INFO FLW-0968] after_global_place.tcl: chain 1 ends on u_core.u_usb.din_count\[6\]$_DFFE_PN0P_, 834.9 um from its pad
+
+The early sign-off run on the placed database passed lock, exceptions, sdc
+and constrained, and the power sources printed by
+``scripts/power_sources.tcl`` are unchanged by the VDD fingers.
+
+3. Clock tree
+=============
+
+The tree stage took 130 s. The test clock taps moved both mux inputs
+close to the root of the core tree::
+
+  [INFO FLW-0954] test_hold.tcl: u_core.u_clk.u_usb_clk_mux.u_mux A1 from clknet_4_9_2_in_core_clk (3.430 ns) to clknet_1_1_2_in_core_clk (1.724 ns estimated), core mean 4.150 ns, 2.407 ns below the mux
+  [INFO FLW-0954] test_hold.tcl: u_core.u_clk.u_sata_clk_mux.u_mux A1 from clknet_leaf_76_in_core_clk (3.667 ns) to clknet_1_0_4_in_core_clk_regs (2.314 ns estimated), core mean 4.150 ns, 1.837 ns below the mux
+
+``scripts/clock_arrivals.tcl`` on ``4_1_cts.odb`` (placement estimates)
+gives the register clock arrivals in shift below, against the same script
+on the tree stage of flow-full3.
+
+==========================  ================  ================
+Shift, slow (ns)            flow-full3        flow-full4
+==========================  ================  ================
+core registers              3.945 (register   3.970 (all core)
+                            tree)
+USB minus core              +1.592            -0.057
+SATA minus core             +1.102            -0.135
+test clocking hold buffers  882               130
+==========================  ================  ================
+
+The macro tree clusters did not shorten the tree's longest nets. Its
+level-4 nets still join five leaf buffers over pin boxes of up to 2016 um
+(``clknet_4_0_2_in_core_clk``), because the tree builder joins the last
+point of its tree to the sink clusters without buffers, whatever the
+cluster settings. Side runs of the tree stage on copies of the placed
+database showed the same with clusters of 2 within 100 um (a 2005 um net),
+no change at all with ``-balance_levels``, and a crash (signal 11) with
+clusters of one sink.
+
+4. Global route and repair
+==========================
+
+The global route converged to no overflow after 36 of its 60 congestion
+iterations, with less wire than flow-full3::
+
+  Total          6166157       1278868           20.74%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 11792095 um
+
+The repair that follows took 2 h 18 min in all (8,298 s for the stage), of
+which 4,007 s went to ``repair_timing``. Its repair of slew and
+capacitance found 555 and 332 misses and inserted 868 buffers. Setup and
+hold with global-route parasitics came out as below.
+
+==========================  ===================  ===================
+Global route (slow)         flow-full3           flow-full4
+==========================  ===================  ===================
+overflow                    6 (allowed)          0
+wire                        12.1 m               11.79 m
+setup before repair         -3.53 ns             -3.729 ns, 1,693 ends
+setup after repair          -0.707 ns            -1.467 ns, 119 ends
+                                                 (``g_buf[4]`` read data)
+func hold before repair     -1.50 ns             -1.956 ns, 2,625 ends
+                                                 (``g_buf[4]`` ``A_DIN``)
+func hold after repair      not recorded         -0.812 ns, TNS -9.36 ns
+                            (``RSZ-0064``)       (``RSZ-0064``)
+test clocking hold, after   not run              -1.462 to -0.795 ns
+the functional repair                            (``RSZ-0064``)
+antenna diodes              664                  rounds of 634, 406, 21,
+                                                 14 violations, then 0
+==========================  ===================  ===================
+
+Both hold repairs stopped with ``RSZ-0064 Unable to repair all hold checks
+within margin``. The functional hold misses that were left are SCD pins of
+registers behind clock gates on the macro tree (``u_sb.u_grant.gr_addr``,
+``u_sb.request_size``), the same kind as in flow-full3.
+
+5. Detailed route
+=================
+
+Detailed routing took 1 h 43 min at fourteen threads and 10.5 GB. The
+first route fell from 41,778 violations to one in five passes and kept one
+to the 64th pass. Antenna repair then inserted 97 and 5 diodes, and each
+reroute ended with three violations, all one short of the SATA clock net
+to a VDD stripe on Metal5::
+
+  violation type: Short
+        srcs: net:clknet_1_1_0_sata_clk net:VDD
+        bbox = (1221.1600, 944.0600) - (1221.3600, 946.0600) on Layer Metal5
+
+The point lies over the SRAM ``u_txq`` (die 932 to 1630 um in x), where
+Metal5 is the only signal layer across the macro and the macro grid's
+Metal5 stripes run between the signal tracks. flow-full3 routed clean. The short is left in this layout, and it
+fails LVS and the routing check until a reroute of that net removes it.
+
+6. Clock net buffers, tried beside the run
+==========================================
+
+Since the cluster settings could not shorten the macro tree's last nets, a
+script after the tree (``clock_split.tcl``, commit 058bf03) put a buffer at
+each group of far loads of every clock net over 600 um and a repeater
+every 300 um back to the driver. On a copy of the placed database the tree
+stage looked better with it: the longest macro tree pin box fell from 2016
+to 1083 um, and setup and hold were met at both corners with placement
+estimates. ``flow/probe_grt.tcl`` then routed both tree databases globally
+without repair, which the tree stage cannot show:
+
+=========================  ================  ================
+Global route, no repair    flow-full4 tree   with clock_split
+=========================  ================  ================
+overflow                   0                 0
+wire                       not printed       11.81 m
+worst setup                -11.338 ns        -13.028 ns
+setup TNS                  -6438.2 ns        -7560.5 ns
+worst hold                 -1.956 ns         -4.762 ns
+=========================  ================  ================
+
+The worst hold without the script equals the figure of the run's own
+global route stage before its repair (-1.956 ns), so the probe reads the
+same timing as the stage. With the script one register of the
+scoreboard was clocked 7.70 ns after the clock edge against a core mean of
+about 4.2 ns. The script was withdrawn from the flow, and why its buffers
+slow the clock so much at global route was not read. The probe script
+needed a fix first, because it read the wire length report as
+comma-separated and divided by zero.
