@@ -28,12 +28,22 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" \
   -rd width="$width" -rd height="$height" \
   -rd input="$input" -rd output="$work/7_sealed.gds" > "$work/7_sealed.log" 2>&1
 
+# ---------------------------------------------------------------- macros
+# Metal fill keeps out of the SRAMs on the layers of their abstracts, and
+# out of the PHY black boxes and the pad cells on every layer.
+lefs=$(make --no-print-directory -s -f - <<'MK'
+include flow/config.mk
+all: ; @echo $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(foreach m,$(PHYS),views/$(m).lef) $(IO_DIR)/lef/sg13g2_io.lef
+MK
+)
+
 # ---------------------------------------------------------------- fill
-# Metal and top-metal fill come from the kit's script. Its Activ and poly
-# step takes over half an hour on this die, so fill_activ.py draws the same
-# pattern in tiles instead.
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd no_activ \
-  -rd output_file="$work/7_metal_fill.gds" "$work/7_sealed.gds" > "$work/7_fill.log" 2>&1
+# The kit's filler.py is not used. Its metal fill breaks its own spacing
+# rules against the routing and leaves 800 um windows under the minimum
+# coverage, and its Activ and poly step takes over half an hour on this die.
+klayout -n sg13g2 -zz -r "$(dirname "$0")/fill_metal.py" \
+  -rd input="$work/7_sealed.gds" -rd output="$work/7_metal_fill.gds" \
+  -rd lefs="$lefs" > "$work/7_fill.log" 2>&1
 
 klayout -n sg13g2 -zz -r "$(dirname "$0")/fill_activ.py" \
   -rd input="$work/7_metal_fill.gds" -rd output="$output" > "$work/7_fill_activ.log" 2>&1
