@@ -166,3 +166,110 @@ about 4.2 ns. The script was withdrawn from the flow, and why its buffers
 slow the clock so much at global route was not read. The probe script
 needed a fix first, because it read the wire length report as
 comma-separated and divided by zero.
+
+7. Sign-off, partial
+====================
+
+The sign-off command judged the layout of flow-full4 (variant ``base``,
+built with the flow of commit e5350d4) in groups, each with an output
+folder of its own, because a whole run (3 h 15 min for flow-full3) could
+not end inside this session::
+
+    signoff run signoff/hfbs_chip.toml --only parasitics,slack,clocks,electrical,corners,sdc,constrained,exceptions,power,ir -j 2 --out build/signoff/timing
+    signoff run signoff/hfbs_chip.toml --only drc -j 2 --out build/signoff/drc
+    signoff run signoff/hfbs_chip.toml --only lock,rebuilt,lvs,routing,antenna,grid,macros,placement,structure,crossings,equiv,size -j 2 --out build/signoff/layout
+
+The timing group gave the figures below, against the whole run on
+flow-full3.
+
+==============================  ==========================  ==========================
+Figure                          flow-full3                  flow-full4
+==============================  ==========================  ==========================
+func setup, slow                -0.753 ns, 131 ends,        -7.000 ns, 630 ends,
+                                TNS -34.6 ns                TNS -498.1 ns
+func hold, slow / fast          -1.094 / -0.993 ns          -0.756 / -0.739 ns,
+                                                            5 / 106 ends
+shift hold, slow                -2.980 ns, 304 ends         -0.756 ns, 5 ends
+clock pin slew, typical         992.87 ps, 30 pins          416.64 ps, 10 pins
+shift port registers            one at 1.5705 ns            every one within its bound
+slew misses, slow (func)        97 (PHY analog pins)        191 (PHY analog pins first)
+capacitance misses, slow        39, up to 341.5 fF          70, up to 999.4 fF
+nets without parasitics         26                          25 (the PHY analog nets)
+power, corners, sdc,            pass                        pass
+constrained, exceptions
+==============================  ==========================  ==========================
+
+The clock changes did what they were for. Shift hold fell from -2.980 to
+-0.756 ns and from 304 to 5 endpoints, every port register now lies within
+its bound, and the clock slew misses fell to a third. The hold misses left
+are SCD and D pins of ``u_sb.u_grant.gr_addr`` behind a clock gate of the
+macro tree, launched from ``u_sb.g_entry[9]`` read pointers.
+
+Setup became far worse. The worst path, from ``u_sb.g_entry[7]`` to
+``u_sb.request_ctx[0]``, passes two gates whose output nets were routed
+many times their pin distance (extraction of ``6_final.odb``)::
+
+     2  463.0087    5.9130    4.3537   12.9514 ^ _130265_/Y (sg13g2_a21oi_1)
+
+=============  ============================  ==================================
+Net            driver to loads               detailed route
+=============  ============================  ==================================
+``_060522_``   136 um, upright               Metal5 1726 um, Metal4 197 um
+``_060516_``   116 um, upright               Metal5 308 um, Metal4 87 um
+``net56911``   242 um, upright (hold cell)   Metal5 2450 um, Metal4 1469 um,
+                                             Metal3 575 um
+=============  ============================  ==================================
+
+The global route reached no overflow only by sending short upright nets
+of the crowded middle of the core far round on Metal5, and nothing after
+the repair at global routing judged them again. The same path also holds
+three delay cells of the hold repair (``hold53862`` to ``hold53864``,
+2.25 ns together). Fewer congestion iterations, which leave overflow to
+the detailed router as flow-full3 did, or less crowding in the middle of
+the core, are the next things to try; neither was run.
+
+The final report's routing congestion map below (red is fullest) shows
+the whole middle of the L crowded, with the fullest band between the tag
+tables in the north-west and the data queues in the middle.
+
+.. image:: congestion_full4.png
+
+The IR run of the same group passed (0.47% on VDD, 0.40% on VSS), and the
+project's current density check on its current files passed::
+
+  check_current: PASS worst 36.71 % of the DC limit on VDD Metal1 at (3283.363, 1867.204), limit 70 %, 0 unjudged, 128 s
+
+flow-full3 had read 79.65% on a VSS Metal1 rail. What changed between the
+two layouts at that point was not traced.
+
+The layout group passed lock, rebuilt, size, structure, placement,
+antenna, crossings (14 of 14) and equiv. Equiv now passes every item, and
+its pending row was removed as the check asked::
+
+  FAIL  equiv        6 of 7 items passed, 203 s
+          fail pending/*: nothing fails under the pending row hfbs_chip:equiv: remove the row
+
+8. Own checks
+=============
+
+The project's own checks ran on the same layout.
+
+============================  ======  ============================================
+Check                         Result  Figures
+============================  ======  ============================================
+floorplan                     pass    53.1% of the L; chains of 3812 flops
+final, cells                  fail    102,897 cells (pending ``final_cells``)
+final, decap and spares       pass    138 groups, farthest flop 180.0 um
+SRAM clocks (tree stage)      pass    no pin late; least lead 0.480 ns (slow) and
+                                      0.207 ns (fast), pending ``sram_late_clock``
+scan shift                    pass    ``SCAN PASS`` on the final netlist
+four-state, netlist           pass    ``XCHECK PASS 400 cycles``
+analog straps                 pass    every target met
+current density               pass    36.71%
+============================  ======  ============================================
+
+The four-state check of the final netlist passes for the first time, and
+its pending row was removed. Its miss on flow-full3 had been traced to
+gate-model pessimism at the commit mux of ``u_txq`` (``xcheck-netlist.rst``).
+The transmit queue commit change touched that logic, and whether it alone
+removed the unknown was not traced.

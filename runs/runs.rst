@@ -46,6 +46,10 @@ signoff-full3      every sign-off check on    -0.753      -34.63     -2.980    n
 eco-full3          ECO repair; stopped in     +0.023 by   0          -0.109    GRT-0115   not run     89 buffers, 11 hold
                    detailed routing           own extr.              (own)     after 10               buffers, 64 cells sized
                    (DRT-1010)                 (estimate)                       (allowed)
+flow-full4         routed, sealed and filled  -7.000      -498.1     -0.756    0          3 router    1.989 mm2 cells placed,
+                   GDS; sign-off in groups    (sign-off,  (sign-     (sign-                (one clock  102,897 cells routed,
+                   (see flow-full4.rst)       slow,       off)       off,                  net short   53.1% of the L
+                                              func)                  slow)                 to VDD)
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
@@ -65,4 +69,7 @@ straps of the PHY analog nets), ``txq-commit.rst`` (commit of the transmit
 FIS queue against its skid buffer), ``flow-full3.rst`` (second pass to the
 GDS), ``clock-analysis.rst`` (clock slew, func hold and test clocking
 misses of flow-full3 traced to the tree), ``signoff-full3.rst`` (every
-sign-off check on flow-full3), ``eco-full3.rst`` (the ECO on flow-full3).
+sign-off check on flow-full3), ``eco-full3.rst`` (the ECO on flow-full3),
+``flow-full4.rst`` (third pass to the GDS with the tree changes, and its
+sign-off in groups), ``fill-density.rst`` (own metal fill),
+``rtl-check.rst`` (the rtl check on the floorplan netlist).

@@ -5,50 +5,52 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Routed chip on the 3660 um die (flow-full3, from the flow's final report)](runs/layout_routed.png)
+![Routed chip on the 3660 um die (flow-full4, from the flow's final report)](runs/layout_routed.png)
 
 The design is not signed off. The RTL was frozen at commit 6fdd8a3. Two later changes each have a
 reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
 and the transmit queue's commit, which `make txq-commit` showed moving inside a FIS. Run
-flow-full3 took the design of the first change from synthesis to a routed, sealed and filled GDS,
-with the PHY analog nets drawn as straps, no detailed-routing or antenna violation, and layer
-parasitics fitted to the extraction. The sign-off command ran every check on it (3 h 15 min,
-`runs/signoff-full3.rst`). 22 checks pass, among them LVS, routing, gate-level runs, IR drop,
-bench and coverage. DRC fails on fill coverage, fill spacing and TopMetal2 slits, and seven
-checks stay open with their figures in `signoff/pending`. Setup misses the core clock by
-0.753 ns at the slow corner on 131 endpoints. The hold, clock slew and port skew misses are
-traced to the clock tree in `runs/clock-analysis.rst`. The transmit queue change and a flow fix
-for the equivalence check came after this layout, so the layout is older than the RTL.
+flow-full4 took the present RTL from synthesis to a routed, sealed and filled GDS with new test
+clock taps, scan chain ends on the core clock tree, a second test-clocking hold repair after
+global routing and the project's own metal fill (`runs/flow-full4.rst`). The sign-off command
+judged it in groups, because a whole run does not fit one session. Shift hold improved from
+-2.98 to -0.756 ns, the port registers now pass, and clock slew misses fell from 30 to 10 pins,
+but setup at the slow corner fell to -7.0 ns. The global route reached no overflow by sending
+short nets of the crowded middle of the core far round on Metal5, and detailed routing left one
+short of a SATA clock net to a VDD stripe over an SRAM. Every miss stands with its figure in
+`signoff/pending`. The whole sign-off run of flow-full3 is in `runs/signoff-full3.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with the run that
-measured it (records in `runs/`). Sign-off figures come from `signoff run` at commit 35909ea on the layout
-of flow-full3 (built from commit 65bdbc2, variant `base`), with extracted parasitics and 5% OCV.
+measured it (records in `runs/`). Sign-off figures come from `signoff run` with extracted parasitics
+and 5% OCV: "flow-full4" rows from the groups run from commit 058bf03 on the layout of flow-full4
+(variant `base`), "flow-full3" rows from the whole run at commit 35909ea on flow-full3, for checks
+not yet run on flow-full4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | >= 0 | -0.753 ns, 131 endpoints, TNS -34.6 ns (missed) | sign-off, flow-full3 |
-| Hold, `func` and `bist` | >= 0 | -1.094 ns at slow, -0.993 ns at fast on SCD pins behind the `u_sb.g_info[0]` clock gate (missed) | sign-off, flow-full3 |
-| Shift mode at 40 ns | setup, hold, removal >= 0 | no removal miss; hold -2.98 ns on 304 D pins of USB-domain registers (missed) | sign-off, flow-full3 |
-| Clock pin slew at typical | <= 150 ps | 992.87 ps on 30 of 15,250 pins, on clock nets routed round the SRAMs (missed) | sign-off, flow-full3 |
-| Port registers near the mean clock arrival | within 1.2 ns | one of 20 in shift, 1.5705 ns, the head of scan chain 3 (missed) | sign-off, flow-full3 |
-| Slew and capacitance | Liberty and SDC limits | 97 slew (from the PHY analog pins) and 39 capacitance misses at slow (missed) | sign-off, flow-full3 |
-| Crossings of clocks | per the limits | pass, 14 of 14 | sign-off, flow-full3 |
-| Equivalence, final netlist against synthesis | proved | 5 of 6: supply ports only in the synthesised netlist (missed); passes on the netlist that the corrected floorplan stage writes | sign-off, flow-full3; `--only equiv` |
+| Setup, `func` and `bist`, slow corner | >= 0 | -7.000 ns, 630 endpoints, TNS -498.1 ns, on short nets routed far round the crowded middle of the core (missed; flow-full3: -0.753 ns) | sign-off timing group, flow-full4 |
+| Hold, `func` and `bist` | >= 0 | -0.756 ns at slow, -0.739 ns at fast, `u_sb.u_grant.gr_addr` behind a macro-tree clock gate (missed) | sign-off timing group, flow-full4 |
+| Shift mode at 40 ns | setup, hold, removal >= 0 | no removal miss; hold -0.756 ns on 5 endpoints at slow (missed; flow-full3: -2.98 ns on 304) | sign-off timing group, flow-full4 |
+| Clock pin slew at typical | <= 150 ps | 416.64 ps on 10 of 15,250 pins (missed; flow-full3: 992.87 ps on 30) | sign-off timing group, flow-full4 |
+| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner | sign-off timing group, flow-full4 |
+| Slew and capacitance | Liberty and SDC limits | 191 slew (from the PHY analog pins) and 70 capacitance misses at slow, up to 999.4 fF (missed) | sign-off timing group, flow-full4 |
+| Crossings of clocks | per the limits | pass, 14 of 14 | sign-off layout group, flow-full4 |
+| Equivalence, final netlist against synthesis | proved | pass (flow-full3: supply ports only in the synthesised netlist) | sign-off layout group, flow-full4 |
 | Final netlist against the RTL (`rtl`) | proved | 4 of 6: 6,794 of 14,680 register next states and 1,177 macro inputs differ, not yet read (missed) | sign-off, flow-full3 |
-| Power grid connected, IR drop | connected; <= 1.6% | pass; 0.43% (5.14 mV) | sign-off, flow-full3 |
+| Power grid connected, IR drop | connected; <= 1.6% | IR pass, 0.47% on VDD (5.68 mV), 0.40% on VSS; grid check not yet run on flow-full4 (flow-full3: pass) | sign-off timing group, flow-full4 |
 | Detailed routing and antennas | no violation | 0 router violations, 0 antenna violations; routing check 6 of 6 | sign-off, flow-full3 |
-| Global route | no overflow | 6 overflows at SRAM edges, left to the detailed router (missed) | flow-full3 |
-| Utilization over the L | 53% +/- 3 | 53.1% (1.987 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full3 (floorplan check) |
-| Placed cells | about 31,000 | 101,446 in the routed chip (3.27 times the plan, missed) | flow-full3 (`check_final.tcl`) |
-| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 139 groups, farthest flop 172.2 um | flow-full3 (`check_final.tcl`) |
-| PHY analog nets wired to their pads | yes | 25 of 25 straps reach pin and pad (`check_analog_straps.tcl`) | flow-full3 |
+| Global route | no overflow | 0 overflows, 11.79 m, at the cost of long detours on Metal5 | flow-full4 |
+| Utilization over the L | 53% +/- 3 | 53.1% (1.989 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full4 (floorplan check) |
+| Placed cells | about 31,000 | 102,897 in the routed chip (3.32 times the plan, missed) | flow-full4 (`check_final.tcl`) |
+| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 138 groups, farthest flop 180.0 um | flow-full4 (`check_final.tcl`) |
+| PHY analog nets wired to their pads | yes | 25 of 25 straps reach pin and pad (`check_analog_straps.tcl`) | flow-full4 |
 | LVS | every pin and port on its net | pass, 28 of 28 items (the 25 opens of flow-full2 closed by the straps) | sign-off, flow-full3 |
-| Scan | four balanced chains, shift passes on the final netlist | 3811, 3812, 3812, 3813 flops; shift passes (15,248 scan flops) | flow-full3 (`make scan-shift`) |
-| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | every pin early; least lead 0.481 ns at slow, 0.168 ns at fast (missed); 37 of 1,282 hold buffers into SRAM inputs | flow-full3 (`make flow-sram-clocks`) |
-| Supply current density | under 70% of the LEF's DC limits | 79.65% on a VSS Metal1 rail (missed) | flow-full3 (`make current-density`) |
-| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist `scan_out[3]` unknown, gate-model pessimism (missed) | `make xcheck`, `make xcheck-netlist` |
+| Scan | four balanced chains, shift passes on the final netlist | 3812 flops in each chain, each starting and ending on the core register tree; shift passes | flow-full4 (`make scan-shift`) |
+| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | every pin early; least lead 0.480 ns at slow, 0.207 ns at fast (missed) | flow-full4 (`make flow-sram-clocks`) |
+| Supply current density | under 70% of the LEF's DC limits | 36.71% on a VDD Metal1 rail (flow-full3: 79.65%, the change not traced) | flow-full4 (`check_current_density.py` on the sign-off IR run) |
+| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles (flow-full3: `scan_out[3]` unknown) | `make xcheck`, `make xcheck-netlist` on flow-full4 |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload`, sign-off bench |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 | `+test=write`, sign-off bench |
 | Bench | all runs pass, under 40 s together | 12 of 12 pass (15 items), 35.3 s | sign-off bench, flow-full3 |
