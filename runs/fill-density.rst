@@ -197,3 +197,27 @@ layer. Only macros of class BLOCK, PAD, COVER and ENDCAP are accepted.
   design until the PHY layout is merged.
 * AFil.g2 (3 windows on flow-full3) was not addressed. ``fill_activ.py``
   was left as it is.
+
+5. First run on the chip
+========================
+
+``scripts/finish_gds.sh`` filled the sealed GDS of flow-full4 in 791 s
+with two processes. The script's own estimates, from the metal area of
+each 200 um tile, are listed below. The sign-off DRC of that GDS had not
+ended at this record, so these are estimates and not DRC counts.
+
+==========  =========  ===========  ============  =================
+Layer       shapes     dense tiles  chip (est.)   windows under 25%
+==========  =========  ===========  ============  =================
+Metal1      162,604    40           42.4%         1
+Metal2      326,985    361          34.1%         3
+Metal3      254,227    112          43.6%         5
+Metal4      289,484    32           46.3%         1
+Metal5      345,238    32           47.9%         1
+TopMetal1   11,062     0            not judged    not judged
+TopMetal2   47,413     0            not judged    not judged
+==========  =========  ===========  ============  =================
+
+Metal2 stays under its 35% global minimum even with every tile filled
+densely, and the windows left under 25% need a reading of where they lie
+against the SRAMs and the empty PHY outlines.

@@ -273,3 +273,12 @@ its pending row was removed. Its miss on flow-full3 had been traced to
 gate-model pessimism at the commit mux of ``u_txq`` (``xcheck-netlist.rst``).
 The transmit queue commit change touched that logic, and whether it alone
 removed the unknown was not traced.
+
+9. Not done
+===========
+
+At this record the sign-off drc run and the routing, lvs and macros checks
+of the layout group were still running, and rtl, gatesim, coverage, bench,
+mutants and goals were not run on flow-full4 at all (bench and mutants ran
+in CI on the same RTL: 15 of 15 bench items, mutants 24 of 30). The layout
+of flow-full4 holds the clock short of section 5, so no ECO was tried on it.

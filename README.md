@@ -40,13 +40,13 @@ not yet run on flow-full4.
 | Equivalence, final netlist against synthesis | proved | pass (flow-full3: supply ports only in the synthesised netlist) | sign-off layout group, flow-full4 |
 | Final netlist against the RTL (`rtl`) | proved | 4 of 6: 6,794 of 14,680 register next states and 1,177 macro inputs differ, not yet read (missed) | sign-off, flow-full3 |
 | Power grid connected, IR drop | connected; <= 1.6% | IR pass, 0.47% on VDD (5.68 mV), 0.40% on VSS; grid check not yet run on flow-full4 (flow-full3: pass) | sign-off timing group, flow-full4 |
-| Detailed routing and antennas | no violation | 0 router violations, 0 antenna violations; routing check 6 of 6 | sign-off, flow-full3 |
+| Detailed routing and antennas | no violation | flow-full4: 3 router violations, one short of the SATA clock net `clknet_1_1_0_sata_clk` to VDD on Metal5 over `u_txq` (missed); antenna check passes (flow-full3: 0 router violations, routing 6 of 6) | flow-full4 route report; sign-off layout group |
 | Global route | no overflow | 0 overflows, 11.79 m, at the cost of long detours on Metal5 | flow-full4 |
 | Utilization over the L | 53% +/- 3 | 53.1% (1.989 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full4 (floorplan check) |
 | Placed cells | about 31,000 | 102,897 in the routed chip (3.32 times the plan, missed) | flow-full4 (`check_final.tcl`) |
 | Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 138 groups, farthest flop 180.0 um | flow-full4 (`check_final.tcl`) |
 | PHY analog nets wired to their pads | yes | 25 of 25 straps reach pin and pad (`check_analog_straps.tcl`) | flow-full4 |
-| LVS | every pin and port on its net | pass, 28 of 28 items (the 25 opens of flow-full2 closed by the straps) | sign-off, flow-full3 |
+| LVS | every pin and port on its net | flow-full4: not yet judged, expected to fail on the SATA clock short to VDD; flow-full3: pass, 28 of 28 items | sign-off, flow-full3 |
 | Scan | four balanced chains, shift passes on the final netlist | 3812 flops in each chain, each starting and ending on the core register tree; shift passes | flow-full4 (`make scan-shift`) |
 | SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | every pin early; least lead 0.480 ns at slow, 0.207 ns at fast (missed) | flow-full4 (`make flow-sram-clocks`) |
 | Supply current density | under 70% of the LEF's DC limits | 36.71% on a VDD Metal1 rail (flow-full3: 79.65%, the change not traced) | flow-full4 (`check_current_density.py` on the sign-off IR run) |
@@ -57,7 +57,7 @@ not yet run on flow-full4.
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (missed); 16 of 20 | sign-off, flow-full3; again after the transmit queue change |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, flow-full3 |
 | Coverage | 90% of lines and of branches | 96.4% of lines, 93.9% of branches | sign-off coverage, flow-full3 |
-| DRC | clean | 3 of 12 items: fill coverage under 25% in 800 um windows (Activ and Metal2 to Metal5, 86 windows), Metal2 under 35%, fill spacing (TM1Fil.c 230, M5Fil.c 3), 3 TopMetal2 slits (failed) | sign-off, flow-full3 |
+| DRC | clean | flow-full4 (own fill): not yet judged; the fill's own estimate puts Metal2 at 34.1% and 11 windows of Metal1 to Metal5 under 25%. flow-full3 (kit fill): 3 of 12 items, fill coverage, Metal2 under 35%, fill spacing (TM1Fil.c 230, M5Fil.c 3), 3 TopMetal2 slits (failed) | sign-off, flow-full3; `7_fill.log` of flow-full4 |
 | Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, flow-full3 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, drc fails, 7 open (`signoff/pending`) | sign-off, flow-full3 (`runs/signoff.csv`) |
 
