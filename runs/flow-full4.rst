@@ -243,7 +243,7 @@ flow-full3 had read 79.65% on a VSS Metal1 rail. What changed between the
 two layouts at that point was not traced.
 
 The layout group passed lock, rebuilt, size, structure, placement,
-antenna, crossings (14 of 14) and equiv. Equiv now passes every item, and
+antenna, crossings (14 of 14), grid (11 of 11) and equiv. Equiv now passes every item, and
 its pending row was removed as the check asked::
 
   FAIL  equiv        6 of 7 items passed, 203 s

@@ -39,7 +39,7 @@ not yet run on flow-full4.
 | Crossings of clocks | per the limits | pass, 14 of 14 | sign-off layout group, flow-full4 |
 | Equivalence, final netlist against synthesis | proved | pass (flow-full3: supply ports only in the synthesised netlist) | sign-off layout group, flow-full4 |
 | Final netlist against the RTL (`rtl`) | proved | 4 of 6: 6,794 of 14,680 register next states and 1,177 macro inputs differ, not yet read (missed) | sign-off, flow-full3 |
-| Power grid connected, IR drop | connected; <= 1.6% | IR pass, 0.47% on VDD (5.68 mV), 0.40% on VSS; grid check not yet run on flow-full4 (flow-full3: pass) | sign-off timing group, flow-full4 |
+| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.47% on VDD (5.68 mV), 0.40% on VSS | sign-off timing and layout groups, flow-full4 |
 | Detailed routing and antennas | no violation | flow-full4: 3 router violations, one short of the SATA clock net `clknet_1_1_0_sata_clk` to VDD on Metal5 over `u_txq` (missed); antenna check passes (flow-full3: 0 router violations, routing 6 of 6) | flow-full4 route report; sign-off layout group |
 | Global route | no overflow | 0 overflows, 11.79 m, at the cost of long detours on Metal5 | flow-full4 |
 | Utilization over the L | 53% +/- 3 | 53.1% (1.989 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full4 (floorplan check) |
