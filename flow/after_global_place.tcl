@@ -62,6 +62,85 @@ foreach pad [$block getInsts] {
 utl::info FLW 960 "after_global_place.tcl: $moved pad registers moved beside their pads"
 
 # ============================================================================
+# SRAM read registers
+# ============================================================================
+
+# An SRAM's read data leaves its pin 6.4 to 6.7 ns after the clock at the
+# slow corner, which leaves about 1.2 ns of the 8.474 ns period for the wire
+# to its register. In flow-full4 the placer left half of the read registers
+# of g_buf[0] and g_buf[2] 300 um or more from their pins, and the read data
+# of g_buf[4] missed setup by 1.47 ns at global route (runs/flow-full4.rst).
+# A register whose D an SRAM data output reaches, alone or through the
+# placer's buffers, is moved in front of its pin, 10 um out from the macro's
+# edge, and any such buffer with it. Detailed placement legalizes them there.
+proc ::hfbs_read_chain {net} {
+  # Flops and buffers that a net reaches through buffers only; empty when
+  # the net also reaches any other cell.
+  set flops {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach n $queue {
+      foreach iterm [$n getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "D" && [::hfbs_is_flop $load]} {
+          lappend flops $load
+        } elseif {[string match {sg13g2_buf*} $master]} {
+          lappend buffers $load
+          lappend next [[$load findITerm X] getNet]
+        } else {
+          return {}
+        }
+      }
+    }
+    set queue $next
+  }
+  return [list $flops $buffers]
+}
+
+set reach  [ord::microns_to_dbu 10.0]
+set pulled 0
+set read_pins 0
+foreach sram [$block getInsts] {
+  if {![string match {RM_IHPSG13_*} [[$sram getMaster] getName]]} continue
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isOutputSignal] || ![string match {*_DOUT*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    incr read_pins
+    lassign [::hfbs_read_chain $net] flops buffers
+    if {[llength $flops] != 1} continue
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} continue
+    # The pin's edge is the nearest side of the macro's box.
+    set gaps [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] \
+                   [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+    set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    switch $side {
+      0 { set x [expr {[$box xMin] - $reach}]; set y $py }
+      1 { set x [expr {[$box xMax] + $reach}]; set y $py }
+      2 { set x $px; set y [expr {[$box yMin] - $reach}] }
+      3 { set x $px; set y [expr {[$box yMax] + $reach}] }
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    foreach inst [concat $flops $buffers] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr pulled
+  }
+}
+if {$read_pins == 0} {
+  utl::error FLW 979 "after_global_place.tcl: no SRAM read data pins found"
+}
+utl::info FLW 979 "after_global_place.tcl: $pulled of $read_pins SRAM read data pins have their register moved in front of the pin"
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 

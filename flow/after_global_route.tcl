@@ -1,20 +1,93 @@
 # ============================================================================
 # after_global_route.tcl
-# Test clocking hold repair on global-route parasitics
+# Test clocking hold repair, then a last repair on the final global routes
 # ============================================================================
 
 # The repair after global routing sees the functional clocking only, and it
 # resized or removed delay cells that the tree stage had put in for the test
 # clocking, while routing lengthened the PHY domains' test clock offset. The
-# test-clocking hold repair therefore runs again here, with its cells
-# legalized and routed incrementally, and the guides are written again.
+# test-clocking hold repair therefore runs again here, after a last repair
+# of setup and functional hold on the routes as they now stand.
 source [file join $::env(FLOW_DIR) test_hold.tcl]
 
+# ---------------------------------------------------------------- detours
+# Each legalization after a repair moves neighbouring cells, and their nets
+# are routed again around routes already laid. In flow-full4 some of these
+# short nets were sent up to 2 mm round the crowded middle of the core after
+# the last timing repair had run (runs/flow-full4.rst). The nets routed far
+# beyond their pins' box are counted, and setup is repaired once more on the
+# routes as they now stand.
+proc ::hfbs_count_detours {tag} {
+  set report [file join $::env(REPORTS_DIR) grt_wire_length_$tag.txt]
+  report_wire_length -net [get_nets *] -global_route -file $report
+  set lengths {}
+  set stream [open $report r]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4 || [lindex $fields 0] ne "grt:" || ![string is double -strict [lindex $fields 2]]} {
+      utl::error FLW 943 "after_global_route.tcl: unread line in $report: $line"
+    }
+    dict set lengths [lindex $fields 1] [lindex $fields 2]
+  }
+  close $stream
+  if {[dict size $lengths] == 0} {
+    utl::error FLW 944 "after_global_route.tcl: no net lengths in $report"
+  }
+  set detoured 0
+  set worst 0.0
+  set worst_net ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set name [$net getName]
+    if {![dict exists $lengths $name]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} continue
+    set box [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set routed [dict get $lengths $name]
+    set extra [expr {$routed - 2.0 * $box}]
+    if {$extra > 200.0} {
+      incr detoured
+      if {$extra > $worst} { set worst $extra; set worst_net $name }
+    }
+  }
+  utl::info FLW 945 [format "after_global_route.tcl: %s: %d nets routed over twice their pins' box plus 200 um, worst %s (%.0f um over)" \
+    $tag $detoured $worst_net $worst]
+}
+
+proc ::hfbs_report_slack {tag} {
+  utl::info FLW 946 [format "after_global_route.tcl: %s: worst setup %.3f ns, TNS %.1f ns, worst hold %.3f ns" $tag \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+estimate_parasitics -global_routing
+::hfbs_count_detours before_last_repair
+::hfbs_report_slack before_last_repair
+
+# The last repair keeps every buffer in place, so that no hold or test
+# clocking delay cell is taken out, and it is held to a bounded number of
+# passes: the endpoints that the stage's own repair could not mend are not
+# worked again at length. The order follows the stage's own repair: repair
+# first, then the test-clocking hold repair and the legalization of all new
+# cells in one incremental pass.
+repair_design_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -skip_buffer_removal -max_passes 400 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 ::hfbs_test_hold_repair $::env(HOLD_SLACK_MARGIN) 0.6
 detailed_placement
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
+::hfbs_count_detours after_last_repair
+::hfbs_report_slack after_last_repair
+
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -53,9 +53,15 @@ add_pdn_stripe -grid core_grid -layer Metal5 -width 1.0 -spacing 6.56 -pitch 113
   -offset 54.31 -extend_to_core_ring
 
 # TopMetal1 straps stand every 15 um, alternating nets, so that the 35 um
-# strips of rows beside the FIS queues still see straps of both nets.
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 11.0 -pitch 30.0 \
-  -offset 10.0 -extend_to_core_ring
+# strips of rows beside the FIS queues still see straps of both nets. Each
+# strap's via stack down to Metal1 blocks the upright Metal2 and Metal4
+# tracks under it, so the straps are 2.2 um wide (4.0 um up to flow-full4,
+# about 27% of those tracks) on the same centres. IR drop was 0.47% and the
+# supply current density 36.7% of the limit with the wider straps
+# (runs/flow-full4.rst); the Metal1 rail currents, which set the density,
+# keep the same strap pitch.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -spacing 12.8 -pitch 30.0 \
+  -offset 10.9 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -spacing 17.0 -pitch 50.0 \
   -offset 10.0 -extend_to_core_ring
 
