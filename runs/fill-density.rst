@@ -198,7 +198,7 @@ layer. Only macros of class BLOCK, PAD, COVER and ENDCAP are accepted.
 * AFil.g2 (3 windows on flow-full3) was not addressed. ``fill_activ.py``
   was left as it is.
 
-5. First run on the chip
+7. First run on the chip
 ========================
 
 ``scripts/finish_gds.sh`` filled the sealed GDS of flow-full4 in 791 s
@@ -221,3 +221,241 @@ TopMetal2   47,413     0            not judged    not judged
 Metal2 stays under its 35% global minimum even with every tile filled
 densely, and the windows left under 25% need a reading of where they lie
 against the SRAMs and the empty PHY outlines.
+
+8. Second run on the chip
+=========================
+
+8.1 Cause
+---------
+
+The sign-off density run of the first chip fill reported M2.j (Metal2 at
+34.11%), 11 metal window markers and 3 AFil.g2 markers. The pad ring sets
+the global figure. Inside the seal ring the pad cells and bond pads take
+2.66 mm², 19.8% of the die, and their own Metal2 covers only 21.1% of that
+area (Metal3 to Metal5 cover 83.4% to 83.8%). Section 1 kept every pad
+cell clear on every layer, although the kit's IO layouts are in the GDS.
+
+The window markers fall into three groups:
+
+* The window from (2400, 1200) to (3200, 2000), on Metal1 to Metal5 and
+  Activ. ``usb_phy_ctrl`` covers 60.0% of it, so the rest of the window
+  would need 62.5% coverage to bring the window to 25%.
+* Two Metal2 windows that take in part of the pad ring and of a PHY
+  outline, and two AFil.g2 windows over ``sata_phy``, each less than 1%
+  short.
+* Four Metal3 windows in the core. There the routing leaves the free area
+  in channels narrower than a 2.0 um fill square needs with its clearances
+  (2.85 um).
+
+8.2 Changes
+-----------
+
+In ``scripts/fill_metal.py``, pad cells and bond pads are now filled around
+their own shapes like the core. Only a LEF macro whose GDS cell is empty
+(the two PHY black boxes) keeps its outline clear on every layer, and the
+SRAMs keep theirs on the layers of their LEF. After its three lattice
+passes, the dense pattern also places single 2.0 um squares at a corner of
+each remaining part of the free area in which one fits, for up to eight
+rounds. TopMetal1 and TopMetal2 are now estimated against their global
+limits (TM1.c, TM1.d, TM2.c, TM2.d). They get no dense pattern, because
+their pattern space is already the minimum fill space.
+
+In ``scripts/fill_activ.py``, the tiles are 200 um from the chip corner as
+in the metal fill, and the Activ area of each tile (drawn and fill) gives a
+window estimate. Tiles of windows estimated under 27% are filled again with
+a dense lattice, whose geometry is listed below next to the kit's.
+
+==================  =================  =================
+Lattice             Kit                Dense
+==================  =================  =================
+Activ square        3.4 x 3.4 um       3.4 x 3.4 um
+Pitch, column step  5.0 um, 2.5 um     4.4 um, 2.2 um
+GatPoly bar         5.0 x 1.4 um       3.8 x 1.4 um
+Bar overhang        0.8 um             0.2 um
+Activ fill space    1.6 um             1.0 um (AFil.b)
+Bar space           1.1 um             1.0 um
+Open area covered   46.2%              59.7%
+==================  =================  =================
+
+The dense bars overhang each square by 0.2 um because GFil.j asks for
+0.18 um, a value the rule file does not hold. Bars of neighbouring columns
+are 0.8 um apart in height and 0.6 um apart in length, so they meet GFil.c
+(0.8 um) on the column shift alone. Dense fill keeps 1.0 um from any
+standard tile, and 6.0 um from its right and top edges, because a standard
+site reaches one pitch (5.0 um) past them. The tiles run in worker processes
+(``threads``, 2 by default), and a missing input or an empty result stops
+the run.
+
+One test run of the metal fill with four processes hung at the end of a
+worker pool. Three workers had exited, and the last one waited on the task
+queue lock while the parent waited for it. klayout catches SIGTERM, so
+``Pool.terminate()`` cannot end a worker. Both scripts now close and join
+the pool, and the workers take back the default SIGTERM action.
+
+8.3 Runs
+--------
+
+The input was the sealed GDS of flow-full4, as ``finish_gds.sh`` hands it
+to the fill. Both scripts ran as in ``finish_gds.sh`` with their default two
+processes, followed by the kit's density deck, the fill tables of the kit's
+main deck on the filled GDS, and the full main and maximal decks on a copy
+that holds only the nine fill layers (the chip has no TRANS or PWell:block,
+so the fill rules of the maximal deck need nothing else)::
+
+    klayout -n sg13g2 -zz -r scripts/fill_metal.py -rd input=7_sealed.gds -rd output=7_metal_fill.gds -rd lefs="..."
+    klayout -n sg13g2 -zz -r scripts/fill_activ.py -rd input=7_metal_fill.gds -rd output=7_filled.gds
+    python3 run_drc.py --path=7_filled.gds --topcell=hfbs_chip --run_dir=drc_density --density_only --density_thr=2
+    python3 run_drc.py --path=7_filled.gds --topcell=hfbs_chip --run_dir=drc_fill --table=metalnfiller \
+        --table=topmetal1filler --table=topmetal2filler --table=activfiller --table=gatpolyfiller --density_thr=2
+    python3 run_drc.py --path=fill_only.gds --topcell=hfbs_chip --run_dir=drc_maximal --no_density --density_thr=2
+
+The scripts printed the following lines, among others::
+
+    fill_metal.py: Metal2       403747 shapes,  28.1% of the seal ring hole, 96 dense tiles, 0 dropped by the tile check
+    fill_metal.py: Metal2    estimated 38.9% on the chip (35% to 60%), 18.8% to 50.8% in 81 windows, 1 under 25%, 0 over 75%
+    fill_activ.py: 117220 Activ squares (32112 dense), 10.5% of the seal ring hole, 60 dense tiles
+    fill_activ.py: Activ estimated 40.6% on the chip (35% to 55%), 18.6% to 50.5% in 81 windows, 1 under 25%, 0 over 65%
+
+No shape was dropped by the tile check on any layer. Both scripts still
+stop with an error, and write nothing, on a missing input. ``fill_metal.py``
+also stops on a LEF with an unknown layer, and both stop on a 40 um sealed
+layout whose ring hole takes no fill::
+
+    ERROR: RuntimeError: fill_metal.py: bad/missing.gds is missing
+    ERROR: RuntimeError: fill_metal.py: bad.lef:836: unknown layer Metal9
+    ERROR: RuntimeError: fill_metal.py: no fill was placed on any layer
+    ERROR: RuntimeError: fill_activ.py: bad/missing.gds is missing
+    ERROR: RuntimeError: fill_activ.py: no Activ fill was placed
+
+8.4 Results
+-----------
+
+The global densities of the density deck are listed below, before (the
+sign-off run of the first fill) and after.
+
+==========  ========  ========  ==========
+Layer       Before    After     Limits
+==========  ========  ========  ==========
+Activ       40.04%    40.63%    35 to 55%
+GatPoly     19.23%    19.18%    15% min.
+Metal1      42.44%    45.01%    35 to 60%
+Metal2      34.11%    38.86%    35 to 60%
+Metal3      43.58%    44.91%    35 to 60%
+Metal4      46.28%    47.58%    35 to 60%
+Metal5      47.95%    49.21%    35 to 60%
+TopMetal1   37.83%    38.03%    25 to 70%
+TopMetal2   52.41%    54.07%    25 to 70%
+==========  ========  ========  ==========
+
+The marker counts of the density deck are listed below. No other density
+rule had a marker in either run (AFil.g, AFil.g1, AFil.g3, GFil.g, M1.j to
+M5.k, M1Fil.k to M5Fil.k, TM1.c to TM2.d, LBE.i, Slt.i).
+
+==========  ======  =====
+Rule        Before  After
+==========  ======  =====
+M2.j        1       0
+M1Fil.h     1       1
+M2Fil.h     3       1
+M3Fil.h     5       4
+M4Fil.h     1       1
+M5Fil.h     1       1
+AFil.g2     3       1
+==========  ======  =====
+
+The coverage of every window that had a marker is listed below. The
+figures after are from the deck where it marks the window, and otherwise
+from an area sum of the layer and its fill over the window. The area sum
+gave the deck's figure on the six windows where both were taken.
+
+=============================  =======  ======  ======  ==================
+Window (um)                    Rule     Before  After   Reading
+=============================  =======  ======  ======  ==================
+(2400, 1200) to (3200, 2000)   M1Fil.h  21.31%  21.31%  PHY black box
+(2400, 1200) to (3200, 2000)   M2Fil.h  18.79%  18.82%  PHY black box
+(2400, 1200) to (3200, 2000)   M3Fil.h  17.82%  17.85%  PHY black box
+(2400, 1200) to (3200, 2000)   M4Fil.h  19.67%  19.68%  PHY black box
+(2400, 1200) to (3200, 2000)   M5Fil.h  20.09%  20.10%  PHY black box
+(2400, 1200) to (3200, 2000)   AFil.g2  16.71%  18.61%  PHY black box
+(1600, 0) to (2400, 800)       M2Fil.h  24.16%  30.61%  fixed
+(2800, 1200) to (3600, 2000)   M2Fil.h  24.99%  31.90%  fixed
+(1600, 0) to (2400, 800)       AFil.g2  24.86%  26.49%  fixed
+(1600, 400) to (2400, 1200)    AFil.g2  24.20%  27.80%  fixed
+(1200, 1600) to (2000, 2400)   M3Fil.h  24.97%  25.30%  fixed
+(800, 1600) to (1600, 2400)    M3Fil.h  23.04%  23.34%  narrow channels
+(800, 2000) to (1600, 2800)    M3Fil.h  22.94%  23.26%  narrow channels
+(1200, 2000) to (2000, 2800)   M3Fil.h  22.64%  22.95%  narrow channels
+=============================  =======  ======  ======  ==================
+
+The fill tables of the main deck (AFil.c, .c1, .d, .e, .j, GFil.d, .e, .i,
+M1Fil to M5Fil .c and .a2, TM1Fil and TM2Fil .c and .a1) reported no
+violation on the filled GDS. The main and maximal decks reported no
+violation on the copy with the fill layers alone, which covers the fill
+rules that need no drawn layer (AFil.a, .a1, .b, .i, GFil.a, .b, .c, .f,
+.j, M1Fil to M5Fil .a1, .b and .d, TM1Fil and TM2Fil .a, .b and .d). No
+shape of any fill layer overlaps the two PHY outlines, and both PHY cells
+are still empty.
+
+8.5 Remaining markers
+---------------------
+
+The six markers of the window from (2400, 1200) to (3200, 2000) lie over
+the empty ``usb_phy_ctrl``. They must be judged again on the merged PHY
+layout, like the two ``sata_phy`` windows that now pass on the empty
+outline.
+
+The three Metal3 windows in the core are not fixable with the rule file's
+fill. In each of them, a 2.0 um square still fits in only 0.21% to 0.24%
+of the window, while a 1.0 um square, which the main deck accepts
+(M3Fil.a1, and the kit's ``filler.py`` uses 1.0 um squares), would fit in
+15.3% to 15.6%. Fill of 1.0 um on Metal3, or more spread routing in these
+windows, would clear them. The rule file's 2.0 um is kept here.
+
+8.6 TopMetal1 with 2.2 um straps
+--------------------------------
+
+The next chip has TopMetal1 straps 2.2 um wide on the same centres. A copy
+of the sealed GDS was made with each of the 262 TopMetal1 strap segments of
+the core (4.0 um wide, 195 centres at a 15 um step) and the via pads on
+them cut to 2.2 um, and ``fill_metal.py`` ran on it with four processes.
+Drawn TopMetal1 fell from 33.93% to 26.87% of the die, and after the fill
+the chip reached 42.93% (the script estimated 42.9%), against 38.03% with
+the 4.0 um straps. With 4.0 um straps the 11 um gap less two clearances of
+3.005 um leaves 4.99 um, just under the 5.0 um fill width, so no fill fits
+between the straps. With 2.2 um straps 6.79 um is left, and the upright
+5 x 10 um shape fits between them (62,801 TopMetal1 shapes against
+11,491). The figure after the fill is an area sum, which gave the deck's
+37.83% on the first chip fill. The density deck was not run on this copy.
+
+8.7 Time and memory
+-------------------
+
+Run times and memory are listed below. A placement and routing job used
+most of the 15 cores of the machine during these runs, so the wall times
+are high. For the fill scripts the memory is the largest sum over the
+process and its workers, sampled every 2 s, and for the decks it is the
+largest resident size of klayout.
+
+==========================================  =========  ========
+Step                                        Wall time  Memory
+==========================================  =========  ========
+``fill_metal.py``, 2 processes              769 s      3.1 GB
+``fill_metal.py``, 4 processes              451 s      5.1 GB
+``fill_activ.py``, 2 processes              84 s       2.6 GB
+``fill_activ.py``, 4 processes              77 s       4.3 GB
+Density deck, 2 threads                     1,881 s    2.1 GB
+Main deck fill tables, 2 threads            1,143 s    3.9 GB
+Main and maximal decks, fill layers only    2,394 s    1.1 GB
+==========================================  =========  ========
+
+8.8 Not checked
+---------------
+
+* The full main and maximal decks were not run on the filled chip, only
+  the fill tables on it and both decks on its fill layers. The fill inside
+  the pad cells was checked by the fill rules of the decks only. The IO cells carry no no-fill marking, and their pad nets were not
+  extracted with the fill.
+* The window estimates of both scripts share each tile's area out evenly.
+  The Metal3 window at (1200, 1600) passes with 0.30% to spare.
+* The pool hang was seen once and was not reproduced on demand. The runs
+  above all ended normally after the change.

@@ -5,7 +5,9 @@
 
 import json
 import math
+import multiprocessing
 import os
+import signal
 import sys
 import time
 
@@ -19,14 +21,17 @@ def fail(message):
 
 # ---------------------------------------------------------------- arguments
 arguments = dict(item.split("=", 1) for item in sys.argv[1:] if "=" in item)
-for name in ("input", "output", "tile"):
+for name in ("input", "output", "tile", "threads"):
     if isinstance(globals().get(name), str):
         arguments[name] = globals()[name]
 
 if "input" not in arguments or "output" not in arguments:
     fail("give input=IN.gds and output=OUT.gds")
+if not os.path.isfile(arguments["input"]):
+    fail(f"{arguments['input']} is missing")
 
-tile_um = float(arguments.get("tile", 250.0))
+tile_um = float(arguments.get("tile", 200.0))
+threads = int(arguments.get("threads", 2))
 
 # ---------------------------------------------------------------- rule values
 rule_file = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout",
@@ -34,6 +39,7 @@ rule_file = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "kla
 with open(rule_file) as handle:
     rules = json.load(handle)["drc_rules"]
 
+# ---------------------------------------------------------------- lattices
 # The kit's pattern (sg13g2_filler_ActGatP.lym): Activ squares on a square
 # pitch, every column shifted by half a pitch, and a GatPoly bar across the
 # middle of each square. The bar spans exactly one pitch, so it overhangs
@@ -47,25 +53,41 @@ bar_width  = rules["GFil_size_y"]
 if rules["AFil_size_y"] != square or abs(bar_length - pitch) > 1e-6 or stagger * 2 != pitch:
     fail("the rule file's fill sizes do not give the kit's lattice")
 
+# The dense lattice sets the same squares at the minimum Activ fill space.
+# Its bars are shorter than the pitch and overhang each square by 0.2 um,
+# a little over the 0.18 um end cap of GFil.j, which the rule file does not
+# hold. Bars of neighbouring columns are then kept apart by the column shift
+# alone, which must leave the GatPoly fill space.
+END_CAP = 0.2
+
+dense_pitch = square + rules["AFil_b"]
+dense_stagger = dense_pitch / 2
+dense_bar_length = square + 2 * END_CAP
+bar_gap = dense_stagger - bar_width
+if bar_gap < rules["GFil_c"] - 1e-6 or dense_bar_length > dense_pitch:
+    fail("the dense lattice breaks the GatPoly fill space")
+
 # ---------------------------------------------------------------- layers
-ACTIV          = (1, 0)
-ACTIV_MASK     = (1, 20)
-ACTIV_FILLER   = (1, 22)
-ACTIV_NOFILL   = (1, 23)
-GATPOLY        = (5, 0)
-GATPOLY_FILLER = (5, 22)
-GATPOLY_NOFILL = (5, 23)
-CONT           = (6, 0)
-NSD_BLOCK      = (7, 21)
-PASSIV         = (9, 0)
-PSD            = (14, 0)
-TRANS          = (26, 0)
-SALBLOCK       = (28, 0)
-NWELL          = (31, 0)
-NBULAY         = (32, 0)
-EDGESEAL       = (39, 0)
-DFPAD          = (41, 0)
-PWELL_BLOCK    = (46, 21)
+ACTIV             = (1, 0)
+ACTIV_MASK        = (1, 20)
+ACTIV_FILLER      = (1, 22)
+ACTIV_NOFILL      = (1, 23)
+GATPOLY           = (5, 0)
+GATPOLY_FILLER    = (5, 22)
+GATPOLY_NOFILL    = (5, 23)
+CONT              = (6, 0)
+NSD_BLOCK         = (7, 21)
+PASSIV            = (9, 0)
+PSD               = (14, 0)
+TRANS             = (26, 0)
+SALBLOCK          = (28, 0)
+NWELL             = (31, 0)
+NBULAY            = (32, 0)
+EDGESEAL          = (39, 0)
+EDGESEAL_BOUNDARY = (39, 4)
+DFPAD             = (41, 0)
+PWELL_BLOCK       = (46, 21)
+PRBOUNDARY        = (189, 0)
 
 # ---------------------------------------------------------------- black boxes
 # The PHY cells (u_usb_macro, u_sata_phy) are empty in this GDS, and their
@@ -88,7 +110,7 @@ if len(layout.top_cells()) != 1:
     fail("expected exactly one top cell")
 top = layout.top_cell()
 
-for name in ("Act_FILL_CELL", "GatP_FILL_CELL"):
+for name in ("Act_FILL_CELL", "GatP_FILL_CELL", "Act_FILL_DENSE", "GatP_FILL_DENSE"):
     if layout.has_cell(name):
         fail(f"{name} is already in the layout")
 
@@ -108,6 +130,16 @@ if seal_index is None:
 inside_seal = db.Region(top.begin_shapes_rec(seal_index)).merged().holes()
 if inside_seal.is_empty():
     fail("the EdgeSeal ring has no hole")
+
+# The density windows start at the lower left corner of the chip boundary,
+# which the kit's density deck takes from prBoundary, then from
+# EdgeSeal:boundary, then from the extent of the layout.
+chip = top.bbox()
+for spec in (PRBOUNDARY, EDGESEAL_BOUNDARY):
+    index = layer_index(spec)
+    if index is not None and not top.bbox(index).empty():
+        chip = top.bbox(index)
+        break
 
 # ---------------------------------------------------------------- blocks
 # Every cell placed in the top cell that holds front-end or pad layers
@@ -150,14 +182,15 @@ for x, y, width, height in BLACK_BOXES.values():
 blocks = blocks.merged().sized(margin)
 
 # ---------------------------------------------------------------- keep-outs
-def gather(specs, box):
+def gather(specs, box, skip_blocks=True):
     region = db.Region()
     for spec in specs:
         index = layer_index(spec)
         if index is None:
             continue
         shapes = top.begin_shapes_rec_touching(index, box)
-        shapes.unselect_cells(block_cells)
+        if skip_blocks:
+            shapes.unselect_cells(block_cells)
         region.insert(shapes)
     return region & db.Region(box)
 
@@ -204,45 +237,179 @@ def keep_outs(box):
 
 
 # ---------------------------------------------------------------- fill cells
-activ_cell = layout.create_cell("Act_FILL_CELL")
-activ_cell.shapes(layout.layer(*ACTIV_FILLER)).insert(
-    db.Box(dbu_of((pitch - square) / 2), 0, dbu_of((pitch + square) / 2), dbu_of(square)))
-
-poly_cell = layout.create_cell("GatP_FILL_CELL")
-bar_bottom = (square - bar_width) / 2
-poly_cell.shapes(layout.layer(*GATPOLY_FILLER)).insert(
-    db.Box(0, dbu_of(bar_bottom), dbu_of(bar_length), dbu_of(bar_bottom + bar_width)))
-
-# ---------------------------------------------------------------- lattice
-# Site (i, j) sits at (i * pitch, i * stagger + j * pitch) from the die
-# origin, so the tiles join without seams and every site has one tile.
-pitch_dbu = dbu_of(pitch)
-stagger_dbu = dbu_of(stagger)
+# Site (i, j) of a lattice sits at (i * pitch, i * stagger + j * pitch) from
+# the die origin, so the tiles of one lattice join without seams and every
+# site has one tile.
+class Lattice:
+    pass
 
 
-def site(column, row):
-    return db.Vector(column * pitch_dbu, column * stagger_dbu + row * pitch_dbu)
+def lattice(name, lattice_pitch, lattice_stagger, length):
+    entry = Lattice()
+    entry.pitch = dbu_of(lattice_pitch)
+    entry.stagger = dbu_of(lattice_stagger)
+    entry.activ_cell = layout.create_cell(f"Act_FILL_{name}")
+    entry.activ_cell.shapes(layout.layer(*ACTIV_FILLER)).insert(
+        db.Box(dbu_of((lattice_pitch - square) / 2), 0,
+               dbu_of((lattice_pitch + square) / 2), dbu_of(square)))
+    entry.poly_cell = layout.create_cell(f"GatP_FILL_{name}")
+    bottom = (square - bar_width) / 2
+    entry.poly_cell.shapes(layout.layer(*GATPOLY_FILLER)).insert(
+        db.Box(dbu_of((lattice_pitch - length) / 2), dbu_of(bottom),
+               dbu_of((lattice_pitch + length) / 2), dbu_of(bottom + bar_width)))
+    return entry
 
 
-def sites(tile):
-    for column in range(-(-tile.left // pitch_dbu), -(-tile.right // pitch_dbu)):
-        shift = column * stagger_dbu
-        for row in range(-(-(tile.bottom - shift) // pitch_dbu), -(-(tile.top - shift) // pitch_dbu)):
+LATTICES = {
+    "standard": lattice("CELL", pitch, stagger, bar_length),
+    "dense":    lattice("DENSE", dense_pitch, dense_stagger, dense_bar_length),
+}
+
+
+def site(entry, column, row):
+    return db.Vector(column * entry.pitch, column * entry.stagger + row * entry.pitch)
+
+
+def sites(entry, tile):
+    for column in range(-(-tile.left // entry.pitch), -(-tile.right // entry.pitch)):
+        shift = column * entry.stagger
+        for row in range(-(-(tile.bottom - shift) // entry.pitch),
+                         -(-(tile.top - shift) // entry.pitch)):
             yield column, row
 
 
-def legal_sites(tile, footprint, legal):
+def legal_sites(entry, tile, footprint, legal):
     candidates = db.Region()
     candidates.merged_semantics = False
     where = {}
-    for column, row in sites(tile):
-        box = footprint.moved(site(column, row))
+    for column, row in sites(entry, tile):
+        box = footprint.moved(site(entry, column, row))
         candidates.insert(box)
         where[box.p1] = (column, row)
     return sorted(where[polygon.bbox().p1] for polygon in candidates.inside(legal).each())
 
 
-def place(cell, positions):
+# ---------------------------------------------------------------- tiles
+# Tiles start at the chip corner, so with 200 um tiles every step of the
+# 800 um density windows falls on a tile edge.
+tile_dbu = dbu_of(tile_um)
+tiles = {}
+for tile_row in range(math.ceil(chip.height() / tile_dbu)):
+    for tile_column in range(math.ceil(chip.width() / tile_dbu)):
+        left = chip.left + tile_column * tile_dbu
+        bottom = chip.bottom + tile_row * tile_dbu
+        tiles[(tile_column, tile_row)] = db.Box(left, bottom, min(left + tile_dbu, chip.right),
+                                                min(bottom + tile_dbu, chip.top))
+
+halo = 2 * dbu_of(pitch) + margin
+square_area = dbu_of(square) ** 2
+
+# A standard site may reach one pitch beyond the right and top edges of its
+# tile. Dense fill keeps the larger fill space from every standard tile
+# and from that reach.
+seam = dbu_of(max(rules["AFil_b"], rules["GFil_c"]))
+reach = dbu_of(pitch)
+
+
+def fill_tile(job):
+    pattern, key, standard_neighbours = job
+    tile = tiles[key]
+    entry = LATTICES[pattern]
+    counted = 0
+    if pattern == "standard":
+        counted = gather([ACTIV, ACTIV_MASK], tile, skip_blocks=False).area()
+
+    probe = tile.enlarged(halo, halo)
+    free = inside_seal & db.Region(probe)
+    if free.is_empty():
+        return key, pattern, [], [], counted
+    for neighbour in standard_neighbours:
+        other = tiles[neighbour]
+        free -= db.Region(db.Box(other.left - seam, other.bottom - seam,
+                                 other.right + reach + seam, other.top + reach + seam))
+
+    activ_keep, poly_keep = keep_outs(probe)
+    squares = legal_sites(entry, tile, entry.activ_cell.bbox(), free - activ_keep)
+    bars = legal_sites(entry, tile, entry.poly_cell.bbox(), free - poly_keep)
+    return key, pattern, squares, bars, counted
+
+
+def run(jobs):
+    # The pool is closed and joined rather than terminated, and its workers
+    # take the default SIGTERM action back. klayout catches SIGTERM, so a
+    # terminated worker waiting on the task queue lives on and the run hangs.
+    if threads > 1:
+        context = multiprocessing.get_context("fork")
+        with context.Pool(threads, signal.signal, (signal.SIGTERM, signal.SIG_DFL)) as pool:
+            outcomes = list(pool.imap_unordered(fill_tile, jobs, chunksize=2))
+            pool.close()
+            pool.join()
+        return outcomes
+    return [fill_tile(job) for job in jobs]
+
+
+fills = {}
+drawn_areas = {}
+fill_areas = {}
+
+
+def collect(outcomes):
+    for key, pattern, squares, bars, counted in outcomes:
+        fills[key] = (pattern, squares, bars)
+        fill_areas[key] = len(squares) * square_area
+        if pattern == "standard":
+            drawn_areas[key] = counted
+
+
+collect(run([("standard", key, []) for key in tiles]))
+
+# ---------------------------------------------------------------- density
+# Window coverage is estimated from the Activ area of each tile, shared out
+# by the part of the tile in the window, as in the metal fill. Tiles of
+# windows whose estimate is within the margin of AFil.g2, or every tile when
+# the chip is within the margin of AFil.g, are filled again densely.
+window = dbu_of(rules["AFil_g_w"])
+MARGIN = 0.02
+
+
+def starts(low, high):
+    if high - low <= window:
+        return [low]
+    values = list(range(low, high - window + 1, window // 2))
+    if values[-1] + window < high:
+        values.append(high - window)
+    return values
+
+
+windows = [db.Box(x, y, min(x + window, chip.right), min(y + window, chip.top))
+           for x in starts(chip.left, chip.right) for y in starts(chip.bottom, chip.top)]
+
+
+def coverage(frame):
+    area = 0.0
+    for key, box in tiles.items():
+        overlap = box & frame
+        if not overlap.empty():
+            area += (drawn_areas[key] + fill_areas[key]) * overlap.area() / box.area()
+    return area / frame.area()
+
+
+if coverage(chip) < rules["AFil_g"] + MARGIN:
+    thin = [chip]
+else:
+    thin = [frame for frame in windows if coverage(frame) < rules["AFil_g2"] + MARGIN]
+dense = {key for key, box in tiles.items() if any((box & frame).area() > 0 for frame in thin)}
+
+dense_jobs = []
+for column, row in sorted(dense):
+    around = [(column + x, row + y) for x in (-1, 0, 1) for y in (-1, 0, 1) if x or y]
+    dense_jobs.append(("dense", (column, row),
+                       [key for key in around if key in tiles and key not in dense]))
+if dense_jobs:
+    collect(run(dense_jobs))
+
+# ---------------------------------------------------------------- place
+def place(entry, cell, positions):
     # Consecutive sites of one column become one array.
     index = 0
     while index < len(positions):
@@ -250,31 +417,27 @@ def place(cell, positions):
         length = 1
         while index + length < len(positions) and positions[index + length] == (column, row + length):
             length += 1
-        top.insert(db.CellInstArray(cell.cell_index(), db.Trans(site(column, row)),
-                                    db.Vector(0, pitch_dbu), db.Vector(), length, 1))
+        top.insert(db.CellInstArray(cell.cell_index(), db.Trans(site(entry, column, row)),
+                                    db.Vector(0, entry.pitch), db.Vector(), length, 1))
         index += length
     return len(positions)
 
 
-# ---------------------------------------------------------------- fill
-area = inside_seal.bbox()
-tile_dbu = dbu_of(tile_um)
-halo = 2 * pitch_dbu + margin
-activ_count = 0
-poly_count = 0
+activ_counts = {pattern: 0 for pattern in LATTICES}
+poly_counts = {pattern: 0 for pattern in LATTICES}
+for key in sorted(fills):
+    pattern, squares, bars = fills[key]
+    entry = LATTICES[pattern]
+    activ_counts[pattern] += place(entry, entry.activ_cell, squares)
+    poly_counts[pattern] += place(entry, entry.poly_cell, bars)
 
-for tile_row in range(math.ceil(area.height() / tile_dbu)):
-    for tile_column in range(math.ceil(area.width() / tile_dbu)):
-        left = area.left + tile_column * tile_dbu
-        bottom = area.bottom + tile_row * tile_dbu
-        tile = db.Box(left, bottom, min(left + tile_dbu, area.right), min(bottom + tile_dbu, area.top))
-        probe = tile.enlarged(halo, halo)
-        free = inside_seal & db.Region(probe)
-        if free.is_empty():
-            continue
-        activ_keep, poly_keep = keep_outs(probe)
-        activ_count += place(activ_cell, legal_sites(tile, activ_cell.bbox(), free - activ_keep))
-        poly_count += place(poly_cell, legal_sites(tile, poly_cell.bbox(), free - poly_keep))
+if not sum(activ_counts.values()):
+    fail("no Activ fill was placed")
+
+for entry in LATTICES.values():
+    for cell in (entry.activ_cell, entry.poly_cell):
+        if cell.parent_cells() == 0:
+            layout.delete_cell(cell.cell_index())
 
 # ---------------------------------------------------------------- write
 options = db.SaveLayoutOptions()
@@ -282,8 +445,19 @@ options.write_context_info = False
 layout.write(arguments["output"], options)
 
 hole_area = inside_seal.area() * dbu * dbu
-print(f"fill_activ.py: {activ_count} Activ squares, "
-      f"{activ_count * square * square / hole_area:.1%} of the seal ring hole")
-print(f"fill_activ.py: {poly_count} GatPoly bars, "
-      f"{poly_count * bar_length * bar_width / hole_area:.1%} of the seal ring hole")
-print(f"fill_activ.py: {time.time() - start:.0f} s with {tile_um:g} um tiles")
+activ_fill = sum(activ_counts.values()) * square * square
+poly_fill = (poly_counts["standard"] * bar_length + poly_counts["dense"] * dense_bar_length) * bar_width
+print(f"fill_activ.py: {sum(activ_counts.values())} Activ squares "
+      f"({activ_counts['dense']} dense), {activ_fill / hole_area:.1%} of the seal ring hole, "
+      f"{len(dense)} dense tiles")
+print(f"fill_activ.py: {sum(poly_counts.values())} GatPoly bars "
+      f"({poly_counts['dense']} dense), {poly_fill / hole_area:.1%} of the seal ring hole")
+
+estimates = [coverage(frame) for frame in windows]
+print(f"fill_activ.py: Activ estimated {coverage(chip):.1%} on the chip "
+      f"({rules['AFil_g']:.0%} to {rules['AFil_g1']:.0%}), {min(estimates):.1%} to "
+      f"{max(estimates):.1%} in {len(windows)} windows, "
+      f"{sum(value < rules['AFil_g2'] for value in estimates)} under {rules['AFil_g2']:.0%}, "
+      f"{sum(value > rules['AFil_g3'] for value in estimates)} over {rules['AFil_g3']:.0%}")
+print(f"fill_activ.py: {time.time() - start:.0f} s with {tile_um:g} um tiles "
+      f"and {threads} processes")

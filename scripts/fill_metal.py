@@ -7,6 +7,7 @@ import json
 import math
 import multiprocessing
 import os
+import signal
 import sys
 import time
 
@@ -154,19 +155,15 @@ for path in lef_files:
 # ---------------------------------------------------------------- keep-outs
 # Keep-outs by layer, as outlines on the die. A block macro keeps its
 # outline on the layers that its pins and obstructions use. A macro whose
-# cell is empty in this GDS (the PHY black boxes) and every pad cell keep
-# their outline on every layer, because their real layout is not here.
+# cell is empty in this GDS (the PHY black boxes) keeps its outline on every
+# layer, because its real layout is merged later. The pad cells, bond pads
+# included, are in the GDS and are filled around their own shapes, because
+# their Metal2 covers only about a fifth of the pad ring.
 all_layers = [name for name, _, _ in METALS]
 blocks = {name: db.Region() for name in all_layers}
 kept_clear = {}
 
 targets = {layout.cell(name).cell_index(): name for name in macros if layout.has_cell(name)}
-dfpad_index = layer_index(DFPAD)
-if dfpad_index is not None:
-    for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and not cell.bbox(dfpad_index).empty():
-            targets.setdefault(cell.cell_index(), cell.name)
-
 if targets:
     iterator = top.begin_instances_rec()
     iterator.targets = list(targets)
@@ -177,19 +174,15 @@ if targets:
             iterator.next()
             continue
         transform = iterator.trans() * iterator.inst_trans()
-        macro = macros.get(name)
-        if macro is None:
-            outline = iterator.inst_cell().bbox()
-            layer_names, kind = all_layers, "pad"
+        macro = macros[name]
+        width, height = macro["size"]
+        outline = db.Box(0, 0, dbu_of(width), dbu_of(height))
+        if layout.cell(cell_index).bbox().empty():
+            layer_names, kind = all_layers, "kept clear as black box"
+        elif macro["class"] == "BLOCK":
+            layer_names, kind = sorted(macro["layers"]), "kept clear as block"
         else:
-            width, height = macro["size"]
-            outline = db.Box(0, 0, dbu_of(width), dbu_of(height))
-            if macro["class"] == "BLOCK" and layout.cell(cell_index).bbox().empty():
-                layer_names, kind = all_layers, "black box"
-            elif macro["class"] == "BLOCK":
-                layer_names, kind = sorted(macro["layers"]), "block"
-            else:
-                layer_names, kind = all_layers, "pad"
+            layer_names, kind = [], "filled around as pad"
         for layer_name in layer_names:
             blocks[layer_name].insert(transform * outline)
         kept_clear.setdefault((name, kind), 0)
@@ -199,7 +192,7 @@ if targets:
 unplaced = [name for name in macros if not any(key[0] == name for key in kept_clear)]
 print(f"fill_metal.py: {len(macros)} LEF macros read, {len(unplaced)} of them not placed")
 for (name, kind), count in sorted(kept_clear.items()):
-    print(f"fill_metal.py: {count} x {name} kept clear as {kind}")
+    print(f"fill_metal.py: {count} x {name} {kind}")
 
 # ---------------------------------------------------------------- patterns
 # Each layer is filled in three passes into what the previous passes left:
@@ -207,9 +200,11 @@ for (name, kind), count in sorted(kept_clear.items()):
 # the same rectangle turned upright for channels between vertical wires,
 # and squares of the minimum fill width for the remaining gaps. The dense
 # pattern places the rectangles at the minimum fill space instead of the
-# rule file's pattern space. It is used on Metal1 to Metal5 only, in the
-# tiles of density windows, or of a whole chip, whose estimated coverage
-# would stay under the minimum.
+# rule file's pattern space, and then sets single squares into the gaps
+# that no lattice fits. It is used on Metal1 to Metal5 only, in the tiles
+# of density windows, or of a whole chip, whose estimated coverage would
+# stay under the minimum. TopMetal has no denser pattern, because its
+# pattern space is already the minimum fill space.
 class Layer:
     pass
 
@@ -228,8 +223,10 @@ for name, number, prefix in METALS:
         global_maximum = rules["M1_k"] if name == "Metal1" else rules["Mn_k"]
         layer.limits = (rules["MFil_h"], rules["MFil_k"], global_minimum, global_maximum)
     else:
+        # TopMetal has global limits only, and no window rule
         minimum, maximum = rules[f"{prefix}_a"], rules[f"{prefix}_a1"]
-        layer.limits = None
+        short = prefix.replace("Fil", "")
+        layer.limits = (None, None, rules[f"{short}_c"], rules[f"{short}_d"])
     space = rules[f"{prefix}_b"]
     layer.space = dbu_of(space)
     layer.clearance = dbu_of(rules[f"{prefix}_c"]) + grid_dbu
@@ -308,6 +305,18 @@ def lattice(room, box, row_step, column_step):
     return positions
 
 
+def fitting_corners(room, box):
+    # One lower left corner per part of the room at which the box fits.
+    # The room is shrunk by one more grid step, so the corner can be
+    # rounded onto the grid.
+    half_x, half_y = box.width() // 2, box.height() // 2
+    positions = []
+    for polygon in room.sized(-half_x - grid_dbu, -half_y - grid_dbu).each():
+        y, x = min((point.y, point.x) for point in polygon.each_point_hull())
+        positions.append((snap(x - half_x), snap(y - half_y)))
+    return positions
+
+
 def corners(region):
     return {(polygon.bbox().left, polygon.bbox().bottom) for polygon in region.each()}
 
@@ -325,6 +334,7 @@ def clashing(region, space):
 
 # What one round leaves of a polygon is filled again in the next round.
 ROUNDS = 3
+PICK_ROUNDS = 8
 
 
 def fill_tile(job):
@@ -372,6 +382,24 @@ def fill_tile(job):
                     placed.append((passes[pass_number][0], x, y))
                     boxes.insert(box.moved(x, y))
 
+    # single squares
+    if pattern == "dense":
+        cell_index, box, _, _ = passes[-1]
+        for _ in range(PICK_ROUNDS):
+            room = free - boxes.sized(layer.space)
+            positions = fitting_corners(room, box)
+            if not positions:
+                break
+            candidates = db.Region()
+            candidates.merged_semantics = False
+            for x, y in positions:
+                candidates.insert(box.moved(x, y))
+            dropped = corners(clashing(candidates, layer.space) + candidates.not_inside(room))
+            for x, y in positions:
+                if (x, y) not in dropped:
+                    placed.append((cell_index, x, y))
+                    boxes.insert(box.moved(x, y))
+
     # Each tile checks its own fill against the rules it was built for and
     # drops any shape that fails, so a geometry corner case costs a shape
     # and never a marker.
@@ -390,9 +418,16 @@ def fill_tile(job):
 
 
 def run(jobs):
+    # The pool is closed and joined rather than terminated, and its workers
+    # take the default SIGTERM action back. klayout catches SIGTERM, so a
+    # terminated worker waiting on the task queue lives on and the run hangs.
     if threads > 1:
-        with multiprocessing.get_context("fork").Pool(threads) as pool:
-            return list(pool.imap_unordered(fill_tile, jobs, chunksize=4))
+        context = multiprocessing.get_context("fork")
+        with context.Pool(threads, signal.signal, (signal.SIGTERM, signal.SIG_DFL)) as pool:
+            outcomes = list(pool.imap_unordered(fill_tile, jobs, chunksize=4))
+            pool.close()
+            pool.join()
+        return outcomes
     return [fill_tile(job) for job in jobs]
 
 
@@ -463,7 +498,7 @@ MARGIN = 0.02
 
 dense_jobs = []
 for layer_number, layer in enumerate(layers):
-    if layer.limits is None:
+    if layer.patterns["dense"] == layer.patterns["standard"]:
         continue
     window_minimum, _, global_minimum, _ = layer.limits
     if coverage(layer_number, chip) < global_minimum + MARGIN:
@@ -511,15 +546,16 @@ for layer_number, layer in enumerate(layers):
           f"{dropped_counts[layer_number]} dropped by the tile check")
 
     # estimates
-    if layer.limits is not None:
-        window_minimum, window_maximum, global_minimum, global_maximum = layer.limits
-        overall = coverage(layer_number, chip)
+    window_minimum, window_maximum, global_minimum, global_maximum = layer.limits
+    overall = coverage(layer_number, chip)
+    line = (f"fill_metal.py: {layer.name:<9} estimated {overall:.1%} on the chip "
+            f"({global_minimum:.0%} to {global_maximum:.0%})")
+    if window_minimum is not None:
         estimates = [coverage(layer_number, frame) for frame in windows]
-        print(f"fill_metal.py: {layer.name:<9} estimated {overall:.1%} on the chip "
-              f"({global_minimum:.0%} to {global_maximum:.0%}), {min(estimates):.1%} to "
-              f"{max(estimates):.1%} in {len(windows)} windows, "
-              f"{sum(value < window_minimum for value in estimates)} under {window_minimum:.0%}, "
-              f"{sum(value > window_maximum for value in estimates)} over {window_maximum:.0%}")
+        line += (f", {min(estimates):.1%} to {max(estimates):.1%} in {len(windows)} windows, "
+                 f"{sum(value < window_minimum for value in estimates)} under {window_minimum:.0%}, "
+                 f"{sum(value > window_maximum for value in estimates)} over {window_maximum:.0%}")
+    print(line)
 
 for layer in layers:
     for cell_index in layer.cells:
