@@ -75,6 +75,13 @@ export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
 export SYNTH_HIERARCHICAL     = 0
 
+# State machines keep their RTL encoding, and every RTL register stays a
+# flip-flop of its own, so that the sign-off rtl check can pair the netlist
+# with the RTL. FSM recoding, widened flop arrays and shared flops left 6,187
+# registers unproved (runs/rtl-check.rst, section 4).
+export SYNTH_ARGS             = -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
+
 # Pads are instantiated only, never used as buffers by ABC or the resizer.
 export DONT_USE_CELLS        += sg13g2_IOPad*
 

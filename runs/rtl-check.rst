@@ -62,3 +62,169 @@ stitching, the tree or routing. The names of the registers are kept, so
 the help's advice to keep flip-flop names does not reach these groups. How
 the check pairs array registers and shared registers was not read further,
 and no change to synthesis or RTL was tried in this run.
+
+4. Cause and fix in synthesis
+=============================
+
+4.1 Cause
+---------
+
+Synthesis was repeated in a separate work folder with the project's flow
+settings. Its mapped netlist is the same file, byte for byte, as that of the
+flow-full4 base run, and its floorplan database has the same SHA-256, so the
+figures of section 1 apply to it.
+
+The synthesised logic computes the RTL's function (section 4.2). The check
+fails because synthesis leaves registers that it cannot pair with registers
+of the RTL. The runs of section 4.4 trace this to three steps:
+
+* FSM extraction takes 20 state registers out of the design and rebuilds
+  them, in part with a new encoding (``u_mover.u_din.state`` has 3 bits in
+  the RTL and 7 in the netlist, ``u_mover.u_tx.state`` 2 and 3). Registers
+  whose next state reads a rebuilt state register are left unproved. These
+  are nearly all of the failing groups, among them the flop FIFOs, the tag
+  and issue masks and the address and data registers of the BIST engines,
+  whose macro inputs fail with them.
+* The memory passes widen some flop arrays. The three words of ``skid_data``
+  in ``async_queue`` become one word of 96 bits, so the RTL's words 1 and 2
+  appear as ``skid_data[0][32]`` to ``skid_data[0][95]``. The flop arrays of
+  ``u_usb.u_dreq_fifo`` and ``u_usb.u_dreq_tx`` are renamed by the same
+  passes.
+* opt_merge shares flops that load the same data on the same clock. The check
+  accepts most of these, including the input registers of the five ``g_buf``
+  wrappers, which all feed their macros from the registers of ``g_buf[0]``.
+  It does not accept ``u_sb.u_request_pick.winner_q[4]``, which loads the
+  same bit on the same condition as ``u_sb.request_ctx[4]`` and is missing
+  from the netlist, so the five bits of ``eligible_q`` that it feeds fail.
+
+Flip-flop names are kept by the flow's rename before ``dfflibmap``, so the
+help's advice on names does not reach these cases.
+
+4.2 Function of the synthesised units
+-------------------------------------
+
+To rule out a fault of the front end or of synthesis, the seven units behind
+the largest groups were each synthesised alone with the chip's settings and
+simulated against their RTL. The RTL is compiled by Verilator, which does not
+use the synthesis front end, and the netlist's cells by their Liberty
+functions. After a reset, every input but the clocks takes a random value in
+each of 20,000 steps, and every output bit is compared at each step. The
+bench fails when a netlist is missing, and it failed with 345,741
+mismatching bits on a copy of the FIFO netlist in which one NAND2 had been
+changed to a NOR2. The bench was a scratch script, kept outside the
+repository.
+
+The results of the seven units are given below.
+
+==========================================  ==============================  ========  ========  ===========
+Unit                                        Instance in the chip            Clocks    Output    Mismatching
+                                                                            (ns)      changes   bits
+==========================================  ==============================  ========  ========  ===========
+``async_fifo`` (WIDTH 33, DEPTH_BITS 4)     ``u_usb.u_sts_fifo``,           7 and 11  1,568     0
+                                            ``u_usb.u_cmd_fifo``
+``command_issue``                           ``u_router.u_issue``            8         7,788     0
+``transmit_engine``                         ``u_mover.u_tx``                8         8,177     0
+``tag_mapper``                              ``u_tag``                       8         20,000    0
+``port_sequencer``                          ``u_router.u_sequencer``        8         2,216     0
+``data_in_engine``                          ``u_mover.u_din``               8         20,000    0
+``read_ring`` (DRIVE 2)                     ``u_mover.g_ring[2].u_ring``    8         2,204     0
+==========================================  ==============================  ========  ========  ===========
+
+A unit synthesised alone does not see the optimisations across unit
+boundaries of the flattened chip. Those are covered by the check itself once
+the registers can be paired (section 4.4).
+
+4.3 Change
+----------
+
+The change is limited to the synthesis stage and leaves the RTL as it is.
+Two settings are added to ``flow/config.mk``, and a new script
+``flow/synth_registers.tcl`` is run on the design as read, before it is
+flattened:
+
+* ``SYNTH_ARGS = -nofsm`` keeps every state machine in its RTL encoding.
+* ``SYNTH_CANONICALIZE_TCL`` runs the script, which maps flop arrays to one
+  flop word per RTL word and sets ``keep`` on every flop, so that opt_merge
+  no longer shares registers.
+
+Bits of one register that load the same signal are still merged (the 64 BIST
+data bits of each wrapper take one flop), and the check accepts this.
+
+4.4 Results
+-----------
+
+Each synthesis was taken through the floorplan stage, which swaps in the
+scan flops, and the check was run on its ``2_1_floorplan.odb`` with the
+configuration of section 1. The results are compared below. The script
+without ``keep`` is the script of section 4.3 with its last command left
+out.
+
+================================  ================  ===============  ==========  ==========  ======
+Synthesis                         Registers         Macro inputs     RTL         Netlist     Time
+                                  differing         differing        registers   registers   (s)
+                                                                     unpaired    unpaired
+================================  ================  ===============  ==========  ==========  ======
+As committed                      6,187 of 16,084   1,131 of 3,448   1,473       266         2,188
+Script only                       1,766 of 16,432   689 of 3,448     723         56          1,297
+``-nofsm`` only                   102 of 16,514     0 of 3,448       5           0           2,475
+``-nofsm``, script without keep   6 of 16,514       0 of 3,448       5           0           1,874
+``-nofsm`` and script             1 of 16,605       0 of 3,448       5           0           1,089
+================================  ================  ===============  ==========  ==========  ======
+
+With the whole change the check reported::
+
+    FAIL  rtl          5 of 6 items passed, 1089 s
+            fail registers: 1 of 16605 registers' next states differ from the RTL: u_core.u_mover.do_addr[8]
+            note: 5 registers of the RTL have no partner: u_core.dq_addr[8], u_core.u_mover.req_addr[35],
+                  u_core.u_mover.req_addr[26], u_core.u_mover.req_addr[17], u_core.u_mover.req_addr[8]
+            note: every difference comes through those registers: rebuild if the RTL changed; if synthesis
+                  moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+The sign-off ``size`` check passes on every variant. Its figures are listed
+below (ceiling 93,000 cells, buffers and ties aside).
+
+================================  ==========  ==========
+Synthesis                         Registers   Cells
+================================  ==========  ==========
+As committed                      15,250      67,226
+Script only                       15,772      68,446
+``-nofsm`` only                   15,184      67,497
+``-nofsm``, script without keep   15,184      67,789
+``-nofsm`` and script             15,709      68,680
+================================  ==========  ==========
+
+The whole change adds 459 registers and 1,454 cells (2.2%) to the flow as
+committed. The ``keep`` alone accounts for 525 registers and 891 cells, most
+of them the input registers that each SRAM wrapper gets back at its own
+macro, and it clears only the five ``eligible_q`` bits. A ``keep`` limited to
+``round_robin_pick`` would likely do the same at no cost, but it was not run.
+
+4.5 What remains
+----------------
+
+Bit 8 of ``dq_addr`` in ``ctx_scoreboard`` is always 1, because the address
+is ``READ_AREA_WORDS`` (256) plus a slice offset below 256. The register has
+no reset, and opt_dff replaces it and bit 8 of the four entries of
+``u_mover.req_addr`` by the constant 1, with or without ``keep``.
+``do_addr`` has a reset and loads ``req_addr[req_read_ptr]`` on every
+data-out record, also from an entry that was never written. In the RTL its
+bit 8 then takes the power-up value of that entry, and in the netlist it
+takes 1. The two agree once every entry has been written. This is an X of the
+RTL at power-up, not a functional fault, but no synthesis setting was found
+that keeps the constant flops. The change that would close it is in the RTL
+and was not made: carry only bits 7 to 0 of the read-area address through
+``ctx_scoreboard`` and ``data_mover`` and set bit 8 where the buffer address
+is formed, or give ``dq_addr`` a reset.
+
+The 14 CRC bits of the link's transmit and receive and
+``u_router.u_issue.cpl_valid`` are left undecided by the proof and rest on
+the check's random runs.
+
+The flow with the change was then run beside flow-full5 as variant
+full6, through placement and the clock tree. The floorplan check passed
+(53.5% of the L, 2.017 mm2 of cells in 92,609 instances, chains of 3,926
+and 3,927 flops). Its global route stage was stopped to free memory for
+sign-off, so routing and timing with the changed netlist were not judged,
+nor were gatesim, equiv and crossings. The state machines now keep their RTL
+encoding, which can lengthen some next-state paths, and the added flops also
+enter the scan chains.
