@@ -157,6 +157,15 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_DIR)/after_cts.tcl
 export HOLD_SLACK_MARGIN       = 0.05
 export SETUP_SLACK_MARGIN      = 0.0
+
+# Sign-off extraction reads more capacitance than the flow's estimates: on
+# flow-full5 35 pins were over their Liberty limit at slow, up to 377 fF
+# against 300 fF, and the worst setup path (-0.630 ns) ran through three
+# weak drivers with 197 to 336 fF of load. Slew and capacitance are
+# repaired to 80% of their limits.
+export CAP_MARGIN              = 20
+export SLEW_MARGIN             = 20
+
 export TNS_END_PERCENT         = 100
 
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
