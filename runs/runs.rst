@@ -47,9 +47,13 @@ eco-full3          ECO repair; stopped in     +0.023 by   0          -0.109    G
                    detailed routing           own extr.              (own)     after 10               buffers, 64 cells sized
                    (DRT-1010)                 (estimate)                       (allowed)
 flow-full4         routed, sealed and filled  -7.000      -498.1     -0.756    0          3 router    1.989 mm2 cells placed,
-                   GDS; sign-off in groups    (sign-off,  (sign-     (sign-                (one clock  102,897 cells routed,
+                   GDS; sign-off in groups    (sign-off,  (sign-     (sign-                (a clock    102,897 cells routed,
                    (see flow-full4.rst)       slow,       off)       off,                  net short   53.1% of the L
                                               func)                  slow)                 to VDD)
+flow-full5         routed, sealed and filled  -0.630      -2.955     -0.132    0          0 router    1.983 mm2 cells placed,
+                   GDS; sign-off in groups    (sign-off,  (sign-     (sign-                           98,648 cells routed,
+                   (see flow-full5.rst)       slow,       off)       off,                             53.0% of the L
+                                              func)                  fast)
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
@@ -72,4 +76,7 @@ misses of flow-full3 traced to the tree), ``signoff-full3.rst`` (every
 sign-off check on flow-full3), ``eco-full3.rst`` (the ECO on flow-full3),
 ``flow-full4.rst`` (third pass to the GDS with the tree changes, and its
 sign-off in groups), ``fill-density.rst`` (own metal fill),
-``rtl-check.rst`` (the rtl check on the floorplan netlist).
+``rtl-check.rst`` (the rtl check on the floorplan netlist, its cause in
+synthesis and the change), ``flow-full5.rst`` (fourth pass to the GDS with
+the narrower straps and the read registers at the SRAMs, and its sign-off
+in groups).

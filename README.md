@@ -5,52 +5,53 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Routed chip on the 3660 um die (flow-full4, from the flow's final report)](runs/layout_routed.png)
+![Routed chip on the 3660 um die (flow-full5, from the flow's final report)](runs/layout_routed.png)
 
 The design is not signed off. The RTL was frozen at commit 6fdd8a3. Two later changes each have a
 reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
 and the transmit queue's commit, which `make txq-commit` showed moving inside a FIS. Run
-flow-full4 took the present RTL from synthesis to a routed, sealed and filled GDS with new test
-clock taps, scan chain ends on the core clock tree, a second test-clocking hold repair after
-global routing and the project's own metal fill (`runs/flow-full4.rst`). The sign-off command
-judged it in groups, because a whole run does not fit one session. Shift hold improved from
--2.98 to -0.756 ns, the port registers now pass, and clock slew misses fell from 30 to 10 pins,
-but setup at the slow corner fell to -7.0 ns. The global route reached no overflow by sending
-short nets of the crowded middle of the core far round on Metal5, and detailed routing left one
-short of a SATA clock net to a VDD stripe over an SRAM. Every miss stands with its figure in
-`signoff/pending`. The whole sign-off run of flow-full3 is in `runs/signoff-full3.rst`.
+flow-full5 took the present RTL from synthesis to a routed, sealed and filled GDS
+(`runs/flow-full5.rst`). Narrower TopMetal1 straps freed the upright tracks that their via stacks
+had blocked, the SRAM read registers now stand at their pins, and the flow repairs timing once
+more on its final global routes. The global route stage fell from 2 h 18 min to 20 min, detailed
+routing ended clean, and setup at the slow corner went from -7.000 ns on 630 endpoints
+(flow-full4) to -0.630 ns on 22. The sign-off command judged the layout in groups, because a
+whole run does not fit one session after the flow. Two flow changes made since then, the
+synthesis that lets the `rtl` check pair every register and the slew and capacitance margins,
+have not yet been taken to a layout. Every miss stands with its figure in `signoff/pending`. The
+whole sign-off run of flow-full3 is in `runs/signoff-full3.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with the run that
 measured it (records in `runs/`). Sign-off figures come from `signoff run` with extracted parasitics
-and 5% OCV: "flow-full4" rows from the groups run from commit 058bf03 on the layout of flow-full4
-(variant `base`), "flow-full3" rows from the whole run at commit 35909ea on flow-full3, for checks
-not yet run on flow-full4.
+and 5% OCV: "flow-full5" rows from the groups run on the layout of flow-full5 (variant
+`full5`, flow of commit e53befe, `runs/flow-full5.rst`), "flow-full3" rows from the whole
+run at commit 35909ea on flow-full3, for checks not run on a later layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | >= 0 | -7.000 ns, 630 endpoints, TNS -498.1 ns, on short nets routed far round the crowded middle of the core (missed; flow-full3: -0.753 ns) | sign-off timing group, flow-full4 |
-| Hold, `func` and `bist` | >= 0 | -0.756 ns at slow, -0.739 ns at fast, `u_sb.u_grant.gr_addr` behind a macro-tree clock gate (missed) | sign-off timing group, flow-full4 |
-| Shift mode at 40 ns | setup, hold, removal >= 0 | no removal miss; hold -0.756 ns on 5 endpoints at slow (missed; flow-full3: -2.98 ns on 304) | sign-off timing group, flow-full4 |
-| Clock pin slew at typical | <= 150 ps | 416.64 ps on 10 of 15,250 pins (missed; flow-full3: 992.87 ps on 30) | sign-off timing group, flow-full4 |
-| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner | sign-off timing group, flow-full4 |
-| Slew and capacitance | Liberty and SDC limits | 191 slew (from the PHY analog pins) and 70 capacitance misses at slow, up to 999.4 fF (missed) | sign-off timing group, flow-full4 |
-| Crossings of clocks | per the limits | pass, 14 of 14 | sign-off layout group, flow-full4 |
-| Equivalence, final netlist against synthesis | proved | pass (flow-full3: supply ports only in the synthesised netlist) | sign-off layout group, flow-full4 |
-| Final netlist against the RTL (`rtl`) | proved | 4 of 6: 6,794 of 14,680 register next states and 1,177 macro inputs differ, not yet read (missed) | sign-off, flow-full3 |
-| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.47% on VDD (5.68 mV), 0.40% on VSS | sign-off timing and layout groups, flow-full4 |
+| Setup, `func` and `bist`, slow corner | >= 0 | -0.630 ns, 22 endpoints, TNS -2.955 ns, worst in the USB-clock BIST engine through weak drivers with 197 to 336 fF of load (missed; flow-full4: -7.000 ns on 630) | sign-off timing group, flow-full5 |
+| Hold, `func` and `bist` | >= 0 | -0.132 ns at fast on 12 endpoints, -0.081 ns at typical on 1, SRAM inputs of `g_buf[4]` fed from the shared input registers of `g_buf[0]` (missed) | sign-off timing group, flow-full5 |
+| Shift mode at 40 ns | setup, hold, removal >= 0 | no removal or setup miss; hold -0.132 ns at fast on 18 endpoints, the same SRAM inputs (missed; flow-full4: -0.756 ns) | sign-off timing group, flow-full5 |
+| Clock pin slew at typical | <= 150 ps | 339.58 ps on 7 of 15,250 pins (missed; flow-full4: 416.64 ps on 10) | sign-off timing group, flow-full5 |
+| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner | sign-off timing group, flow-full5 |
+| Slew and capacitance | Liberty and SDC limits | 137 slew (from the PHY analog pins) and 35 capacitance misses at slow, up to 377.1 fF (missed; flow-full4: 70, up to 999.4 fF) | sign-off timing group, flow-full5 |
+| Crossings of clocks | per the limits | pass, 14 of 14 | sign-off layout group, flow-full5 |
+| Equivalence, final netlist against synthesis | proved | pass | sign-off layout group, flow-full5 |
+| Final netlist against the RTL (`rtl`) | proved | flow-full3: 4 of 6, 6,794 of 14,680 register next states and 1,177 macro inputs differ, from FSM recoding, widened flop arrays and shared flops in synthesis; with the synthesis of commit be106a9, 1 of 16,605 registers on its floorplan netlist (a power-up X of the RTL, `runs/rtl-check.rst`), not yet on a layout (missed) | sign-off, flow-full3; rtl check on the floorplan netlist |
+| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.641% on VDD (7.69 mV), 0.511% on VSS | sign-off timing and layout groups, flow-full5 |
 | Detailed routing and antennas | no violation | flow-full4: 3 router violations, one short of the SATA clock net `clknet_1_1_0_sata_clk` to VDD on Metal5 over `u_txq` (missed); antenna check passes (flow-full3: 0 router violations, routing 6 of 6) | flow-full4 route report; sign-off layout group |
-| Global route | no overflow | 0 overflows, 11.79 m, at the cost of long detours on Metal5 | flow-full4 |
-| Utilization over the L | 53% +/- 3 | 53.1% (1.989 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full4 (floorplan check) |
-| Placed cells | about 31,000 | 102,897 in the routed chip (3.32 times the plan, missed) | flow-full4 (`check_final.tcl`) |
-| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 138 groups, farthest flop 180.0 um | flow-full4 (`check_final.tcl`) |
-| PHY analog nets wired to their pads | yes | 25 of 25 straps reach pin and pad (`check_analog_straps.tcl`) | flow-full4 |
-| LVS | every pin and port on its net | flow-full4: not yet judged, expected to fail on the SATA clock short to VDD; flow-full3: pass, 28 of 28 items | sign-off, flow-full3 |
-| Scan | four balanced chains, shift passes on the final netlist | 3812 flops in each chain, each starting and ending on the core register tree; shift passes | flow-full4 (`make scan-shift`) |
-| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | every pin early; least lead 0.480 ns at slow, 0.207 ns at fast (missed) | flow-full4 (`make flow-sram-clocks`) |
-| Supply current density | under 70% of the LEF's DC limits | 36.71% on a VDD Metal1 rail (flow-full3: 79.65%, the change not traced) | flow-full4 (`check_current_density.py` on the sign-off IR run) |
-| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles (flow-full3: `scan_out[3]` unknown) | `make xcheck`, `make xcheck-netlist` on flow-full4 |
+| Global route | no overflow | 0 overflows after 5 extra iterations, 10.27 m; setup +0.004 ns and hold +0.050 ns on the final global routes | flow-full5 |
+| Utilization over the L | 53% +/- 3 | 53.0% (1.983 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full5 (floorplan check) |
+| Placed cells | about 31,000 | 98,648 in the routed chip (3.18 times the plan, missed) | flow-full5 (`check_final.tcl`) |
+| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 135 groups, farthest flop 182.8 um | flow-full5 (`check_final.tcl`) |
+| PHY analog nets wired to their pads | yes | 25 of 25 straps reach pin and pad (`check_analog_straps.tcl`) | flow-full5 |
+| LVS | every pin and port on its net | pass, 28 of 28 items (flow-full4 held a clock short to VDD) | sign-off layout group, flow-full5 |
+| Scan | four balanced chains, shift passes on the final netlist | 3812 flops in each chain, each starting and ending on the core register tree; shift passes | flow-full5 (`make scan-shift`) |
+| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | every pin early; least lead 0.350 ns at slow, 0.157 ns at fast (missed) | flow-full5 (`make flow-sram-clocks`) |
+| Supply current density | under 70% of the LEF's DC limits | 49.85% on a VDD Metal1 rail (flow-full4: 36.71%) | flow-full5 (`check_current_density.py` on the sign-off IR run) |
+| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`, `make xcheck-netlist` on flow-full5 |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload`, sign-off bench |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 | `+test=write`, sign-off bench |
 | Bench | all runs pass, under 40 s together | 12 of 12 pass (15 items), 35.3 s | sign-off bench, flow-full3 |
