@@ -246,3 +246,50 @@ straps halve the cuts of each Metal1 to TopMetal1 stack, and the highest
 Via1 figure rose from 2.41 to 3.30% of its limit. Why the Metal1 rail
 figure rose by a third at an unchanged strap pitch was not traced. The SRAM clock lead fell from 0.480 to 0.350 ns
 at slow, and the tree stage needed 819 hold buffers.
+
+8. Sign-off, layout group
+=========================
+
+The layout group passed every check once the pending rows of routing and
+LVS, which described the clock short of flow-full4, were removed. Both
+checks failed only on those rows::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      8 of 8 items passed, 0 s
+  PASS  size         2 of 2 items passed, 9 s
+  PASS  structure    6 of 6 items passed, 31 s
+  PASS  placement    3 of 3 items passed, 35 s
+  PASS  antenna      1 of 1 items passed, 86 s
+  PASS  crossings    14 of 14 items passed, 136 s
+  PASS  equiv        6 of 6 items passed, 138 s
+  PASS  grid         11 of 11 items passed, 189 s
+  FAIL  lvs          28 of 29 items passed, 2723 s
+          fail pending/*: nothing fails under the pending row hfbs_chip:lvs: remove the row
+  FAIL  routing      6 of 7 items passed, 3382 s
+          fail pending/*: nothing fails under the pending row hfbs_chip:routing: remove the row
+  PASS  macros       27 of 27 items passed, 3392 s
+
+9. Synthesis of commit be106a9, global route probe
+==================================================
+
+The synthesis that lets the rtl check pair the registers
+(``rtl-check.rst``, section 4) was taken through placement and the tree
+as variant full6 beside the sign-off runs. Its global route stage was
+stopped to keep memory for the DRC decks, and ``flow/probe_grt.tcl`` then
+routed its tree database without repair. The table compares it with the
+same probe on flow-full5.
+
+=============================  ================  ================
+Global route, no repair        flow-full5        full6
+=============================  ================  ================
+cells in the L                 1.983 mm2         2.017 mm2
+nets routed over twice their   3,878 of 26,788   3,785 of 27,085
+box (box over 50 um)
+routed / box                   1.384             1.383
+worst setup                    -1.611 ns         -1.509 ns
+setup TNS                      -126.8 ns         -51.8 ns
+worst hold                     -0.283 ns         -0.469 ns
+=============================  ================  ================
+
+The state machines in their RTL encoding did not slow the design at this
+stage. The repair of the stage and the later stages were not run on it.

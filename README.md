@@ -41,7 +41,7 @@ run at commit 35909ea on flow-full3, for checks not run on a later layout.
 | Equivalence, final netlist against synthesis | proved | pass | sign-off layout group, flow-full5 |
 | Final netlist against the RTL (`rtl`) | proved | flow-full3: 4 of 6, 6,794 of 14,680 register next states and 1,177 macro inputs differ, from FSM recoding, widened flop arrays and shared flops in synthesis; with the synthesis of commit be106a9, 1 of 16,605 registers on its floorplan netlist (a power-up X of the RTL, `runs/rtl-check.rst`), not yet on a layout (missed) | sign-off, flow-full3; rtl check on the floorplan netlist |
 | Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.641% on VDD (7.69 mV), 0.511% on VSS | sign-off timing and layout groups, flow-full5 |
-| Detailed routing and antennas | no violation | flow-full4: 3 router violations, one short of the SATA clock net `clknet_1_1_0_sata_clk` to VDD on Metal5 over `u_txq` (missed); antenna check passes (flow-full3: 0 router violations, routing 6 of 6) | flow-full4 route report; sign-off layout group |
+| Detailed routing and antennas | no violation | 0 router violations after three antenna rounds (93, 8 and 1 diodes); sign-off routing 7 of 7 and antenna pass (flow-full4: a clock short to VDD) | flow-full5 route report; sign-off layout group |
 | Global route | no overflow | 0 overflows after 5 extra iterations, 10.27 m; setup +0.004 ns and hold +0.050 ns on the final global routes | flow-full5 |
 | Utilization over the L | 53% +/- 3 | 53.0% (1.983 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full5 (floorplan check) |
 | Placed cells | about 31,000 | 98,648 in the routed chip (3.18 times the plan, missed) | flow-full5 (`check_final.tcl`) |
