@@ -293,3 +293,38 @@ worst hold                     -0.283 ns         -0.469 ns
 
 The state machines in their RTL encoding did not slow the design at this
 stage. The repair of the stage and the later stages were not run on it.
+
+10. Sign-off, DRC group
+=======================
+
+The DRC group took 2 h 7 min. Every deck but density reported no marker
+(main, maximal, front-end and well rules), and 1,087 markers where bond
+pads meet their I/O cells lie inside the kit's black boxes and are not
+counted. Metal2 now reaches 38.64% over the die, so M2.j is met. Twelve
+window markers remain, listed below.
+
+======================================  ======================  ================
+Window (um)                             Rules                   Coverage
+======================================  ======================  ================
+(2400, 1200) to (3200, 2000)            AFil.g2, M1Fil.h to     18.6 to 21.3%
+                                        M5Fil.h
+(800, 1600) to (1600, 2400)             M2Fil.h, M3Fil.h        24.8%, 24.0%
+(800, 2000) to (1600, 2800)             M2Fil.h, M3Fil.h        24.3%, 24.2%
+(1200, 2000) to (2000, 2800)            M2Fil.h, M3Fil.h        23.9%, 23.8%
+======================================  ======================  ================
+
+The first window lies over the empty ``usb_phy_ctrl`` black box, which
+covers 60% of it. The others lie in the most crowded part of the core,
+where the routing leaves gaps narrower than a 2.0 um fill square with its
+clearances. They stand in ``signoff/pending``.
+
+11. Not done
+============
+
+A whole sign-off run was not made on flow-full5, since the flow and the
+sign-off groups took most of the session. The function group (bench,
+mutants, coverage, gatesim) and rtl were not run on this layout; bench and
+mutants ran in CI on the same RTL (15 of 15 bench items, mutants 24 of
+30). The synthesis change of commit be106a9 and the repair margins of
+commit 4ec5b0e have not been taken to a routed layout, and no timing ECO
+was tried on flow-full5.

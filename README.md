@@ -58,7 +58,7 @@ run at commit 35909ea on flow-full3, for checks not run on a later layout.
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (missed); 16 of 20 | sign-off, flow-full3; again after the transmit queue change |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, flow-full3 |
 | Coverage | 90% of lines and of branches | 96.4% of lines, 93.9% of branches | sign-off coverage, flow-full3 |
-| DRC | clean | flow-full4 (own fill): not yet judged; the fill's own estimate puts Metal2 at 34.1% and 11 windows of Metal1 to Metal5 under 25%. flow-full3 (kit fill): 3 of 12 items, fill coverage, Metal2 under 35%, fill spacing (TM1Fil.c 230, M5Fil.c 3), 3 TopMetal2 slits (failed) | sign-off, flow-full3; `7_fill.log` of flow-full4 |
+| DRC | clean | 3 of 9 items; every rule but density clean; Metal2 38.64% over the die (M2.j met); 12 window markers, 6 over the empty USB PHY black box and 6 on Metal2 and Metal3 in the core at 23.8 to 24.8% against 25% (missed; flow-full3: 9 of 12 rules failed) | sign-off drc group, flow-full5 |
 | Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, flow-full3 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, drc fails, 7 open (`signoff/pending`) | sign-off, flow-full3 (`runs/signoff.csv`) |
 
