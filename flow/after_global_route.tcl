@@ -77,7 +77,7 @@ estimate_parasitics -global_routing
 # first, then the test-clocking hold repair and the legalization of all new
 # cells in one incremental pass.
 repair_design_helper
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+repair_timing -setup -setup_margin $::env(HFBS_GRT_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffer_removal -max_passes 400 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
 global_route -start_incremental
@@ -89,5 +89,14 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 ::hfbs_count_detours after_last_repair
 ::hfbs_report_slack after_last_repair
+
+# Nets that the last repair made or changed have had no antenna repair; all
+# nets are repaired here to a ratio margin, so that fewer diodes are left for
+# the rounds after detailed routing.
+repair_antennas -iterations 5 -ratio_margin $::env(HFBS_GRT_ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+estimate_parasitics -global_routing
+::hfbs_report_slack after_antenna_repair
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -158,6 +158,12 @@ export POST_CTS_TCL            = $(FLOW_DIR)/after_cts.tcl
 export HOLD_SLACK_MARGIN       = 0.05
 export SETUP_SLACK_MARGIN      = 0.0
 
+# The last setup repair at global route works to a margin of its own. On
+# flow-full5 that repair ended at +0.004 ns and sign-off's extracted timing
+# read the same u_sb paths at down to -0.308 ns; part of that gap was the
+# load that the capacitance margin below now takes, the rest is covered here.
+export HFBS_GRT_SETUP_MARGIN   = 0.2
+
 # Sign-off extraction reads more capacitance than the flow's estimates: on
 # flow-full5 35 pins were over their Liberty limit at slow, up to 377 fF
 # against 300 fF, and the worst setup path (-0.630 ns) ran through three
@@ -180,6 +186,10 @@ export POST_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/after_global_route.tcl
 # flow-full3; the detailed router clears such local overflow.
 export GLOBAL_ROUTE_ARGS              = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT   = 5
+# The global-route hook repairs antennas again after its last timing repair,
+# to 20% under the ratio limits: on flow-full5 the detailed router's checks
+# left 93, 8 and 1 diodes for three rounds of about 12 minutes each.
+export HFBS_GRT_ANTENNA_MARGIN = 20
 export PRE_DETAIL_ROUTE_TCL           = $(FLOW_DIR)/before_detail_route.tcl
 
 # Decap is placed before detailed routing; only plain fillers follow it.
