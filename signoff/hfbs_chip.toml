@@ -142,17 +142,8 @@ sources.VSS = [["TopMetal1", 1004.00, 3340.00], ["TopMetal1", 1877.00, 3340.00],
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.*publish_gray*", "u_core.*taken_gray*", "u_core.*record_read_gray*",
-          "u_core.*write_gray*", "u_core.*read_gray*", "u_core.*r_total*", "u_core.*record_read_pointer*"]
-reason = "Gray-coded queue and FIFO pointers, one bit changing per step, each bit through a sync_cell; synthesis shares the top bit of some pointers with their binary counters"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core.u_txs.write_pointer[3]", "u_core.u_usb.u_cmd_fifo.read_pointer[4]",
-          "u_core.u_usb.u_dinq.publish_pointer[8]", "u_core.u_usb.u_dinq.record_publish_pointer[3]",
-          "u_core.u_usb.u_doutq.publish_pointer[8]", "u_core.u_usb.u_doutq.record_publish_pointer[3]",
-          "u_core.u_usb.u_dreq_fifo.read_pointer[2]", "u_core.u_usb.u_sts_fifo.read_pointer[4]",
-          "u_core.u_usb.u_sts_head.read_pointer[2]"]
-reason = "top bits of Gray pointers, equal to the top bit of the binary count, which keeps the binary register's name in the final netlist; each goes through a sync_cell"
+          "u_core.*write_gray*", "u_core.*read_gray*"]
+reason = "Gray-coded queue and FIFO pointers, one bit changing per step, each bit through a sync_cell"
 
 [[crossing]]
 scheme = "synchroniser"

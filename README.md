@@ -5,9 +5,12 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Routed chip on the 3660 um die (flow-full5, from the flow's final report)](runs/layout_routed.png)
+![Routed chip on the 3660 um die (make signoff at commit 2050071, from the flow's final report)](runs/layout_routed.png)
 
-The design is not signed off. The RTL was frozen at commit 6fdd8a3. Two later changes each have a
+The design is not signed off. `make signoff` was run on a new checkout of commit 2050071 with an
+empty build folder (`runs/make-signoff.rst`): it rebuilt the chip from the RTL to a routed, sealed
+and filled GDS in 4 h 48 min, then ran the whole sign-off and the project's own checks. Where
+that record gives no figure yet, the table below gives those of flow-full5. The RTL was frozen at commit 6fdd8a3. Two later changes each have a
 reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
 and the transmit queue's commit, which `make txq-commit` showed moving inside a FIS. Run
 flow-full5 took the present RTL from synthesis to a routed, sealed and filled GDS
