@@ -160,11 +160,16 @@ The target then ran::
 
     signoff run signoff/hfbs_chip.toml -D variant=base -j 4 --record --out build/signoff/hfbs_chip
 
-It started at 4 h 48 min into the run. The whole run took 3 h 15 min on
-flow-full3, so it was still running when this section was first written;
-the lines it had printed by then, in the order it printed them::
+It started 4 h 48 min into the run. The whole run took 3 h 15 min on
+flow-full3, and this one could not end within the session: at 1 h 40 min
+all four of its slots held DRC decks (started at 36 min), with ``lvs``,
+``routing``, ``macros``, ``ir``, ``clocks``, ``rtl``, ``mutants``,
+``gatesim``, ``sdc``, ``constrained``, ``exceptions`` and ``drc`` itself
+still open. It was stopped there, so it wrote no verdict and no
+``runs/signoff.csv``. The lines it had printed, in its order::
 
   PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      8 of 8 items passed, 0 s
   PASS  design       14 of 14 items passed, 5 s
   PASS  size         2 of 2 items passed, 24 s
@@ -175,6 +180,45 @@ the lines it had printed by then, in the order it printed them::
   PASS  bench        15 of 15 items passed, 1039 s
   PASS  equiv        6 of 6 items passed, 1061 s
   PASS  placement    3 of 3 items passed, 1087 s
+  PASS  coverage     3 of 3 items passed, 2011 s
+  OPEN  parasitics   0 of 3 items passed, 2072 s
+  OPEN  electrical   19 of 28 items passed, 2074 s
+  OPEN  slack        48 of 51 items passed, 2104 s
+  PASS  corners      15 of 15 items passed, 2111 s
+  PASS  power        3 of 3 items passed, 2857 s
+
+Its timing figures (``timing/MODE/CORNER/sta.tsv``), worst setup and hold
+in ns:
+
+=======  =================  =================  =================
+Mode     slow               typical            fast
+=======  =================  =================  =================
+func     +0.072 / +0.044    +3.295 / +0.016    +4.873 / -0.028
+shift    +7.388 / +0.044    +7.614 / +0.016    +7.749 / -0.028
+bist     +0.072 / +0.044    +3.295 / +0.016    +4.873 / -0.028
+=======  =================  =================  =================
+
+Setup is met in every mode and corner, from -0.630 ns on 22 endpoints in
+flow-full5. Hold misses at fast on 9 endpoints by 0.089 ns in all::
+
+  fail hold/func/fast_1p32V_m40C: -0.027867 ns (at least 0), u_core.g_buf[4].u_buf.din_q[4]$_DFF_P_/Q to u_core.g_buf[4].u_buf.u_macro/A_DIN[4]; 9 of 33198 endpoints miss, by 0.08943 ns in all
+
+These are the SRAM data inputs of ``g_buf[4]``, now from its own input
+registers (flow-full5: -0.132 ns from the registers shared with
+``g_buf[0]``). The flow's last repair had left every hold path at
++0.050 ns on global routes, so extraction took about 0.08 ns from these.
+
+No capacitance miss is left (flow-full5: 35, up to 377.1 fF). Of the 46
+slew misses at slow (``max_slew.rpt``), 25 are the PHY macros' analog pins
+(150 ns against 1 ns, special nets without parasitics), 13 lie on the net
+``u_core.test_mode_q`` (up to 6.03 ns against 2.51 ns), and 8 are SRAM
+pins, up to 0.687 ns against 0.595 ns (seven address and data inputs of
+``g_buf[4]`` and ``u_txq``'s ``A_CLK``). On the routed database
+``u_core.test_mode_q`` is driven by one sg13g2_dfrbpq_1 and loads 12 pins
+(the select pins of the two clock muxes and six reset bypass muxes, two cells and
+two antenna diodes) with no buffer; why the flow's repair left that net was
+not traced. The parasitics check misses on the 25 analog nets and on the
+net ``spare_106_low`` of one spare group.
 
 8. Crossings
 ============
@@ -197,3 +241,18 @@ layout::
   PASS  crossings    13 of 13 items passed, 74 s
 
 The whole run above still used the entries as they were at commit 2050071.
+
+9. The open checks, run apart
+=============================
+
+The checks that the stopped run had not ended, but for ``drc``,
+``mutants`` and ``gatesim``, were run on the same layout in a run of their
+own, from the entries of section 8::
+
+  signoff run signoff/hfbs_chip.toml -D variant=base --only clocks,ir,rtl,sdc,constrained,exceptions,lvs,routing,macros -j 4 --out build/signoff/rest
+
+The DRC group took 2 h 7 min alone on flow-full5 and was left out for
+time; the fill that it judges is made by the same scripts as then, whose
+estimates for this GDS are alike (Metal2 38.5% over the die, 4 windows of
+81 under 25% on Metal2 and 4 on Metal3). ``mutants`` and ``gatesim`` were
+left out as well: the RTL and the bench are those of the last whole run.

@@ -34,33 +34,33 @@ run at commit 35909ea on flow-full3, for checks not run on a later layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | >= 0 | -0.630 ns, 22 endpoints, TNS -2.955 ns, worst in the USB-clock BIST engine through weak drivers with 197 to 336 fF of load (missed; flow-full4: -7.000 ns on 630) | sign-off timing group, flow-full5 |
-| Hold, `func` and `bist` | >= 0 | -0.132 ns at fast on 12 endpoints, -0.081 ns at typical on 1, SRAM inputs of `g_buf[4]` fed from the shared input registers of `g_buf[0]` (missed) | sign-off timing group, flow-full5 |
-| Shift mode at 40 ns | setup, hold, removal >= 0 | no removal or setup miss; hold -0.132 ns at fast on 18 endpoints, the same SRAM inputs (missed; flow-full4: -0.756 ns) | sign-off timing group, flow-full5 |
+| Setup, `func` and `bist`, slow corner | >= 0 | +0.072 ns, met in every mode and corner (flow-full5: -0.630 ns on 22 endpoints) | sign-off, make signoff at 2050071 |
+| Hold, `func` and `bist` | >= 0 | -0.028 ns at fast on 9 of 33,198 endpoints, TNS -0.089 ns, SRAM data inputs of `g_buf[4]` from its own input registers; +0.016 ns at typical, +0.044 ns at slow (missed; flow-full5: -0.132 ns) | sign-off, make signoff at 2050071 |
+| Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.388 ns; hold -0.028 ns at fast on 9 endpoints, the same SRAM inputs (missed; flow-full5: -0.132 ns on 18) | sign-off, make signoff at 2050071 |
 | Clock pin slew at typical | <= 150 ps | 339.58 ps on 7 of 15,250 pins (missed; flow-full4: 416.64 ps on 10) | sign-off timing group, flow-full5 |
 | Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner | sign-off timing group, flow-full5 |
-| Slew and capacitance | Liberty and SDC limits | 137 slew (from the PHY analog pins) and 35 capacitance misses at slow, up to 377.1 fF (missed; flow-full4: 70, up to 999.4 fF) | sign-off timing group, flow-full5 |
-| Crossings of clocks | per the limits | pass, 14 of 14 | sign-off layout group, flow-full5 |
-| Equivalence, final netlist against synthesis | proved | pass | sign-off layout group, flow-full5 |
+| Slew and capacitance | Liberty and SDC limits | no capacitance miss; 46 slew misses at slow: 25 PHY analog pins, 13 on the unbuffered net `u_core.test_mode_q` (6.03 ns against 2.51 ns), 8 SRAM pins up to 0.687 ns against 0.595 ns (missed; flow-full5: 137 slew, 35 capacitance) | sign-off, make signoff at 2050071 |
+| Crossings of clocks | per the limits | 12 of 14 in the whole run: two entries named registers that the new synthesis no longer shares; with them removed, 13 of 13 on the same layout | sign-off, make signoff at 2050071; `--only crossings` |
+| Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off, make signoff at 2050071 |
 | Final netlist against the RTL (`rtl`) | proved | flow-full3: 4 of 6, 6,794 of 14,680 register next states and 1,177 macro inputs differ, from FSM recoding, widened flop arrays and shared flops in synthesis; with the synthesis of commit be106a9, 1 of 16,605 registers on its floorplan netlist (a power-up X of the RTL, `runs/rtl-check.rst`), not yet on a layout (missed) | sign-off, flow-full3; rtl check on the floorplan netlist |
 | Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.641% on VDD (7.69 mV), 0.511% on VSS | sign-off timing and layout groups, flow-full5 |
 | Detailed routing and antennas | no violation | 0 router violations after three antenna rounds (93, 8 and 1 diodes); sign-off routing 7 of 7 and antenna pass (flow-full4: a clock short to VDD) | flow-full5 route report; sign-off layout group |
-| Global route | no overflow | 0 overflows after 5 extra iterations, 10.27 m; setup +0.004 ns and hold +0.050 ns on the final global routes | flow-full5 |
-| Utilization over the L | 53% +/- 3 | 53.0% (1.983 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | flow-full5 (floorplan check) |
-| Placed cells | about 31,000 | 98,648 in the routed chip (3.18 times the plan, missed) | flow-full5 (`check_final.tcl`) |
-| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 135 groups, farthest flop 182.8 um | flow-full5 (`check_final.tcl`) |
-| PHY analog nets wired to their pads | yes | 25 of 25 straps reach pin and pad (`check_analog_straps.tcl`) | flow-full5 |
+| Global route | no overflow | 0 overflows, 10.46 m; setup +0.173 ns and hold +0.050 ns on the final global routes | make signoff at 2050071 |
+| Utilization over the L | 53% +/- 3 | 53.6% (2.019 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | make signoff at 2050071 (floorplan check) |
+| Placed cells | about 31,000 | 101,602 in the routed chip (3.28 times the plan, missed) | make signoff at 2050071 (`check_final.tcl`) |
+| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 136 groups, farthest flop 176.7 um | make signoff at 2050071 (`check_final.tcl`) |
+| PHY analog nets wired to their pads | yes | every target of `check_analog_straps.tcl` met | make signoff at 2050071 |
 | LVS | every pin and port on its net | pass, 28 of 28 items (flow-full4 held a clock short to VDD) | sign-off layout group, flow-full5 |
-| Scan | four balanced chains, shift passes on the final netlist | 3812 flops in each chain, each starting and ending on the core register tree; shift passes | flow-full5 (`make scan-shift`) |
-| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | every pin early; least lead 0.350 ns at slow, 0.157 ns at fast (missed) | flow-full5 (`make flow-sram-clocks`) |
+| Scan | four balanced chains, shift passes on the final netlist | chains of 3926, 3927, 3927 and 3927 flops; 4,127 pattern bits through each on the final netlist, 0 mismatches | make signoff at 2050071 (`make scan-shift`) |
+| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns useful skew | every pin early; least lead 0.430 ns at slow, 0.201 ns at fast; 1,138 hold buffers (missed) | make signoff at 2050071 (`make flow-sram-clocks`) |
 | Supply current density | under 70% of the LEF's DC limits | 49.85% on a VDD Metal1 rail (flow-full4: 36.71%) | flow-full5 (`check_current_density.py` on the sign-off IR run) |
-| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`, `make xcheck-netlist` on flow-full5 |
+| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist`, make signoff at 2050071 |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload`, sign-off bench |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 | `+test=write`, sign-off bench |
-| Bench | all runs pass, under 40 s together | 12 of 12 pass (15 items), 35.3 s | sign-off bench, flow-full3 |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items | sign-off bench, make signoff at 2050071 |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 24 of 30 (missed); 16 of 20 | sign-off, flow-full3; again after the transmit queue change |
-| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, flow-full3 |
-| Coverage | 90% of lines and of branches | 96.4% of lines, 93.9% of branches | sign-off coverage, flow-full3 |
+| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, make signoff at 2050071 |
+| Coverage | 90% of lines and of branches | pass, 3 of 3 items (flow-full3: 96.4% of lines, 93.9% of branches) | sign-off coverage, make signoff at 2050071 |
 | DRC | clean | 3 of 9 items; every rule but density clean; Metal2 38.64% over the die (M2.j met); 12 window markers, 6 over the empty USB PHY black box and 6 on Metal2 and Metal3 in the core at 23.8 to 24.8% against 25% (missed; flow-full3: 9 of 12 rules failed) | sign-off drc group, flow-full5 |
 | Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, flow-full3 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, drc fails, 7 open (`signoff/pending`) | sign-off, flow-full3 (`runs/signoff.csv`) |
