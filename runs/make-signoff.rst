@@ -90,6 +90,7 @@ jumpers and 10 diodes::
   [INFO GRT-0012] Found 741 antenna violations.   (stage, first round)
   [INFO GRT-0012] Found 11 antenna violations.    (hook, 20% margin)
   [INFO GRT-0012] Found 0 antenna violations.
+
 The last setup repair reached +0.204 ns before legalization and +0.173 ns
 after it, so the 0.2 ns margin was not fully held.
 

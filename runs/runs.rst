@@ -54,6 +54,11 @@ flow-full5         routed, sealed and filled  -0.630      -2.955     -0.132    0
                    GDS; sign-off in groups    (sign-off,  (sign-     (sign-                           98,648 cells routed,
                    (see flow-full5.rst)       slow,       off)       off,                             53.0% of the L
                                               func)                  fast)
+make-signoff       routed, sealed and filled  +0.072      0          -0.028    0          0 router    2.019 mm2 cells placed,
+                   GDS from a new checkout    (sign-off,  (sign-     (sign-               (DRC not    101,602 cells routed,
+                   of 2050071; whole sign-    slow,       off)       off,                 ended)      53.6% of the L
+                   off stopped (see           func)                  fast)
+                   make-signoff.rst)
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
@@ -79,4 +84,6 @@ sign-off in groups), ``fill-density.rst`` (own metal fill),
 ``rtl-check.rst`` (the rtl check on the floorplan netlist, its cause in
 synthesis and the change), ``flow-full5.rst`` (fourth pass to the GDS with
 the narrower straps and the read registers at the SRAMs, and its sign-off
-in groups).
+in groups), ``make-signoff.rst`` (the sign-off target on a new checkout:
+fifth pass to the GDS, the stopped whole sign-off run and the open checks
+run apart).

@@ -7,30 +7,31 @@ and runs them as NCQ commands on five SATA drives behind one port multiplier ove
 
 ![Routed chip on the 3660 um die (make signoff at commit 2050071, from the flow's final report)](runs/layout_routed.png)
 
-The design is not signed off. `make signoff` was run on a new checkout of commit 2050071 with an
-empty build folder (`runs/make-signoff.rst`): it rebuilt the chip from the RTL to a routed, sealed
-and filled GDS in 4 h 48 min, then ran the whole sign-off and the project's own checks. Where
-that record gives no figure yet, the table below gives those of flow-full5. The RTL was frozen at commit 6fdd8a3. Two later changes each have a
+The design is not signed off. The RTL was frozen at commit 6fdd8a3. Two later changes each have a
 reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
-and the transmit queue's commit, which `make txq-commit` showed moving inside a FIS. Run
-flow-full5 took the present RTL from synthesis to a routed, sealed and filled GDS
-(`runs/flow-full5.rst`). Narrower TopMetal1 straps freed the upright tracks that their via stacks
-had blocked, the SRAM read registers now stand at their pins, and the flow repairs timing once
-more on its final global routes. The global route stage fell from 2 h 18 min to 20 min, detailed
-routing ended clean, and setup at the slow corner went from -7.000 ns on 630 endpoints
-(flow-full4) to -0.630 ns on 22. The sign-off command judged the layout in groups, because a
-whole run does not fit one session after the flow. Two flow changes made since then, the
-synthesis that lets the `rtl` check pair every register and the slew and capacitance margins,
-have not yet been taken to a layout. Every miss stands with its figure in `signoff/pending`. The
-whole sign-off run of flow-full3 is in `runs/signoff-full3.rst`.
+and the transmit queue's commit, which `make txq-commit` showed moving inside a FIS.
+
+`make signoff` was run on a new checkout of commit 2050071 with an empty build folder
+(`runs/make-signoff.rst`). It rebuilt the chip from the RTL to a routed, sealed and filled GDS in
+4 h 48 min, with the synthesis that keeps every register, slew and capacitance repaired to 80% of
+their limits and a setup margin on the last repair at global route. Setup is now met in every mode
+and corner (+0.072 ns at slow, from -0.630 ns on flow-full5), no capacitance miss is left, and hold
+misses by 0.028 ns on 9 SRAM data inputs at the fast corner. The whole sign-off run that followed
+could not end within the session after the flow: it was stopped after 1 h 40 min, with the DRC
+decks in all four of its slots and twelve checks open, so it gave no verdict. The open checks but
+DRC, mutants and gate-level runs were then run on the same layout apart. Every miss stands with
+its figure in `signoff/pending`. The last whole sign-off run, of flow-full3, is in
+`runs/signoff-full3.rst`; the route-stage changes that led here are in `runs/flow-full5.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with the run that
 measured it (records in `runs/`). Sign-off figures come from `signoff run` with extracted parasitics
-and 5% OCV: "flow-full5" rows from the groups run on the layout of flow-full5 (variant
-`full5`, flow of commit e53befe, `runs/flow-full5.rst`), "flow-full3" rows from the whole
-run at commit 35909ea on flow-full3, for checks not run on a later layout.
+and 5% OCV: "make signoff at 2050071" rows from the run of `make signoff` on a new checkout of that
+commit and from the open checks run apart on its layout (`runs/make-signoff.rst`), "flow-full5"
+rows from the groups run on the layout of flow-full5 (variant `full5`, flow of commit e53befe,
+`runs/flow-full5.rst`), and "flow-full3" rows from the whole run at commit 35909ea on flow-full3,
+for checks not run on a later layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +45,7 @@ run at commit 35909ea on flow-full3, for checks not run on a later layout.
 | Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off, make signoff at 2050071 |
 | Final netlist against the RTL (`rtl`) | proved | flow-full3: 4 of 6, 6,794 of 14,680 register next states and 1,177 macro inputs differ, from FSM recoding, widened flop arrays and shared flops in synthesis; with the synthesis of commit be106a9, 1 of 16,605 registers on its floorplan netlist (a power-up X of the RTL, `runs/rtl-check.rst`), not yet on a layout (missed) | sign-off, flow-full3; rtl check on the floorplan netlist |
 | Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.641% on VDD (7.69 mV), 0.511% on VSS | sign-off timing and layout groups, flow-full5 |
-| Detailed routing and antennas | no violation | 0 router violations after three antenna rounds (93, 8 and 1 diodes); sign-off routing 7 of 7 and antenna pass (flow-full4: a clock short to VDD) | flow-full5 route report; sign-off layout group |
+| Detailed routing and antennas | no violation | 0 router violations after two antenna rounds (98 and 1 diodes); sign-off antenna pass | make signoff at 2050071 (route report; sign-off antenna) |
 | Global route | no overflow | 0 overflows, 10.46 m; setup +0.173 ns and hold +0.050 ns on the final global routes | make signoff at 2050071 |
 | Utilization over the L | 53% +/- 3 | 53.6% (2.019 mm2 of cells, 1.431 mm2 of SRAM, L of 6.441 mm2, die 3660 um) | make signoff at 2050071 (floorplan check) |
 | Placed cells | about 31,000 | 101,602 in the routed chip (3.28 times the plan, missed) | make signoff at 2050071 (`check_final.tcl`) |
@@ -63,7 +64,7 @@ run at commit 35909ea on flow-full3, for checks not run on a later layout.
 | Coverage | 90% of lines and of branches | pass, 3 of 3 items (flow-full3: 96.4% of lines, 93.9% of branches) | sign-off coverage, make signoff at 2050071 |
 | DRC | clean | 3 of 9 items; every rule but density clean; Metal2 38.64% over the die (M2.j met); 12 window markers, 6 over the empty USB PHY black box and 6 on Metal2 and Metal3 in the core at 23.8 to 24.8% against 25% (missed; flow-full3: 9 of 12 rules failed) | sign-off drc group, flow-full5 |
 | Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, flow-full3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, drc fails, 7 open (`signoff/pending`) | sign-off, flow-full3 (`runs/signoff.csv`) |
+| Sign-off | SIGNOFF PASS | no verdict: the whole run on the layout of make signoff at 2050071 was stopped with DRC and eleven more checks open; the last whole run, SIGNOFF FAIL: 22 checks pass, drc fails, 7 open | sign-off, make signoff at 2050071; flow-full3 (`runs/signoff.csv`) |
 
 Open items stand in `signoff/pending`. The project's own checks are `scripts/check_floorplan.tcl`,
 `scripts/check_final.tcl`, `scripts/check_analog_straps.tcl`, `scripts/report_sram_clocks.tcl`,
