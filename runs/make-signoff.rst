@@ -257,3 +257,23 @@ time; the fill that it judges is made by the same scripts as then, whose
 estimates for this GDS are alike (Metal2 38.5% over the die, 4 windows of
 81 under 25% on Metal2 and 4 on Metal3). ``mutants`` and ``gatesim`` were
 left out as well: the RTL and the bench are those of the last whole run.
+
+This run redid the layout export, the extraction and the timing sessions
+that the checks read, and in its first 40 minutes (to 1 h 40 min before
+the end of the session) it ended no check: routing tiles, the timing audit
+of each mode and the grid were still running. It was stopped with the
+session, so ``clocks``, ``ir``, ``rtl``, ``sdc``, ``constrained``,
+``exceptions``, ``lvs``, ``routing`` and ``macros`` have no figure on this
+layout, and neither has the current density check, which reads the IR
+run's currents. Their pending rows keep the figures of flow-full5.
+
+10. Next
+========
+
+- Hold: an ECO on the routed database with the sign-off extraction
+  (``make flow-eco``) for the 9 SRAM inputs of ``g_buf[4]`` (-0.028 ns),
+  and buffering of ``u_core.test_mode_q`` and the SRAM pins over their
+  slew limit.
+- Time: the flow and a whole sign-off run together take longer than a
+  session (4 h 48 min and over 3 h 15 min). The two antenna reroutes took
+  77 min of detailed routing; the DRC decks take about 2 h of the sign-off.
