@@ -260,7 +260,7 @@ left out as well: the RTL and the bench are those of the last whole run.
 
 This run redid the layout export, the extraction and the timing sessions
 that the checks read, and in its first 40 minutes, up to 40 minutes before
-the end of the session) it ended no check: routing tiles, the timing audit
+the end of the session, it ended no check: routing tiles, the timing audit
 of each mode and the grid were still running. It was stopped with the
 session, so ``clocks``, ``ir``, ``rtl``, ``sdc``, ``constrained``,
 ``exceptions``, ``lvs``, ``routing`` and ``macros`` have no figure on this

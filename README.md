@@ -19,7 +19,8 @@ and corner (+0.072 ns at slow, from -0.630 ns on flow-full5), no capacitance mis
 misses by 0.028 ns on 9 SRAM data inputs at the fast corner. The whole sign-off run that followed
 could not end within the session after the flow: it was stopped after 1 h 40 min, with the DRC
 decks in all four of its slots and twelve checks open, so it gave no verdict. The open checks but
-DRC, mutants and gate-level runs were then run on the same layout apart. Every miss stands with
+DRC, mutants and gate-level runs were then started on the same layout apart, and
+ended none within the session. Every miss stands with
 its figure in `signoff/pending`. The last whole sign-off run, of flow-full3, is in
 `runs/signoff-full3.rst`; the route-stage changes that led here are in `runs/flow-full5.rst`.
 
