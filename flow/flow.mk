@@ -58,15 +58,31 @@ flow-route: flow-views
 # empty in the merged GDS, like the SRAMs' placeholder cells.
 GDS_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|usb_phy_ctrl|sata_phy
 
+# Stage by stage, each stamped as it ends (scripts/flow_stamp.sh): a run that
+# stops between stages resumes, in a new checkout of the same content on the
+# same build folder, after its last finished stage.
+STAMP = FLOW_HOME=$(FLOW_HOME) scripts/flow_stamp.sh
+STAMP_ARGS = $(CURDIR) $(FLOW_CORES) $(FLOW_VARIANT) $(FLOW_WORK)
+
 flow-final: flow-views
+	$(STAMP) resume $(STAMP_ARGS)
+	for stage in synth floorplan place cts grt route; do \
+	  $(ORFS) $$stage && $(STAMP) mark $(STAMP_ARGS) $$stage || exit 1; \
+	done
 	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
+	$(STAMP) mark $(STAMP_ARGS) finish
 
 # Seal ring and fill on the merged GDS. The fill works tile by tile in
 # processes of its own; at two it took 19 min of make signoff at 2050071.
 FILL_THREADS ?= 6
 
 flow-gds: flow-final
-	FILL_THREADS=$(FILL_THREADS) scripts/finish_gds.sh $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/7_filled.gds
+	if $(STAMP) current $(STAMP_ARGS) fill; then \
+	  echo "flow.mk: 7_filled.gds is stamped for these inputs, seal and fill not run again"; \
+	else \
+	  FILL_THREADS=$(FILL_THREADS) scripts/finish_gds.sh $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/7_filled.gds && \
+	  $(STAMP) mark $(STAMP_ARGS) fill; \
+	fi
 
 # ---------------------------------------------------------------- spare supplies
 # Joins the spare cells' supply pins on a finished database, in a variant of
