@@ -91,6 +91,10 @@ eco-stage          ECO as a flow stage on     +0.072      0          +0.050    n
                    route clean in 63.9 min,   extr.,                 extr.,               7 antenna   as special nets; antenna
                    antenna round stopped      estimate)              est.)                nets)       round and timing after the
                                                                                                       route not reached
+verdict-331d2f1    make signoff of 331d2f1    see record see        see       see        see         stage times (twelve flow
+                   on a new clone (running;                                                           threads): synthesis 3 min
+                   see verdict.rst)                                                                   10 s, floorplan 1 min 6 s,
+                                                                                                      placement 15 min 10 s
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
@@ -124,4 +128,4 @@ and the target's failure on bad inputs), ``route-time.rst`` (where the
 flow's time goes), ``signoff-2050071.rst`` (the whole sign-off of the
 make-signoff layout), ``eco-make-signoff.rst`` (the ECO on that layout, and the ECO as a flow
 stage), ``flow-die3520.rst`` (the 3520 um outline to global route), ``ci-time.rst``
-(run time of the test command).
+(run time of the test command), ``verdict.rst`` (the verdict run of 331d2f1).

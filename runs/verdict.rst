@@ -1,0 +1,36 @@
+=====================================================
+Run record: the verdict run of 331d2f1, make signoff
+=====================================================
+
+1. Run
+======
+
+The verdict run is one ``make signoff`` of commit 331d2f1, the first whole
+run of the 3520 um outline. It was started at 09:41 on 2026-12-25, as the
+first act of a session and before any change, in a new clone of that
+commit whose ``build/`` was a link to an empty folder::
+
+  make signoff FLOW_CORES=12 SIGNOFF_ARGS="-j 10 --record"
+
+* Variant ``base``, the target's default: the routed chip goes to sign-off
+  as it stands, without the ECO stage.
+* Thread counts: the flow at 12 (pinned by ``FLOW_CORES``), the seal ring
+  and fill at the target's 6 (``FILL_THREADS``), the sign-off command at
+  10, the hand-off views beside it at 2 (``HANDOFF_THREADS``).
+* Beside it the machine ran only editing, short reads and the scripts
+  named in this record, each on one thread. The one-minute load was logged
+  every minute; section 2 gives its mean and peak over each step.
+* The commit predates the stage stamps (``scripts/flow_stamp.sh``), so the
+  run took the flow's ``finish`` target in one call. A watcher outside the
+  repository wrote each stage's stamp from this commit's inputs as the next
+  stage began, so that a later checkout of the same inputs could resume the
+  run on the same build folder.
+
+2. Stage times
+==============
+
+The table is printed by ``scripts/stage_times.py`` from the flow's step logs
+and the load log of the run (generated; the load is the one-minute average,
+mean and peak over the step, on 15 cores).
+
+(stage table follows as the stages end)
