@@ -115,7 +115,7 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make flow-eco` | slew and hold repair on the routed database with its own extraction and a route of the changed nets alone, as variant `eco` (`runs/eco-make-signoff.rst`) |
 | `make flow-eco-if-missed` | the same ECO only when the routed chip misses setup, hold, slew or capacitance; writes `base` or `eco` to `build/flow/signoff_variant` |
 | `make flow-sram-clocks`, `make current-density` | SRAM clock arrival after the tree; supply current density from the IR run |
-| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages |
+| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages; `flow-final` (and so `make signoff`) runs the stages one after another and stamps each with a hash of its inputs (`scripts/flow_stamp.sh`), so that a run stopped between stages resumes after its last stamped stage on the same build folder, also from a new checkout of the same inputs and thread count, and `flow-gds` skips the seal and fill when `7_filled.gds` is stamped |
 
 ## Layout of the repository
 
