@@ -34,3 +34,23 @@ and the load log of the run (generated; the load is the one-minute average,
 mean and peak over the step, on 15 cores).
 
 (stage table follows as the stages end)
+
+3. Stage stamps
+===============
+
+``scripts/flow_stamp.sh`` was written during the run and is not part of
+331d2f1. It was tried on a copy of the file names and order of an earlier
+build folder (files of one byte, dated in stage order), with the inputs of
+the checkout dated after every result, as in a new clone:
+
+* without stamps, the flow's makefile asked for ``grt`` began again with
+  synthesis (``synth_canonicalize.tcl``), which was stopped;
+* with synthesis to global route stamped, ``resume`` dated 71 files anew in
+  their old order and the flow's makefile then had nothing to do for
+  ``grt``;
+* with a thread count other than that of the stamps (8 against 12),
+  ``resume`` found no finished stage and deleted the stamps.
+
+The hash of this run's inputs is
+3c0a8d88fc5cd6e88ad4e9724db56d28a7daa7e4fe859edaba2a6f579393ae73, the same
+for 331d2f1 and for the commits after it that change no flow input.
