@@ -94,7 +94,8 @@ eco-stage          ECO as a flow stage on     +0.072      0          +0.050    n
 verdict-331d2f1    make signoff of 331d2f1    see record  see        see       see        see         stage times (twelve flow
                    on a new clone (running;                                                           threads): synthesis 3 min
                    see verdict.rst)                                                                   10 s, floorplan 1 min 6 s,
-                                                                                                      placement 15 min 10 s
+                                                                                                      placement 15 min 10 s,
+                                                                                                      clock tree 8 min 51 s
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
