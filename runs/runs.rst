@@ -91,11 +91,12 @@ eco-stage          ECO as a flow stage on     +0.072      0          +0.050    n
                    route clean in 63.9 min,   extr.,                 extr.,               7 antenna   as special nets; antenna
                    antenna round stopped      estimate)              est.)                nets)       round and timing after the
                                                                                                       route not reached
-verdict-331d2f1    make signoff of 331d2f1    see record  see        see       see        see         stage times (twelve flow
-                   on a new clone (running;                                                           threads): synthesis 3 min
-                   see verdict.rst)                                                                   10 s, floorplan 1 min 6 s,
+verdict-331d2f1    make signoff of 331d2f1    +0.034 on   0          +0.084    0          see         stage times (twelve flow
+                   on a new clone (running;   global                 (global              verdict.    threads): synthesis 3 min
+                   see verdict.rst)           routes                 routes)              rst         10 s, floorplan 1 min 6 s,
                                                                                                       placement 15 min 10 s,
-                                                                                                      clock tree 8 min 51 s
+                                                                                                      clock tree 8 min 51 s,
+                                                                                                      global route 42 min 19 s
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
