@@ -54,3 +54,31 @@ the checkout dated after every result, as in a new clone:
 The hash of this run's inputs is
 3c0a8d88fc5cd6e88ad4e9724db56d28a7daa7e4fe859edaba2a6f579393ae73, the same
 for 331d2f1 and for the commits after it that change no flow input.
+
+4. Flow to global route
+=======================
+
+Every stage to global route gave the figures of flow-v (RTL of e6294b2 with
+the same floorplan and tree changes, four threads, ``runs/flow-die3520.rst``)
+where both print them, at about 70% of its time:
+
+* Placement: 3,751,034 um2 of instances (the flow's count, macros and pad
+  ring included), global placement 12 min 19 s.
+* Clock tree: 30 SRAM clock pins taken off the tree and given taps, 85
+  registers taken off upper tree nets onto 81 buffers, one driver moved for
+  a clock pin over 0.135 ns; 220 setup endpoints repaired and 935 hold
+  buffers (805 and 130), as in flow-v. The ``g_buf[4]`` taps again land
+  late: ``A_CLK`` 3.817 ns against its target of 3.407 ns at slow.
+* Global route: no overflow after 6 extra iterations (2 min 28 s), 10.25 m
+  of global wire, 18.65% of the resources used (Metal2 32.11%). The last
+  repairs of the hook read, as in flow-v::
+
+    before_last_repair: worst setup -0.989 ns, TNS -1.3 ns, worst hold 0.019 ns
+    after_last_repair: worst setup -0.484 ns, TNS -0.5 ns, worst hold 0.104 ns
+    after_final_repair: worst setup 0.034 ns, TNS 0.0 ns, worst hold 0.104 ns
+    after_antenna_repair: worst setup 0.034 ns, TNS 0.0 ns, worst hold 0.084 ns
+
+  The stage took 42 min 19 s: pin access 4 min 45 s, the global route
+  2 min 29 s, and the repairs most of the rest on one or two threads
+  (repair_design 242 s, the hold repair 417 s), which is why the load
+  stayed near 3 through it.
