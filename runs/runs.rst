@@ -96,7 +96,10 @@ verdict-331d2f1    make signoff of 331d2f1    +0.034 on   0          +0.084    0
                    see verdict.rst)           routes                 routes)              rst         10 s, floorplan 1 min 6 s,
                                                                                                       placement 15 min 10 s,
                                                                                                       clock tree 8 min 51 s,
-                                                                                                      global route 42 min 19 s
+                                                                                                      global route 42 min 19 s,
+                                                                                                      first detailed route
+                                                                                                      2 h 1 min (18 passes to
+                                                                                                      0), 59 antenna nets
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``

@@ -82,3 +82,21 @@ where both print them, at about 70% of its time:
   2 min 29 s, and the repairs most of the rest on one or two threads
   (repair_design 242 s, the hold repair 417 s), which is why the load
   stayed near 3 through it.
+
+5. Detailed route
+=================
+
+The first route ended clean after 18 passes in 2 h 0 min 56 s at twelve
+threads (detailed_route 7,637 s with pin access), against 1 h 41 min for
+flow-channel (older RTL, ten threads) and 1 h 30 min at 2050071. The
+violation counts of the passes were::
+
+  34579, 8235, 6770, 250, 108, 84, 70, 56, 36, 32, 25, 17, 5, 2, 2, 2, 1, 0
+
+The third to seventh passes took 14, 5, 3 and 8 min for about a hundred
+violations, all on Metal2 and most in one cluster near (1840, 2240) to
+(1890, 2340) um, among the scoreboard entries' gated clock nets
+(``clknet_1_*_u_core.u_sb.g_entry[*].u_entry.count_clk``), where the later
+passes ran on one thread. The route's wire was 8.24 m with 736,183 vias.
+The antenna check then found 59 nets (44 in flow-channel, 49 at 2050071),
+and 99 diodes were inserted for the antenna round.
