@@ -100,3 +100,9 @@ violations, all on Metal2 and most in one cluster near (1840, 2240) to
 passes ran on one thread. The route's wire was 8.24 m with 736,183 vias.
 The antenna check then found 59 nets (44 in flow-channel, 49 at 2050071),
 and 99 diodes were inserted for the antenna round.
+
+The first antenna round rerouted with 99 diodes in 47 min (pin access
+6 min, then 41 min of passes: 2345, 367, 193, 29, 13, 0 violations). The
+antenna check then still found 14 nets, and a second round began with 24
+diodes, as at 2050071 (49 then 1 net). Each round reruns the router's first
+pass over the whole chip (18 min for the first reroute's first pass).
