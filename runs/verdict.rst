@@ -106,3 +106,9 @@ The first antenna round rerouted with 99 diodes in 47 min (pin access
 antenna check then still found 14 nets, and a second round began with 24
 diodes, as at 2050071 (49 then 1 net). Each round reruns the router's first
 pass over the whole chip (18 min for the first reroute's first pass).
+
+The second round (24 diodes) took 47 min as well (passes 1229, 71, 38, 0,
+40 min of them) and left 5 nets, and a third round began with 6 diodes at
+about 14:42. The three rounds so far cost about as much as the first
+route's first three passes, because each reruns the pin access and a first
+pass over the whole chip.
