@@ -11,15 +11,17 @@ The design is not signed off. The RTL was frozen at commit 6fdd8a3. Four later c
 reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
 the transmit queue's commit, which `make txq-commit` showed moving inside a FIS, and two changes
 that the sign-off rtl check asked for, a constant address bit of the data-out requests and the
-BIST data bit of the SRAM requests. No routed layout holds those two yet.
+BIST data bit of the SRAM requests. The verdict run below is the first routed layout that holds them.
 
 The die is now 3520 um. The first outline of 3660 um was sized from a placed area that counted the
 72 bond pads as cells, and on it the L reached only 48.1%. The new outline reads 53.0% over the L on
-its placed database (`runs/flow-die3520.rst`). On it, the tag table channel was widened after three
-global route overflows, and the global route then reached no overflow in run flow-channel, whose
-first detailed route ended clean in 1 h 41 min. No layout of the 3520 um outline has yet been
-finished, extracted or judged by the sign-off command, so the sign-off figures below still come
-from the 3660 um layout of commit 2050071.
+its placed database (`runs/flow-die3520.rst`). The verdict run, one `make signoff` of commit 331d2f1
+on a new clone with an empty build folder (`runs/verdict.rst`), is under way: at twelve threads it
+reached no global route overflow with setup +0.034 ns and hold +0.084 ns on its final global routes
+(42 min), and a first detailed route clean in 2 h 1 min, followed by antenna rounds of 59, 14 and 5
+nets. Its sign-off has not yet run. Each finished stage is stamped with a hash of its inputs, so the
+run resumes after its last finished stage on the same build folder. Until it ends, the sign-off
+figures below still come from the 3660 um layout of commit 2050071.
 
 `make signoff` was run on a new checkout of commit 2050071 with an empty build folder
 (`runs/make-signoff.rst`). It rebuilt the chip from the RTL to a routed, sealed and filled GDS in
