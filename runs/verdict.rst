@@ -112,3 +112,7 @@ The second round (24 diodes) took 47 min as well (passes 1229, 71, 38, 0,
 about 14:42. The three rounds so far cost about as much as the first
 route's first three passes, because each reruns the pin access and a first
 pass over the whole chip.
+
+The third round (6 diodes) took about 40 min (passes 238, 22, 17, 2, 2, 0)
+and left 1 net, and a fourth round began at about 15:23. The flow allows
+five rounds (``MAX_REPAIR_ANTENNAS_ITER_DRT``).
