@@ -116,3 +116,9 @@ pass over the whole chip.
 The third round (6 diodes) took about 40 min (passes 238, 22, 17, 2, 2, 0)
 and left 1 net, and a fourth round began at about 15:23. The flow allows
 five rounds (``MAX_REPAIR_ANTENNAS_ITER_DRT``).
+
+The fourth round (1 diode) took about 40 min as well (passes 35, 6, 3, 2,
+2, 0) and left the same count, 1 net, so the fifth and last round the flow
+allows began at about 16:04 with 1 diode. Five rounds for one net each in
+the last two is the main cost of this route; the late passes of each round
+run over the whole chip on few threads.
