@@ -97,9 +97,12 @@ verdict-331d2f1    make signoff of 331d2f1    +0.034 on   0          +0.084    0
                                                                                                       placement 15 min 10 s,
                                                                                                       clock tree 8 min 51 s,
                                                                                                       global route 42 min 19 s,
-                                                                                                      first detailed route
-                                                                                                      2 h 1 min (18 passes to
-                                                                                                      0), 59 antenna nets
+                                                                                                      detailed route 5 h 44 min
+                                                                                                      (first route 2 h 1 min,
+                                                                                                      five antenna rounds of
+                                                                                                      59, 14, 5, 1 and 1 nets,
+                                                                                                      2 left), final report
+                                                                                                      and GDS 3 min
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``

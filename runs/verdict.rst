@@ -33,7 +33,31 @@ The table is printed by ``scripts/stage_times.py`` from the flow's step logs
 and the load log of the run (generated; the load is the one-minute average,
 mean and peak over the step, on 15 cores).
 
-(stage table follows as the stages end)
+Printed at 16:45 on 2026-12-25, while the seal ring and fill ran::
+
+  ======================  ========  ========  =======  ====  ===========  ================
+  step                    start     end       elapsed  CPU   peak memory  load mean / peak
+  ======================  ========  ========  =======  ====  ===========  ================
+  1_1_yosys_canonicalize  09:41:09  09:41:14  0:00:05  101%  0.1 GB       no sample
+  1_2_yosys               09:41:15  09:44:10  0:02:56  118%  1.1 GB       1.3 / 2.2
+  1_synth                 09:44:12  09:44:19  0:00:07  99%   0.4 GB       no sample
+  2_1_floorplan           09:44:21  09:44:43  0:00:22  183%  0.7 GB       no sample
+  2_2_floorplan_macro     09:44:45  09:44:56  0:00:12  99%   0.3 GB       no sample
+  2_3_floorplan_tapcell   09:44:58  09:45:01  0:00:03  100%  0.2 GB       no sample
+  2_4_floorplan_pdn       09:45:03  09:45:27  0:00:24  99%   0.7 GB       1.5 / 1.5
+  3_1_place_gp_skip_io    09:45:31  09:45:33  0:00:02  100%  0.2 GB       no sample
+  3_2_place_iop           09:45:34  09:45:37  0:00:02  100%  0.3 GB       no sample
+  3_3_place_gp            09:45:38  09:57:57  0:12:19  233%  1.1 GB       2.5 / 5.2
+  3_4_place_resized       09:57:59  09:59:24  0:01:25  314%  0.7 GB       2.7 / 2.7
+  3_5_place_dp            09:59:25  10:00:41  0:01:15  99%   0.7 GB       3.7 / 3.7
+  4_1_cts                 10:00:44  10:09:36  0:08:51  224%  1.6 GB       2.5 / 3.9
+  5_1_grt                 10:09:38  10:51:57  0:42:19  321%  3.2 GB       3.3 / 11.8
+  5_2_route               10:52:00  16:35:52  5:43:52  942%  10.2 GB      9.6 / 12.2
+  5_3_fillcell            16:35:54  16:36:19  0:00:25  99%   1.2 GB       6.3 / 6.3
+  6_1_fill                16:36:23  16:36:29  0:00:06  99%   0.4 GB       no sample
+  6_1_merge               16:38:55  16:39:25  0:00:30  99%   0.9 GB       2.2 / 2.2
+  6_report                16:36:32  16:38:51  0:02:20  146%  2.2 GB       2.4 / 3.0
+  ======================  ========  ========  =======  ====  ===========  ================
 
 3. Stage stamps
 ===============
@@ -122,3 +146,36 @@ The fourth round (1 diode) took about 40 min as well (passes 35, 6, 3, 2,
 allows began at about 16:04 with 1 diode. Five rounds for one net each in
 the last two is the main cost of this route; the late passes of each round
 run over the whole chip on few threads.
+
+The fifth round (1 diode) took 30 min (passes 47, 14, 5, 2, 2, 0), and the
+router's last check still found 2 nets; the flow allows no sixth round, so
+the stage ended with them, for the sign-off's antenna check to judge. The
+route stage took 5 h 43 min 52 s in all (20,632 s, 942% CPU, 10.4 GB): the
+first route 2 h 1 min and the five antenna rounds about 3 h 35 min.
+
+6. Final report, GDS, seal ring and fill
+========================================
+
+The final report took 2 min 19 s and the GDS merge 29 s; 343,949
+instances in all (15,830 flops, 4,881 clock buffers, 15,161 repair
+buffers, 1,192 antenna diodes, 240,735 fill cells). Its routed layout and
+the congestion map of the global route that the database keeps are shown
+below (from the flow's final report, reduced to 700 pixels).
+
+.. image:: verdict_routed.png
+
+.. image:: verdict_congestion.png
+
+The seal ring and fill began at 16:40 at six threads.
+
+7. Sessions
+===========
+
+* 2026-12-25, commit 331d2f1 in a new clone: synthesis to the final report
+  and GDS (stamped synth 09:46, floorplan 09:46, place 10:06, cts 10:10,
+  grt 10:52, route 16:36, finish 16:40), then the seal ring and fill,
+  which were running when the session's time for runs ran out. The sign-off
+  command, the own checks and the hand-off views had not started.
+* Next: ``make signoff FLOW_CORES=12 SIGNOFF_ARGS="-j 10 --record"`` in a
+  new checkout whose ``build/`` links to the same folder resumes after the
+  last stamped stage and runs the sign-off (about 1 h 50 min at 2050071).
