@@ -33,7 +33,7 @@ The table is printed by ``scripts/stage_times.py`` from the flow's step logs
 and the load log of the run (generated; the load is the one-minute average,
 mean and peak over the step, on 15 cores).
 
-Printed at 16:45 on 2026-12-25, while the seal ring and fill ran::
+Printed at 16:44 on 2026-12-25, while the seal ring and fill ran::
 
   ======================  ========  ========  =======  ====  ===========  ================
   step                    start     end       elapsed  CPU   peak memory  load mean / peak
