@@ -166,16 +166,25 @@ below (from the flow's final report, reduced to 700 pixels).
 
 .. image:: verdict_congestion.png
 
-The seal ring and fill began at 16:40 at six threads.
+The seal ring and fill ran from 16:40 to 16:47 at six threads. The fill's
+own estimates (``7_fill.log``; estimates from area sums, not the kit's
+deck) left one 800 um window under 25% on each of Metal1 to Metal4, and
+none on Metal5::
+
+  Metal1    estimated 45.5% on the chip (35% to 60%), 24.0% to 54.2% in 64 windows, 1 under 25%, 0 over 75%
+  Metal2    estimated 39.3% on the chip (35% to 60%), 22.7% to 49.8% in 64 windows, 1 under 25%, 0 over 75%
+  Metal3    estimated 47.0% on the chip (35% to 60%), 22.6% to 59.7% in 64 windows, 1 under 25%, 0 over 75%
+  Metal4    estimated 48.9% on the chip (35% to 60%), 24.1% to 60.0% in 64 windows, 1 under 25%, 0 over 75%
+  Metal5    estimated 50.6% on the chip (35% to 60%), 27.3% to 60.4% in 64 windows, 0 under 25%, 0 over 75%
 
 7. Sessions
 ===========
 
 * 2026-12-25, commit 331d2f1 in a new clone: synthesis to the final report
   and GDS (stamped synth 09:46, floorplan 09:46, place 10:06, cts 10:10,
-  grt 10:52, route 16:36, finish 16:40), then the seal ring and fill,
-  which were running when the session's time for runs ran out. The sign-off
-  command, the own checks and the hand-off views had not started.
+  grt 10:52, route 16:36, finish 16:40, fill 16:47). The sign-off command,
+  the own checks and the hand-off views started at 16:47 and were stopped
+  with the session a few minutes later, before any of the long checks.
 * Next: ``make signoff FLOW_CORES=12 SIGNOFF_ARGS="-j 10 --record"`` in a
   new checkout whose ``build/`` links to the same folder resumes after the
   last stamped stage and runs the sign-off (about 1 h 50 min at 2050071).

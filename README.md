@@ -20,7 +20,7 @@ on a new clone with an empty build folder (`runs/verdict.rst`), is under way: at
 reached no global route overflow with setup +0.034 ns and hold +0.084 ns on its final global routes
 (42 min), a first detailed route clean in 2 h 1 min and five antenna rounds (59, 14, 5, 1 and 1 nets,
 2 left for the sign-off's antenna check), 5 h 44 min of detailed route in all, then its final report
-and GDS. Its seal ring, fill and sign-off had not ended when the session's time for runs ran out. Each finished stage is stamped with a hash of its inputs, so the
+and GDS. Its seal ring and fill ended too; its sign-off had only begun when the session's time for runs ran out. Each finished stage is stamped with a hash of its inputs, so the
 run resumes after its last finished stage on the same build folder. Until it ends, the sign-off
 figures below still come from the 3660 um layout of commit 2050071.
 
