@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Slew and hold repair on the routed chip
+# Slew, setup, hold and antenna repair on the routed chip
 # ============================================================================
 
 # Run through the flow's make 'run' target in the variant that receives the
@@ -204,6 +204,21 @@ foreach pin_name {u_core.u_txq.g_sram_512.u_sram.u_macro/A_CLK} {
   replace_cell $cell [lindex $sizes [expr {$step + 1}]]
   utl::info FLW 995 "eco.tcl: [get_full_name $cell] resized from $master to [lindex $sizes [expr {$step + 1}]] for $pin_name"
 }
+
+# ---------------------------------------------------------------- setup
+# Setup reads worse on the routed chip than on the final global routes where
+# the router detours round crowded Metal2 and Metal3: the verdict run of
+# 331d2f1 had +0.034 ns on its global routes and -0.332 ns on its own
+# extraction, equal to sign-off's, in the scoreboard's grant logic, on a path
+# of small drivers with long loads (runs/verdict.rst). Sizing and buffering
+# repair it to a margin of its own; buffers of the routed chip stay, since
+# removing them would route many kept nets again, and no gate is cloned.
+set setup_margin 0.1
+if {[info exists ::env(HFBS_ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(HFBS_ECO_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
+::hfbs_eco_report after_repair_setup
 
 # ---------------------------------------------------------------- hold
 repair_timing -hold -hold_margin $::env(HFBS_ECO_HOLD_MARGIN) -skip_buffer_removal -verbose

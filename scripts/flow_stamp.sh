@@ -14,7 +14,8 @@
 # checkout dates every source after every result, so without this a stopped
 # run starts again from synthesis. The stamp is a hash of the content of every
 # file that a stage reads from the project (RTL, constraints, flow settings
-# and hooks, PHY views, the seal and fill scripts), the thread count and the
+# and hooks, PHY views, the seal and fill scripts; the ECO stage's script,
+# which no stage of the flow reads, aside), the thread count and the
 # variant, and the tools' identity (versions, and the name, size and date of
 # each file of the flow scripts, the platform and the kit's libraries).
 #
@@ -61,7 +62,7 @@ inputs_hash() {
     echo "cores $cores variant $variant"
     git ls-files -z rtl constraints flow views \
         scripts/finish_gds.sh scripts/fill_metal.py scripts/fill_activ.py |
-      tr '\0' '\n' | grep -v '^flow/flow\.mk$' | sort |
+      tr '\0' '\n' | grep -v -e '^flow/flow\.mk$' -e '^flow/eco\.tcl$' | sort |
       while read -r f; do sha256sum "$f"; done
     openroad -version 2>&1 | head -1
     yosys -V 2>&1 | head -1
