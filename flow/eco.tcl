@@ -541,13 +541,18 @@ proc ::hfbs_eco_route {tag} {
 }
 ::hfbs_eco_route route
 
-# Antenna repair on the new nets only: diodes join the nets that break the
-# rule, whose wires then go and are routed again.
+# Antenna repair: diodes join the nets that break the rule, new nets and
+# nets left so by the flow's route alike, whose wires then go and are routed
+# again. The repair sits inside an incremental global route, so that those
+# nets get guides that reach the diodes: with the guides of the flow's global
+# route the detailed router stopped on such a net (DRT-0218, net425, whose
+# macro pin its old guides did not cover).
 set antenna_report [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
 if {[check_antennas -report_file $antenna_report]} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [::hfbs_eco_state $inst]
   }
+  global_route -start_incremental
   repair_antennas
   set diode_nets {}
   set diodes {}
@@ -559,10 +564,43 @@ if {[check_antennas -report_file $antenna_report]} {
       if {$net != "NULL" && ![$net isSpecial]} { lappend diode_nets $net }
     }
   }
+
+  # Decap covers every free site, so the decap cells under and beside each
+  # diode go, and only the diodes are legalized.
+  set removed 0
+  foreach diode $diodes {
+    set box [$diode getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+      set area [$inst getBBox]
+      if {[$area xMax] > $x0 && [$area xMin] < $x1 && [$area yMax] > $y0 && [$area yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 982 "eco.tcl: [llength $diodes] diodes placed, $removed decap cells removed beside them"
+
   foreach net [lsort -unique $diode_nets] {
     set wire [$net getWire]
     if {$wire != "NULL"} { odb::dbWire_destroy $wire }
   }
+  global_route -end_incremental -allow_congestion
   utl::info FLW 999 "eco.tcl: [llength [lsort -unique $diode_nets]] nets with new diodes routed again"
 
   # Kept wires are now judged against the diodes alone, since the nets of
