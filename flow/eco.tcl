@@ -223,6 +223,22 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate
 # ---------------------------------------------------------------- hold
 repair_timing -hold -hold_margin $::env(HFBS_ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 ::hfbs_eco_report after_repair_hold
+
+# In shift the scan inputs are timed from core_clk with 2.0 ns of minimum
+# input delay (the shift mode's constraints), while the flow's constraints
+# remove their hold checks. The verdict run of 331d2f1 missed hold by
+# 0.077 ns at slow in shift from scan_in[3] (runs/verdict.rst). For this
+# repair the scan inputs take the shift mode's minimum input delay and their
+# hold checks back; the flow's constraints are restored after it.
+set scan_inputs [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -from $scan_inputs
+set_input_delay -clock core_clk -min 2.0 $scan_inputs
+report_checks -path_delay min -from $scan_inputs -group_path_count 4 -endpoint_path_count 1 -format end -digits 3
+repair_timing -hold -hold_margin $::env(HFBS_ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+report_checks -path_delay min -from $scan_inputs -group_path_count 4 -endpoint_path_count 1 -format end -digits 3
+::hfbs_eco_report after_repair_scan_hold
+unset_input_delay -clock core_clk -min $scan_inputs
+set_false_path -hold -from $scan_inputs
 report_check_types -max_slew -violators -digits 3
 
 # ---------------------------------------------------------------- legalize
