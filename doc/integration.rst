@@ -60,9 +60,14 @@ View                         Content                                   Read-back
 ===========================  ========================================  ==============================================
 
 The netlists differ from the flow's ``6_final.v`` by the antenna diodes
-only. The flow's writer leaves them out as physical cells, but the sign-off
-extraction names their pins, so a netlist without them cannot take the
-SPEF. The LEF, both netlists and the Liberty models have the same ports,
+and the 72 bond pads (``bondpad_70x70``, class ``COVER``) only. The flow's
+writer leaves both out as physical cells, but the sign-off extraction names
+the diodes' pins, and the bond pads' pins on the 25 PHY analog nets, whose
+straps are routed wiring that ends on the bond pad, so a netlist without
+them cannot take the SPEF. The bond pads were added to the netlists after
+the run whose figures the table gives; ``make handoff`` with them passed on
+the layout of the verdict run of 331d2f1 (every routed net annotated at each
+corner). The LEF, both netlists and the Liberty models have the same ports,
 and the supply ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` stand in the
 LEF, the netlist with supply pins and the Liberty models.
 

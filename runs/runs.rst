@@ -91,18 +91,17 @@ eco-stage          ECO as a flow stage on     +0.072      0          +0.050    n
                    route clean in 63.9 min,   extr.,                 extr.,               7 antenna   as special nets; antenna
                    antenna round stopped      estimate)              est.)                nets)       round and timing after the
                                                                                                       route not reached
-verdict-331d2f1    make signoff of 331d2f1    +0.034 on   0          +0.084    0          see         stage times (twelve flow
-                   on a new clone (running;   global                 (global              verdict.    threads): synthesis 3 min
-                   see verdict.rst)           routes                 routes)              rst         10 s, floorplan 1 min 6 s,
-                                                                                                      placement 15 min 10 s,
-                                                                                                      clock tree 8 min 51 s,
-                                                                                                      global route 42 min 19 s,
-                                                                                                      detailed route 5 h 44 min
-                                                                                                      (first route 2 h 1 min,
-                                                                                                      five antenna rounds of
-                                                                                                      59, 14, 5, 1 and 1 nets,
-                                                                                                      2 left), final report
-                                                                                                      and GDS 3 min
+verdict-331d2f1    make signoff of 331d2f1    -0.332      -1.26      -0.077    0          0 router;   SIGNOFF FAIL: 22 checks
+                   on a new clone, sign-off   (signoff,   (signoff)  (signoff,            signoff     pass; rtl and parasitics
+                   resumed in a second        slow;                  slow,                routing 4   fail on their rows alone;
+                   session from 0c2fce2       global                 shift;               (minimum    routing (minimum cut on the
+                   (verdict.rst)              routes                 fast                 cut),       analog straps), antenna (2
+                                              +0.034)                -0.024)              drc 6       nets), drc, slack, clocks,
+                                                                                          (density)   electrical open; flow 7 h
+                                                                                                      10 min at twelve threads
+                                                                                                      (detailed route 5 h 44
+                                                                                                      min), sign-off 1 h 41 min
+                                                                                                      at -j 10
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``

@@ -114,6 +114,32 @@ if {[llength $analog_nets] == $expected_nets} {
 set strap_width_um 2.0
 set strap_width [expr {round($strap_width_um * $dbu)}]
 
+# Minimum cut rules of the technology LEF (MINIMUMCUT numCuts WIDTH width):
+# a via that joins a wire of that width or wider on the layer needs that
+# many cuts. The database holds the rules, but their figures cannot be read
+# from Tcl, so they are read from the LEF that the flow loads.
+set tech_lef [expr {[info exists ::env(CHECK_TECH_LEF)] ? $::env(CHECK_TECH_LEF)
+  : [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2 lef sg13g2_tech.lef]}]
+set min_cuts {}
+if {[catch {open $tech_lef r} stream]} {
+  fail "cannot read the technology LEF $tech_lef for its minimum cut rules"
+} else {
+  set layer_name ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer_name]} continue
+    if {[regexp {^\s*MINIMUMCUT\s+(\d+)\s+WIDTH\s+([0-9.]+)\s*;} $line -> cuts width_um]} {
+      dict lappend min_cuts $layer_name [list $cuts [expr {round($width_um * $dbu)}]]
+    } elseif {[regexp {^\s*MINIMUMCUT\M} $line]} {
+      fail "unread minimum cut rule on $layer_name: [string trim $line]"
+    }
+  }
+  close $stream
+  if {[dict size $min_cuts] == 0} {
+    fail "no minimum cut rule found in $tech_lef"
+  }
+}
+set wide_vias 0
+
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -157,6 +183,7 @@ foreach net $analog_nets {
   }
   set shapes {}
   set groups {}
+  set net_vias {}
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     # The extraction's own wire ordering stops on these nets (ODB-0420),
@@ -182,6 +209,12 @@ foreach net $analog_nets {
               [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
           }
           lappend groups $group
+          set cut_count 0
+          foreach via_box $via_boxes {
+            if {[[$via_box getTechLayer] getType] eq "CUT"} { incr cut_count }
+          }
+          set via_master [expr {$via ne "NULL" ? $via : [$box getTechVia]}]
+          lappend net_vias [list $x $y $cut_count [[$via_master getBottomLayer] getName] [[$via_master getTopLayer] getName]]
         } else {
           set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           lappend shapes $shape
@@ -199,6 +232,29 @@ foreach net $analog_nets {
   }
   foreach shape $shapes {
     lappend all_shapes [list $name $shape]
+  }
+
+  # Each via on a wire at least as wide as a minimum cut rule's width has at
+  # least that rule's number of cuts.
+  foreach via_item $net_vias {
+    lassign $via_item x y cut_count bottom top
+    foreach layer [list $bottom $top] {
+      if {![dict exists $min_cuts $layer]} continue
+      set widest 0
+      foreach shape $shapes {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer ne $layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        set widest [expr {max($widest, min($x1 - $x0, $y1 - $y0))}]
+      }
+      foreach rule [dict get $min_cuts $layer] {
+        lassign $rule cuts width
+        if {$widest < $width} continue
+        incr wide_vias
+        if {$cut_count < $cuts} {
+          fail "$name: via at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) has $cut_count cut(s) on a $layer wire [expr {$widest / double($dbu)}] um wide, under the $cuts of its minimum cut rule"
+        }
+      }
+    }
   }
 
   # Connected pieces
@@ -380,6 +436,12 @@ for {set i 0} {$i < [llength $straps]} {incr i} {
 }
 if {$close == 0} {
   pass "[llength $straps] metal shapes near the straps keep their spacing"
+}
+
+if {$wide_vias > 0} {
+  pass "$wide_vias via ends on wide strap metal checked against the minimum cut rules"
+} else {
+  fail "no via of a strap was checked against a minimum cut rule"
 }
 
 # ============================================================================

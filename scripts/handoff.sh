@@ -121,12 +121,14 @@ for corner in $corners; do
 done
 
 # ---------------------------------------------------------------- netlist against the flow's
-# The plain netlist must be the flow's 6_final.v with the antenna diodes.
+# The plain netlist must be the flow's 6_final.v with the antenna diodes and
+# the bond pads, one instance a line.
 diodes=$(grep -c '^ sg13g2_antennanp ' "$dir/hfbs_chip.v")
-if grep -v '^ sg13g2_antennanp ' "$dir/hfbs_chip.v" | cmp -s - "$from/6_final.v"; then
-  echo "pass: netlist source: the flow's 6_final.v and $diodes antenna diodes" >> "$report"
+bond_pads=$(grep -c '^ bondpad_70x70 ' "$dir/hfbs_chip.v")
+if grep -v -e '^ sg13g2_antennanp ' -e '^ bondpad_70x70 ' "$dir/hfbs_chip.v" | cmp -s - "$from/6_final.v"; then
+  echo "pass: netlist source: the flow's 6_final.v, $diodes antenna diodes and $bond_pads bond pads" >> "$report"
 else
-  echo "FAIL: netlist source: other than the flow's 6_final.v and $diodes antenna diodes" >> "$report"
+  echo "FAIL: netlist source: other than the flow's 6_final.v, $diodes antenna diodes and $bond_pads bond pads" >> "$report"
 fi
 
 # ---------------------------------------------------------------- sessions

@@ -12,10 +12,12 @@ set out   $::env(HANDOFF_DIR)
 write_abstract_lef -bloat_occupied_layers $out/hfbs_chip.lef
 
 # ---------------------------------------------------------------- netlists
-# The flow's 6_final.v drops the antenna diodes with the other physical-only
-# cells, but the sign-off extraction names the diodes' pins, so a netlist
-# without them cannot take the SPEF. Both netlists keep the diodes and leave
-# out the same cells as the flow's otherwise.
+# The flow's 6_final.v drops the antenna diodes and the bond pads with the
+# other physical-only cells, but the sign-off extraction names the diodes'
+# pins, and the bond pads' pins on the 25 PHY analog nets, whose straps are
+# routed wiring that ends on the bond pad. A netlist without them cannot take
+# the SPEF. Both netlists keep the diodes and the bond pads (class COVER with
+# a signal pin) and leave out the same cells as the flow's otherwise.
 set physical_types {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_WELLTAP ENDCAP*}
 set removed {}
 foreach lib [[ord::get_db] getLibs] {
@@ -26,6 +28,7 @@ foreach lib [[ord::get_db] getLibs] {
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
     }
+    if {$type eq "COVER" && $signal_pins > 0} continue
     set physical 0
     foreach pattern $physical_types {
       if {[string match $pattern $type]} { set physical 1 }
