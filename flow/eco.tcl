@@ -259,6 +259,50 @@ foreach inst [$block getInsts] {
   }
 }
 set movable [concat $added $resized]
+
+# A new cell that the repair set off the rows, as a hold buffer between an
+# input pad and its register may be, is moved onto the place of a cell that
+# it drives, so that the decap around it makes room on a row. The first run
+# with the scan input repair stopped in legalization (DPL-0036) on such a
+# buffer.
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc ::hfbs_eco_on_row {x y} {
+  foreach box $::row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+set moved_on 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  if {[::hfbs_eco_on_row $x $y]} continue
+  set target ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {$sink eq $iterm || ![$sink isInputSignal]} continue
+      lassign [[$sink getInst] getLocation] sx sy
+      if {[::hfbs_eco_on_row $sx $sy]} {
+        set target [list $sx $sy]
+        break
+      }
+    }
+    if {$target ne ""} break
+  }
+  if {$target eq ""} {
+    utl::warn FLW 981 "eco.tcl: [$inst getName] lies off the rows and drives no cell on a row"
+    continue
+  }
+  $inst setLocation {*}$target
+  incr moved_on
+}
+utl::info FLW 980 "eco.tcl: $moved_on new cells moved from off the rows onto a cell that they drive"
+
 foreach inst $movable {
   $inst setPlacementStatus PLACED
 }
