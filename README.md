@@ -5,7 +5,7 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Routed chip on the 3660 um die (make signoff at commit 2050071, from the flow's final report)](runs/layout_routed.png)
+![Routed chip on the 3520 um die (verdict run of 331d2f1, from the flow's final report)](runs/verdict_routed.png)
 
 The design is not signed off. The RTL was frozen at commit 6fdd8a3. Four later changes each have a
 reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
@@ -15,80 +15,75 @@ BIST data bit of the SRAM requests. The verdict run below is the first routed la
 
 The die is now 3520 um. The first outline of 3660 um was sized from a placed area that counted the
 72 bond pads as cells, and on it the L reached only 48.1%. The new outline reads 53.0% over the L on
-its placed database (`runs/flow-die3520.rst`). The verdict run, one `make signoff` of commit 331d2f1
-on a new clone with an empty build folder (`runs/verdict.rst`), is under way: at twelve threads it
-reached no global route overflow with setup +0.034 ns and hold +0.084 ns on its final global routes
-(42 min), a first detailed route clean in 2 h 1 min and five antenna rounds (59, 14, 5, 1 and 1 nets,
-2 left for the sign-off's antenna check), 5 h 44 min of detailed route in all, then its final report
-and GDS. Its seal ring and fill ended too; its sign-off had only begun when the session's time for runs ran out. Each finished stage is stamped with a hash of its inputs, so the
-run resumes after its last finished stage on the same build folder. Until it ends, the sign-off
-figures below still come from the 3660 um layout of commit 2050071.
+its placed database (`runs/flow-die3520.rst`).
 
-`make signoff` was run on a new checkout of commit 2050071 with an empty build folder
-(`runs/make-signoff.rst`). It rebuilt the chip from the RTL to a routed, sealed and filled GDS in
-4 h 48 min. A whole sign-off run of that layout then gave SIGNOFF OPEN in 1 h 47 min at `-j 8`,
-with the own checks and the hand-off views beside it (`runs/signoff-2050071.rst`): 23 checks pass
-(LVS, routing, IR drop, gate-level runs, equivalence, crossings and timing corners among them), and
-mutants, rtl, drc, parasitics, slack, clocks and electrical stay open. Setup is met in every mode
-and corner (+0.072 ns at slow), and hold misses by 0.028 ns on 9 SRAM data inputs at the fast
-corner.
+The verdict run is one `make signoff` of commit 331d2f1 on a new clone with an empty build folder
+(`runs/verdict.rst`). At twelve threads its flow took 7 h 10 min: no global route overflow with setup
++0.034 ns and hold +0.084 ns on the final global routes, a first detailed route clean in 2 h 1 min
+and five antenna rounds, 5 h 44 min of detailed route in all, then the final report, GDS, seal ring
+and fill. Every stage was stamped with a hash of its inputs, so the sign-off resumed in the next
+session from a new checkout of the same flow inputs without rerunning any stage, and took 1 h 41 min
+at `-j 10`. Its verdict is SIGNOFF FAIL: 22 checks pass, among them LVS, IR drop, gate-level runs,
+equivalence, crossings, mutants, coverage and the timing corners. The final netlist now passes
+against the RTL, and every net has parasitics, so those two pending rows are gone. Still failing or
+open are:
+- setup, -0.332 ns at slow on 11 endpoints in the scoreboard's grant logic;
+- hold, -0.024 ns at an SRAM input at fast, and -0.077 ns in shift from a scan input;
+- clock pin slew on 8 register pins;
+- slew at the inputs of one SRAM;
+- two antenna nets that the router's last round left;
+- density in the window over the USB PHY black box, and the Activ maximum below it;
+- minimum cut markers that the routing check reads inside the multi-cut via arrays of the PHY analog
+  straps. This row is pending as `tool:`, with the strap check standing in.
 
-Changes made since then for those checks have each been tried on their own, but not yet together
-in a whole run. The tree stage gives each SRAM clock pin a tap ahead of its own registers and keeps
-registers off the upper tree nets (`runs/sram-clocks.rst`, section 7). The PHY analog straps are
-written as routed wiring before the fill, and sign-off extraction of the 2050071 layout so rewritten
-missed no net (`runs/analog-straps.rst`, section 7). The RTL changes pass the rtl check to the tree
-(`runs/rtl-check.rst`, section 5). Denser fill patterns cleared the core density windows of the
-2050071 layout (`runs/fill-density.rst`, section 9). The ECO on the routed chip now routes only the
-changed nets, and its route of 113 new buffers reached zero router violations in 64 min at 4
-threads; its antenna round and the timing after its route are not yet run
-(`runs/eco-make-signoff.rst`). Every miss stands with its figure in `signoff/pending`.
+The hand-off netlists now keep the bond pads, whose pins the extraction of the analog straps names,
+and `make handoff` passed on that layout. The ECO stage (`make flow-eco`) now also repairs setup and the
+scan inputs' hold in shift, repairs antennas inside an incremental global route, and moves new cells
+that the repair set off the rows. It is being run on the verdict layout. Every miss stands with its
+figure in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with the run that
 measured it (records in `runs/`). Sign-off figures come from `signoff run` with extracted parasitics
-and 5% OCV: "make signoff at 2050071" rows from the run of `make signoff` on a new checkout of that
-commit and the whole sign-off run of its layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`), "flow-full5"
-rows from the groups run on the layout of flow-full5 (variant `full5`, flow of commit e53befe,
-`runs/flow-full5.rst`), and "flow-full3" rows from the whole run at commit 35909ea on flow-full3,
-for checks not run on a later layout. Every figure from these runs is of the 3660 um layout and of
-the RTL before e6294b2. "flow-die3520" and "flow-channel" rows come from the 3520 um outline, to
-placement and to global route (`runs/flow-die3520.rst`).
+and 5% OCV. "Verdict run of 331d2f1" rows come from the whole sign-off of that run's layout
+(`runs/verdict.rst`); figures named "2050071" come from the earlier whole run on the 3660 um
+layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`). "flow-die3520" rows come from the
+3520 um outline to placement (`runs/flow-die3520.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | >= 0 | +0.072 ns, met in every mode and corner (flow-full5: -0.630 ns on 22 endpoints) | sign-off, make signoff at 2050071 |
-| Hold, `func` and `bist` | >= 0 | -0.028 ns at fast on 9 of 33,198 endpoints, TNS -0.089 ns, SRAM data inputs of `g_buf[4]` from its own input registers; +0.016 ns at typical, +0.044 ns at slow (missed; flow-full5: -0.132 ns) | sign-off, make signoff at 2050071 |
-| Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.388 ns; hold -0.028 ns at fast on 9 endpoints, the same SRAM inputs (missed; flow-full5: -0.132 ns on 18) | sign-off, make signoff at 2050071 |
-| Clock pin slew at typical | <= 150 ps | 351.72 ps on 12 of 15,709 pins, register pins on upper tree nets 250 to 520 um from their `sg13g2_buf_16` driver (missed; flow-full5: 339.58 ps on 7) | sign-off, make signoff at 2050071 |
-| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner | sign-off, make signoff at 2050071 |
-| Slew and capacitance | Liberty and SDC limits | no capacitance miss; 21 slew misses at slow: 13 on `u_core.test_mode_q` (6.03 ns against 2.51 ns), held at 0 by case analysis in the flow so no repair saw it, 7 inputs of the `g_buf[4]` SRAM up to 0.687 ns against 0.595 ns, and the transmit queue SRAM's `A_CLK` (missed; the 25 PHY analog pins no longer carry a digital limit in the PHY views) | sign-off, make signoff at 2050071 |
-| Crossings of clocks | per the limits | pass, 13 of 13 | sign-off, make signoff at 2050071 |
-| Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off, make signoff at 2050071 |
-| Final netlist against the RTL (`rtl`) | proved | 4 of 6: 1 of 16,569 registers (`u_mover.do_addr[8]`, a power-up X of the RTL) and 689 of 3,448 macro inputs (SRAM BIST data, through 694 RTL registers without a partner: 689 BIST data bits of the SRAM wrappers and 5 constant address bits) differ (missed); the RTL of e6294b2 passes 6 of 6 on its floorplan and tree databases, not yet routed (`runs/rtl-check.rst`, section 5) | sign-off, make signoff at 2050071; `--only rtl` on the flow of e6294b2 to the tree |
-| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.638% on VDD (7.65 mV), 0.547% on VSS (static, estimate for the PHY macros) | sign-off, make signoff at 2050071 |
-| Detailed routing and antennas | no violation | 0 router violations after two antenna rounds (98 and 1 diodes); sign-off antenna pass | make signoff at 2050071 (route report; sign-off antenna) |
-| Global route | no overflow | 0 overflows on the 3520 um outline, setup +0.034 ns and hold +0.084 ns on its final global routes with the RTL of e6294b2; 0 overflows, setup +0.173 ns and hold +0.050 ns on the final global routes of the 3660 um layout | flow-v, flow-channel; make signoff at 2050071 |
-| Utilization over the L | 53% +/- 3 | 53.0% (1.664 mm2 of cells, 1.431 mm2 of SRAM, L of 5.837 mm2, die 3520 um) with the pad ring left out; 48.1% on the 3660 um die of 2050071 | flow-die3520 (floorplan check on its placed database) |
+| Setup, `func` and `bist`, slow corner | >= 0 | -0.332 ns on 11 of 33,426 endpoints, TNS -1.26 ns, in the scoreboard's grant logic (`u_sb.discard_q[4]` to `u_grant.grant_left[8]`); +0.034 ns on the final global routes (missed; 2050071: +0.072 ns) | sign-off, verdict run of 331d2f1 |
+| Hold, `func` and `bist` | >= 0 | -0.024 ns at fast on 1 of 33,198 endpoints, the `g_buf[4]` SRAM input `A_DIN[3]` from its own input register; +0.035 ns at typical, +0.154 ns at slow (missed; 2050071: -0.028 ns on 9) | sign-off, verdict run of 331d2f1 |
+| Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.606 ns; hold -0.077 ns at slow from `scan_in[3]` to `g_buf[1]` `din_q[0]` (`SCD`), which the flow's constraints do not hold-check, and -0.024 ns at fast on 2 endpoints at the `g_buf[4]` SRAM (missed) | sign-off, verdict run of 331d2f1 |
+| Clock pin slew at typical | <= 150 ps | 206.4 ps on 8 of 15,709 register pins (worst `u_tag.hold_addr[3]`) in each mode (missed; 2050071: 351.72 ps on 12) | sign-off, verdict run of 331d2f1 |
+| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner (port skew 0.342 ns) | sign-off, verdict run of 331d2f1 |
+| Slew and capacitance | Liberty and SDC limits | 15 slew misses at slow, 8 at typical, 7 at fast, all inputs of the `g_buf[4]` SRAM at the end of long wires (worst `A_DIN[48]`, 0.807 ns against 0.595 ns); 4 capacitance misses at slow on the USB data-in queue's SRAM output registers (316 fF against 300 fF); none on `test_mode_q` or the SRAM clock pins (missed; 2050071: 21 slew misses) | sign-off, verdict run of 331d2f1 |
+| Crossings of clocks | per the limits | pass, 13 of 13 | sign-off, verdict run of 331d2f1 |
+| Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off, verdict run of 331d2f1 |
+| Final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 items with the RTL of e6294b2 (the check fails only on its pending row, now removed; 2050071: 4 of 6) | sign-off, verdict run of 331d2f1 |
+| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.557% on VDD (6.68 mV), 0.529% on VSS (static, estimate for the PHY macros) | sign-off, verdict run of 331d2f1 |
+| Detailed routing and antennas | no violation | 0 router violations after five antenna rounds (99, 24, 6, 1 and 1 diodes); sign-off antenna: 2 nets over the ratio of 200 (302.51 and 273.58), the two the router's check left (missed); sign-off routing: opens, shorts and layers pass, minimum cut markers inside the multi-cut via arrays of the PHY analog straps (pending, `tool:`; the strap check stands in) | verdict run of 331d2f1 (route log; sign-off antenna and routing) |
+| Global route | no overflow | 0 overflows, setup +0.034 ns and hold +0.084 ns on the final global routes, 10.25 m | verdict run of 331d2f1 |
+| Utilization over the L | 53% +/- 3 | 53.0% (1.664 mm2 of cells, 1.431 mm2 of SRAM, L of 5.837 mm2, die 3520 um) with the pad ring left out; sign-off's own figure for the routed chip, which counts the whole core rectangle and the PHY macros, 53.35% | flow-die3520 (floorplan check on its placed database); sign-off, verdict run of 331d2f1 |
 | Die area | at most 12,400,000 um2 (goal) | 12,390,400 um2 (3520 x 3520 um) | floorplan of flow-die3520 |
-| Placed cells | about 101,600 (first estimate 31,000) | 101,602 in the routed chip (1.00 times the plan). The first estimate of 31,000 was low because it assumed about 9,000 scan flops against the chip's 15,707 and left out the 33,019 cells, mostly tie cells and buffers, that the flow adds after synthesis. | make signoff at 2050071 (`check_final.tcl` with the corrected plan) |
-| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 136 groups, farthest flop 176.7 um | make signoff at 2050071 (`check_final.tcl`) |
-| PHY analog nets wired to their pads | yes | every target of `check_analog_straps.tcl` met | make signoff at 2050071 |
-| LVS | every pin and port on its net | pass, 28 of 28 items | sign-off, make signoff at 2050071 |
-| Scan | four balanced chains, shift passes on the final netlist | chains of 3926, 3927, 3927 and 3927 flops; 4,127 pattern bits through each on the final netlist, 0 mismatches | make signoff at 2050071 (`make scan-shift`) |
-| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | at the tree stage of the 3520 um placement with the SRAM taps, 0.602 to 0.910 ns at slow, 10 of 30 pins over 0.8 ns, 0.261 to 0.392 ns at fast (missed); not yet routed. The 2050071 layout's `g_buf[4]` pin came 0.128 ns after its input registers at sign-off | `make flow-sram-clocks` on the tree of the clock work (`runs/sram-clocks.rst`, section 7) |
-| Supply current density | under 70% of the LEF's DC limits | 49.00% on a VSS Metal1 rail | make signoff at 2050071 (`check_current_density.py` on the sign-off IR run) |
-| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist`, make signoff at 2050071 |
+| Placed cells | about 101,600 (first estimate 31,000) | 101,571 in the routed chip (1.00 times the plan). The first estimate of 31,000 was low because it assumed about 9,000 scan flops against the chip's 15,707 and left out the 33,019 cells, mostly tie cells and buffers, that the flow adds after synthesis. | verdict run of 331d2f1 (`check_final.tcl` with the corrected plan) |
+| Decap in every gap, spares within 200 um, spare inputs tied | yes | yes; 121 groups, farthest flop 186.4 um | verdict run of 331d2f1 (`check_final.tcl`) |
+| PHY analog nets wired to their pads | yes | every target of `check_analog_straps.tcl` met, each strap via with the LEF's minimum cuts (150 via ends) | verdict run of 331d2f1 (strap check, minimum cuts on the same database) |
+| LVS | every pin and port on its net | pass, 28 of 28 items | sign-off, verdict run of 331d2f1 |
+| Scan | four balanced chains, shift passes on the final netlist | 4,127 pattern bits through each chain on the final netlist, 0 mismatches (chains of 3926, 3927, 3927 and 3927 flops at 2050071) | verdict run of 331d2f1 (`make scan-shift`) |
+| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | 9 pins over 0.8 ns, up to 0.960 ns (`u_tt_lo` `A_CLK`); `g_buf[4]` `A_CLK` and `A_BIST_CLK` 0.340 and 0.342 ns ahead, under 0.6 ns; all ahead at fast (missed) | verdict run of 331d2f1 (`make flow-sram-clocks` on its tree) |
+| Supply current density | under 70% of the LEF's DC limits | 59.69% on a VDD Metal1 rail | verdict run of 331d2f1 (`check_current_density.py` on the sign-off IR run) |
+| Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist`, verdict run of 331d2f1 |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload`, sign-off bench |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 | `+test=write`, sign-off bench |
-| Bench | all runs pass, under 40 s together | pass, 15 of 15 items | sign-off bench, make signoff at 2050071 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 and 16 of 20 with the bench of cc36b39; 24 of 30 in the whole run, which used the earlier bench (`runs/mutants.rst`) | sign-off mutants at cc36b39; whole sign-off, make signoff at 2050071 |
-| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass | sign-off size, make signoff at 2050071 |
-| Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.4% of lines, 94.1% of branches on the current bench) | sign-off coverage, make signoff at 2050071 |
-| DRC | clean | kit main deck clean; density misses in the 800 um window at (2800, 1600) over the empty USB PHY black box (AFil.g2, M1Fil.h, M4Fil.h, M5Fil.h) and in 4 core windows on Metal2 and Metal3 (missed); the extra rule decks are left out, as at a release of this size | sign-off, make signoff at 2050071 |
-| Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, make signoff at 2050071 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, 7 open (mutants, rtl, drc, parasitics, slack, clocks, electrical) | whole sign-off, make signoff at 2050071 (`runs/signoff-2050071.rst`, `runs/signoff.csv`) |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (57 s of runs under the sign-off command, noted) | sign-off bench, verdict run of 331d2f1 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (86.7%) and 16 of 20 (80.0%); pass | sign-off mutants, verdict run of 331d2f1 |
+| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 79,503 cells | sign-off size, verdict run of 331d2f1 |
+| Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.4% of lines, 94.1% of branches) | sign-off coverage, verdict run of 331d2f1 |
+| DRC | clean | kit main deck clean; density misses in the 800 um window from (2400, 1200) to (3200, 2000), 56.6% of it the empty USB PHY black box (AFil.g2, M1Fil.h to M4Fil.h, free part filled to 50.7 to 55.4% against the 57.6% needed), and the Activ maximum (AFil.g3, 76.83% against 65%) in the window below it (missed); the extra rule decks are left out, as at a release of this size | sign-off, verdict run of 331d2f1 |
+| Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, verdict run of 331d2f1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; rtl and parasitics fail only on their pending rows (removed); routing (minimum cut markers, pending as `tool:`) and antenna fail; drc, slack, clocks and electrical open | whole sign-off, verdict run of 331d2f1 (`runs/verdict.rst`, `runs/signoff.csv`) |
 
 Open items stand in `signoff/pending`. The project's own checks are `scripts/check_floorplan.tcl`,
 `scripts/check_final.tcl`, `scripts/check_analog_straps.tcl`, `scripts/report_sram_clocks.tcl`,
