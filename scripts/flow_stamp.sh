@@ -5,7 +5,7 @@
 # its last finished stage in a new checkout of the same content
 # ============================================================================
 #
-#   flow_stamp.sh hash    PROJECT CORES VARIANT
+#   flow_stamp.sh hash    PROJECT CORES VARIANT [STAGE]
 #   flow_stamp.sh resume  PROJECT CORES VARIANT WORK
 #   flow_stamp.sh mark    PROJECT CORES VARIANT WORK STAGE
 #   flow_stamp.sh current PROJECT CORES VARIANT WORK STAGE
@@ -14,10 +14,11 @@
 # checkout dates every source after every result, so without this a stopped
 # run starts again from synthesis. The stamp is a hash of the content of every
 # file that a stage reads from the project (RTL, constraints, flow settings
-# and hooks, PHY views, the seal and fill scripts; the ECO stage's script,
-# which no stage of the flow reads, aside), the thread count and the
-# variant, and the tools' identity (versions, and the name, size and date of
-# each file of the flow scripts, the platform and the kit's libraries).
+# and hooks, PHY views; the seal and fill scripts for the fill stage only;
+# the ECO stage's script, which no stage of the flow reads, aside), the
+# thread count and the variant, and the tools' identity (versions, and the
+# name, size and date of each file of the flow scripts, the platform and the
+# kit's libraries).
 #
 # mark    writes STAGE's stamp beside its results, after the stage has ended
 #         without error and its results exist, if the inputs still hash to
@@ -56,12 +57,15 @@ stage_results() {
   esac
 }
 
+# inputs_hash [STAGE]: the seal and fill scripts count for the fill stage
+# only, so that a change of the fill leaves the stamps of the flow's stages.
 inputs_hash() {
+  local extra=""
+  [ "${1:-}" = fill ] && extra="scripts/finish_gds.sh scripts/fill_metal.py scripts/fill_activ.py"
   (
     cd "$project"
     echo "cores $cores variant $variant"
-    git ls-files -z rtl constraints flow views \
-        scripts/finish_gds.sh scripts/fill_metal.py scripts/fill_activ.py |
+    git ls-files -z rtl constraints flow views $extra |
       tr '\0' '\n' | grep -v -e '^flow/flow\.mk$' -e '^flow/eco\.tcl$' | sort |
       while read -r f; do sha256sum "$f"; done
     openroad -version 2>&1 | head -1
@@ -79,7 +83,7 @@ inputs_hash() {
 : "${PDK_ROOT:=/opt/pdk}"
 
 if [ "$cmd" = hash ]; then
-  inputs_hash
+  inputs_hash "${5:-}"
   exit 0
 fi
 
@@ -102,12 +106,12 @@ case $cmd in
     [ $# -ge 6 ] || usage
     stage=$6
     have_results "$stage" || { echo "flow_stamp.sh: $stage has no results in $results" >&2; exit 2; }
-    now=$(inputs_hash)
-    if [ "$(cat "$stamps/inputs" 2>/dev/null)" != "$now" ]; then
+    if [ "$(cat "$stamps/inputs" 2>/dev/null)" != "$(inputs_hash)" ]; then
       echo "flow_stamp.sh: inputs changed during the run, $stage not stamped" >&2
       rm -f "$stamps/$stage"
       exit 0
     fi
+    now=$(inputs_hash "$stage")
     echo "$now" > "$stamps/$stage"
     echo "flow_stamp.sh: stamped $stage ($now)"
     ;;
@@ -115,14 +119,17 @@ case $cmd in
     [ $# -ge 6 ] || usage
     stage=$6
     have_results "$stage" || exit 1
-    [ "$(cat "$stamps/$stage" 2>/dev/null)" = "$(inputs_hash)" ]
+    [ "$(cat "$stamps/$stage" 2>/dev/null)" = "$(inputs_hash "$stage")" ]
     ;;
   resume)
     now=$(inputs_hash)
+    fill_now=$(inputs_hash fill)
     echo "$now" > "$stamps/inputs"
     last=""
     for stage in "${STAGES[@]}"; do
-      if [ "$(cat "$stamps/$stage" 2>/dev/null)" = "$now" ] && have_results "$stage"; then
+      want=$now
+      [ "$stage" = fill ] && want=$fill_now
+      if [ "$(cat "$stamps/$stage" 2>/dev/null)" = "$want" ] && have_results "$stage"; then
         last=$stage
       else
         break
