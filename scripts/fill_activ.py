@@ -434,14 +434,34 @@ packed = {key for key, box in tiles.items()
 dense = {key for key, box in tiles.items()
          if key not in packed and any((box & frame).area() > 0 for frame in thin)}
 
-refill_jobs = []
-for pattern, chosen, kept in (("dense", dense, dense | packed), ("packed", packed, packed)):
-    for column, row in sorted(chosen):
-        around = [(column + x, row + y) for x in (-1, 0, 1) for y in (-1, 0, 1) if x or y]
-        refill_jobs.append((pattern, (column, row),
-                            [key for key in around if key in tiles and key not in kept]))
-if refill_jobs:
-    collect(run(refill_jobs))
+def refill(dense, packed):
+    jobs = []
+    for pattern, chosen, kept in (("dense", dense, dense | packed), ("packed", packed, packed)):
+        for column, row in sorted(chosen):
+            around = [(column + x, row + y) for x in (-1, 0, 1) for y in (-1, 0, 1) if x or y]
+            jobs.append((pattern, (column, row),
+                         [key for key in around if key in tiles and key not in kept]))
+    if jobs:
+        collect(run(jobs))
+
+
+refill(dense, packed)
+
+# Packed fill reaches past the windows that need it, and a window beside a
+# black box that takes many packed tiles can pass AFil.g3: on the verdict
+# run of 331d2f1 the window from (2400, 400) to (3200, 1200) reached 76.8%.
+# Packed tiles in a window estimated within the margin of AFil.g3 take the
+# dense pattern instead, and the tiles are filled again, up to three times.
+for _ in range(3):
+    over = [frame for frame in windows if coverage(frame) > rules["AFil_g3"] - MARGIN]
+    demoted = {key for key in packed if any((tiles[key] & frame).area() > 0 for frame in over)}
+    if not demoted:
+        break
+    packed -= demoted
+    dense |= demoted
+    print(f"fill_activ.py: {len(demoted)} packed tiles in {len(over)} windows near AFil.g3 "
+          f"take the dense pattern")
+    refill(dense, packed)
 
 # ---------------------------------------------------------------- place
 def place(entry, cell, positions):
