@@ -435,6 +435,19 @@ the window below it. The Activ fill's own estimate printed the same figure
 65%), and the script stops at printing it; which tiles of its packed
 lattice lie in that window was not traced.
 
+``scripts/fill_activ.py`` now gives the packed tiles of any window
+estimated within its margin of AFil.g3 the dense pattern and fills again.
+Run alone on this layout's metal-filled GDS (``7_metal_fill.gds``) at
+three processes, it printed::
+
+  fill_activ.py: 13 packed tiles in 1 windows near AFil.g3 take the dense pattern
+  fill_activ.py: Activ estimated 42.3% on the chip (35% to 55%), 21.0% to 56.5% in 64 windows, 1 under 25%, 0 over 65%
+
+The estimates of the first fill matched the deck to a fifth of a point in
+both windows (21.8% against 21.98%, 76.8% against 76.83%). The window over
+the black box moved from 21.8% to 21.0%. The kit's deck has not judged the
+new fill on this layout.
+
 12. Own checks and hand-off views
 =================================
 
