@@ -607,8 +607,20 @@ proc ::hfbs_eco_route {tag} {
 # nets get guides that reach the diodes: with the guides of the flow's global
 # route the detailed router stopped on such a net (DRT-0218, net425, whose
 # macro pin its old guides did not cover).
+#
+# The round is off unless HFBS_ECO_ANTENNA is 1. On the verdict layout it
+# stopped twice in the detailed router (runs/eco-verdict.rst, tries 2 and
+# 5), on net425, one of the two nets that the flow's route left over the
+# ratio: 'DRT-0215 Pin u_core.g_buf[0].u_buf.u_macro/A_BM[28] not covered
+# by guide', then 'DRT-0218 Guide is not connected to design', with and
+# without the incremental global route. Without the round the antenna nets
+# of the routed chip stay as they are, and the sign-off antenna check
+# judges them.
 set antenna_report [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
-if {[check_antennas -report_file $antenna_report]} {
+set antenna_round [expr {[info exists ::env(HFBS_ECO_ANTENNA)] && $::env(HFBS_ECO_ANTENNA) == 1}]
+if {[check_antennas -report_file $antenna_report] && !$antenna_round} {
+  utl::warn FLW 979 "eco.tcl: antenna nets left as they are (HFBS_ECO_ANTENNA is not 1); see $antenna_report"
+} elseif {$antenna_round && [check_antennas -report_file $antenna_report]} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [::hfbs_eco_state $inst]
   }
