@@ -106,11 +106,11 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make txq-commit` | the write run with the transmit queue's commit watched from inside the core (`RUNS` for other runs) |
 | `make lint` | Verilator lint of the chip |
 | `make views` | regenerates the PHY LEF and Liberty views |
-| `make signoff` | the flow to the filled GDS, the sign-off command, and beside it the project's own checks and the hand-off views (hours, outside CI); `SIGNOFF_VARIANT=auto` runs the ECO on the routed chip first if it still misses timing on its own extraction (`make flow-eco-if-missed`, whose antenna round has not yet run to its end) and judges the variant so chosen, and `eco` judges that variant as it stands |
+| `make signoff` | the flow to the filled GDS, the sign-off command, and beside it the project's own checks and the hand-off views (hours, outside CI); `SIGNOFF_VARIANT=auto` runs the ECO on the routed chip first if it still misses timing on its own extraction (`make flow-eco-if-missed`) and judges the variant so chosen, and `eco` runs the ECO stage when its result is missing or older than its script and judges that variant |
 | `make own-checks` | the floorplan, final-layout, SRAM clock, scan shift, four-state netlist and analog strap checks on an existing layout |
 | `make handoff` | hand-off views of the final database (GDS, LEF, Liberty at three corners, netlists with and without supplies, sign-off SPEF, SDC of func, shift and bist) in `build/handoff`, each read back; `HANDOFF_FROM` names another results folder |
 | `make flow-fix` | joins the spare cells' supply pins on the routed database, as variant `fix` |
-| `make flow-eco` | slew and hold repair on the routed database with its own extraction and a route of the changed nets alone, as variant `eco` (`runs/eco-make-signoff.rst`) |
+| `make flow-eco` | setup, hold (the scan inputs under the shift mode's input delay too), slew and capacitance repair on the routed database with its own extraction and a route of the changed nets alone, as variant `eco`; its antenna round runs only with `HFBS_ECO_ANTENNA=1`, since on the verdict layout it stopped in the detailed router (`runs/eco-verdict.rst`, `runs/eco-make-signoff.rst`) |
 | `make flow-eco-if-missed` | the same ECO only when the routed chip misses setup, hold, slew or capacitance; writes `base` or `eco` to `build/flow/signoff_variant` |
 | `make flow-sram-clocks`, `make current-density` | SRAM clock arrival after the tree; supply current density from the IR run |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages; `flow-final` (and so `make signoff`) runs the stages one after another and stamps each with a hash of its inputs (`scripts/flow_stamp.sh`), so that a run stopped between stages resumes after its last stamped stage on the same build folder, also from a new checkout of the same inputs and thread count, and `flow-gds` skips the seal and fill when `7_filled.gds` is stamped |
