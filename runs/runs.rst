@@ -102,10 +102,19 @@ verdict-331d2f1    make signoff of 331d2f1    -0.332      -1.26      -0.077    0
                                                                                                       (detailed route 5 h 44
                                                                                                       min), sign-off 1 h 41 min
                                                                                                       at -j 10
+eco-verdict        ECO stage on the verdict   -0.055      -0.055     -0.011    n/a        0 router;   route of 329 nets clean in
+                   layout (try 6 of 6;        (signoff,   (signoff)  (signoff,            signoff     27.6 min at twelve
+                   eco-verdict.rst)           slow)                  shift,               antenna 3   threads; 45 cells added, 27
+                                                                     fast)                nets        resized; antenna round off
+                                                                                                      (stopped the router on
+                                                                                                      net425); new nets sized by
+                                                                                                      the wire load model: 3 slew
+                                                                                                      and 7 capacitance misses
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
 (cell count and LIVE_CONTEXTS), ``flow-base.rst`` (first placement),
+``eco-verdict.rst`` (the ECO stage on the verdict layout),
 ``flow-die3660.rst`` (placements on the 3660 um die, flow-die3660 and
 flow-grt1), ``flow-full1.rst`` (first pass to GDS), ``bench-time.rst`` (bench
 run time under the sign-off command), ``netlist-checks.rst`` (scan shift and

@@ -39,8 +39,12 @@ open are:
 The hand-off netlists now keep the bond pads, whose pins the extraction of the analog straps names,
 and `make handoff` passed on that layout. The ECO stage (`make flow-eco`) now also repairs setup and the
 scan inputs' hold in shift, repairs antennas inside an incremental global route, and moves new cells
-that the repair set off the rows. It is being run on the verdict layout. Every miss stands with its
-figure in `signoff/pending`.
+that the repair set off the rows. Its antenna round stopped the detailed router twice on one net of
+the SRAM bit mask, so it is off unless asked for. On the verdict layout the stage took setup from
+-0.332 ns to -0.055 ns (1 endpoint) and met hold in `func` and `bist`, by sign-off (`runs/eco-verdict.rst`).
+Its design repair, however, sized new nets by the wire load model. That left one SRAM input at
+2.5 ns of slew, 7 capacitance misses and two new antenna nets, so `make signoff` still judges the
+flow's layout (`base`). Every miss stands with its figure in `signoff/pending`.
 
 ## Targets and results
 
