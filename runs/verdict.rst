@@ -197,7 +197,10 @@ none on Metal5::
   (``check-klayout``); the fill was stamped and not run again. The sign-off
   command ran from 17:13:05 to 18:54:18 (1 h 41 min at ``-j 10``), the own
   checks and the hand-off views beside it, and the current density check
-  after it; the target ended at 18:57:58 with exit status 2.
+  after it; the target ended at 18:57:58 with exit status 2. The
+  one-minute load over the sign-off command, logged every minute as in
+  the first session, was 11.7 on average (101 samples) and 14.9 at its
+  peak, on 15 cores.
 
 8. Sign-off
 ===========
@@ -341,6 +344,17 @@ fF (0.669 ns), a ``sg13g2_nand4_1`` into 60 fF (0.989 ns, 1.106 ns slew) and
 two placement buffers of size 1 and 2. Setup at the final global routes was
 +0.034 ns, so detailed routing and extraction took about 0.37 ns from this
 path. Where on the die the path runs was not measured.
+
+The setup path of ``shift`` at slow, +7.606 ns, is the bounded path from
+the SATA PHY's ``phy_ready`` pin to its synchronizer's first register
+(``set_max_delay 8.0``)::
+
+  Startpoint: u_sata_phy/phy_ready (internal pin)
+  Endpoint: u_core.u_sync_phy_ready.stage1$_DFF_PN0_
+       3  168.2236    0.0000    0.0000    0.0000 v u_sata_phy/phy_ready (sata_phy)
+                      0.0757    0.0397    0.0397 v u_core.u_sync_phy_ready.stage1$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                               -0.3543    7.6457   library setup time
+                                          7.6059   slack (MET)
 
 The shift hold path at slow from the command's ``hold.rpt``, up to the
 data arrival (it already passes three hold buffers of the flow)::
