@@ -481,6 +481,11 @@ current-density``):
 * four-state check of the final netlist: ``XCHECK PASS``, 400 cycles, and
   the start without reset caught as it must be.
 * analog straps: every target met.
+* memory BIST on the final netlist, read from the sign-off's gate-level
+  runs (``gatesim/final/run.test=bist.*.log``): in all four ``bist`` runs
+  the bench logged ``BIST start`` at 112,132,000 ps and ``BIST done, no
+  failure`` at 503,862,000 ps, 391.7 us or 46,227 periods of ``core_clk``
+  at 8.474 ns, and ``BENCH PASS``.
 * current density on the command's IR run: ``PASS``, worst 59.69% of the
   DC limit on a VDD Metal1 rail at (2283.983, 2260.441), against 70%.
 * hand-off views: ``HANDOFF FAIL``, 29 targets met and 6 missed, in 543 s.
