@@ -437,8 +437,8 @@ reference clock) with ``test_mode`` low, wait for ``bist_done`` and then
 read ``bist_fail``.
 
 The bench's ``bist`` run passed on the final netlist of the verdict run of
-331d2f1 among the sign-off's gate-level runs (24 of 24, four ``bist`` runs
-with different fill patterns, all ``BENCH PASS``). In each, the bench saw
+331d2f1 among the sign-off's gate-level runs (24 of 24; four ``bist`` runs,
+named ``ones``, ``seed1``, ``seed2`` and ``seed3``, all ``BENCH PASS``). In each, the bench saw
 ``bist_done`` 391.7 us after it raised ``bist_start`` (at 112.132 us and
 503.862 us of simulated time), 46,227 periods of ``core_clk`` at 8.474 ns,
 with no failure reported; the time includes the two flops beside the pad.
