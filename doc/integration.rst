@@ -238,24 +238,44 @@ Supply                 Pads   Voltage           Feeds
 ``sata_avss[1:0]``            needs
 =====================  =====  ================  =====================================
 
-The power and grid figures that runs have given are listed below. No run has
-yet measured the supply current of a pad, and no project document states
+The power and grid figures that runs have given are listed below, from the
+verdict run of 331d2f1 on the 3520 um layout. No project document states
 the PHY macros' supply currents.
 
 =====================================  ===================================  ==============================
 Figure                                 Value                                Run
 =====================================  ===================================  ==============================
-power of the workload (five drives     364.5 mW at the power corner, an     sign-off of flow-full3
-streaming reads) at 118 MHz            estimate, since the PHY views state
-                                       no power
-static IR drop at the workload's       0.641% on ``VDD`` (7.69 mV),         sign-off timing group of
-power, limit 1.6% per rail             0.511% on ``VSS``                    flow-full5
-supply current density, limit 70%      49.85% on a ``VDD`` Metal1 rail at   ``make current-density`` on
-of the technology LEF's DC limits      (3291.5, 1837.2) um                  flow-full5
+power of the workload (five drives     367.5 mW at typical, 204.3 mW of it  sign-off, verdict run of
+streaming reads) at 118 MHz            in the pads; an estimate, since the  331d2f1
+                                       PHY views state no power
+static IR drop at the workload's       0.557% on ``VDD`` (6.68 mV),         sign-off, verdict run of
+power, limit 1.6% per rail             0.529% on ``VSS``                    331d2f1
+supply current density, limit 70%      59.69% on a ``VDD`` Metal1 rail at   ``make current-density``,
+of the technology LEF's DC limits      (2283.983, 2260.441) um              verdict run of 331d2f1
 =====================================  ===================================  ==============================
 
-The IR drop and current density of the layout of make signoff at 2050071
-were not measured, because the sign-off run of that layout did not end.
+The current of each core supply pad, as the sign-off IR run fed the grid
+from one point on each pad's strap, is given below
+(``scripts/pad_currents.py`` on that run's ``ir`` folder; the solution is
+linear in the load, so the second column is the first times 1.25). The
+feed points' currents sum to 135.86 mA on ``VDD`` and 135.87 mA on
+``VSS``, against 135.83 mA from the run's power of 0.163 W over 1.20 V. The
+power of the IO cells themselves is not in these figures.
+
+=====  ==========================  ===============  ======================
+Net    feed point (um)             workload (mA)    1.25 times (mA)
+=====  ==========================  ===============  ======================
+VDD    TopMetal2 (897.0, 3200.0)   26.07            32.58
+VDD    TopMetal2 (1631.0, 3200.0)  27.17            33.96
+VDD    TopMetal1 (3181.0, 1985.0)  36.49            45.61
+VDD    TopMetal1 (338.8, 945.0)    16.89            21.11
+VDD    TopMetal2 (945.0, 320.0)    29.24            36.55
+VSS    TopMetal1 (1005.7, 3200.0)  21.84            27.30
+VSS    TopMetal1 (1725.7, 3200.0)  20.23            25.29
+VSS    TopMetal2 (3200.0, 2097.7)  42.31            52.89
+VSS    TopMetal2 (320.0, 1057.7)   33.63            42.03
+VSS    TopMetal1 (1065.7, 320.0)   17.87            22.33
+=====  ==========================  ===============  ======================
 
 Analog straps
 ------------------------------------------------------------------------------
