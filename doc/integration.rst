@@ -17,12 +17,14 @@ and the pad ring at 3.3 V (3.0 to 3.6 V). This note states what the board,
 the tester, the macros and the drives must do for the bridge to work. Pins,
 IUs, registers and FIS sequences are in the interface specification.
 
-Each figure names the run that gave it. The hand-off views were built in
-run handoff from the layout of make signoff at 2050071, which has the
-earlier outline of 3660 x 3660 um. Its pad order and pad cells are those of
-the 3520 um die, but pad positions, macro positions, strap lengths, feed
-points and every timing and current figure below are of the 3660 um layout
-and must be taken again from the first whole run of the 3520 um outline.
+Each figure names the run that gave it. The hand-off views table was built
+in run handoff from the layout of make signoff at 2050071, which has the
+earlier outline of 3660 x 3660 um; its pad order and pad cells are those of
+the 3520 um die, but its pad positions, macro positions, strap lengths and
+timing figures are of the 3660 um layout. The power, IR drop, current
+density, pad current and BIST figures come from the verdict run of 331d2f1,
+the first whole run of the 3520 um outline, on which ``make handoff`` also
+passed (``runs/verdict.rst``, section 12).
 
 Hand-off views
 ==============================================================================
