@@ -24,7 +24,9 @@ the 3520 um die, but its pad positions, macro positions, strap lengths and
 timing figures are of the 3660 um layout. The power, IR drop, current
 density, pad current and BIST figures come from the verdict run of 331d2f1,
 the first whole run of the 3520 um outline, on which ``make handoff`` also
-passed (``runs/verdict.rst``, section 12).
+passed (``runs/verdict.rst``, section 12). The pad and block positions of
+that layout are in ``runs/verdict-tables.rst``, written from its final
+database by ``scripts/integration_tables.tcl``.
 
 Hand-off views
 ==============================================================================
