@@ -111,6 +111,14 @@ models.``: the nets that the repairs create or split have no parasitics
 but those of the wire load model until the route. This is the likely cause
 of the gap, not yet checked by a run.
 
+The stage's own figure after the route (-0.504 ns) is not the layout's.
+Its SPEF of the slow corner (``6_eco_after_slow.spef``), read in a new
+OpenSTA session on the ECO's final database with the ``func`` constraints,
+gave -0.055 ns on ``grant_left[8]``, the figure that sign-off gave (section
+4). The stage's session had lifted and put back the test mode case
+analysis and the scan inputs' hold constraints by then; which of its
+constraints differed was not found.
+
 4. Sign-off of the ECO layout
 =============================
 
