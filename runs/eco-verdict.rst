@@ -151,7 +151,24 @@ Antenna nets                   2                             3: ``net425`` as be
                                                              ``u_core.buf_din[117]``
                                                              no longer breaks the rule
 Parasitics                     pass                          pass
+DRC (kit main deck, density)   6 density rules: AFil.g2,     6 rules: the same five
+                               M1Fil.h to M4Fil.h in the     minimum rules in the USB
+                               USB window, AFil.g3 at        window (Activ free part
+                               76.83% below it               48.55%), AFil.g3 gone with
+                                                             the new Activ fill; one
+                                                             M2.b space marker at
+                                                             (1688.07, 1316.89), new
+LVS                            pass, 28 of 28                pass, 28 of 28
+rtl, equiv, gatesim, mutants,  pass                          pass (rtl 6 of 6 with its
+ir, power, grid, macros                                      row removed)
 =============================  ============================  ============================
+
+The ECO layout's fill was made by the changed Activ fill
+(``runs/verdict.rst``, section 11), and the kit's deck found no window over
+the Activ maximum on it. The M2.b marker is new against the verdict layout,
+whose deck run found no spacing marker; whether it lies on a wire of the
+ECO's route was not traced (the stage checks new wires against kept ones,
+but not kept ones against each other).
 
 The setup path that remains runs through the same ``sg13g2_nand4_1``
 into 60 fF (1.015 ns) as in the verdict run. ``A_DIN[48]`` is now driven by a
