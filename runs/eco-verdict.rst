@@ -177,3 +177,44 @@ wire buffer of the design repair (``wire54108``, ``sg13g2_buf_1``, net
 repair's own fanout buffers: the nets that those buffers drive were sized
 by the wire load model (section 3). The ECO layout is therefore not taken as the one that
 ``make signoff`` judges; the default stays ``base``.
+
+The whole run ended at 22:33 (sign-off command 1 h 41 min at ``-j 12``)::
+
+  SIGNOFF FAIL hfbs_chip (not signed off): 24 passed; failed: routing, record;
+  open: antenna, drc, slack, clocks, electrical; not applicable: frozen, levels, faults
+
+* ``routing`` fails on items that the verdict layout did not have: 3
+  ``Metal_Spacing`` markers on Metal2 on net ``_036923_`` at (1688.16,
+  1316.89), the place of the deck's M2.b marker, and ``Min_Area`` markers on
+  Metal2 (16,064), Metal3 (2,289) and Metal4 (788) on nets across the chip
+  that the stage did not route, such as ``_000049_`` at (1636.32, 882.84).
+  The kit's deck found no minimum area error on the same GDS. Whether the
+  stage's handling of the kept nets (wires detached, held as special boxes,
+  attached again, all stored access points cleared) changed what the
+  router's checker reads was not traced. The minimum cut items stand as on
+  the verdict layout.
+* ``record`` fails because the committed ``runs/signoff.csv`` holds the
+  verdict layout's figures (setup -0.332 ns against -0.055 ns here); this
+  run was not made with ``--record``.
+* ``clocks``: the same 8 register pins at 206.39 ps.
+* Own checks beside it: floorplan, scan shift (``SCAN PASS``), four-state
+  netlist (``XCHECK PASS``) and analog straps pass; the SRAM clock check
+  reads the tree database, which the stage does not change (11 misses at
+  slow, pending). The final check misses its decap target: 642 row gaps
+  without decap could take ``sg13g2_decap_4`` (first at (468.96, 370.44),
+  30.24 um wide), since the stage removes decap around new cells and its
+  fill places plain fill cells. Hand-off views: ``HANDOFF PASS``, 32 of 32.
+
+5. Open
+=======
+
+* Setup on the ECO layout misses by 0.055 ns on one endpoint through the
+  same ``sg13g2_nand4_1``; hold in shift at fast by 0.011 ns.
+* The design repair of the stage works without estimated parasitics for
+  the nets that it creates or splits.
+* The antenna round stops the detailed router on ``net425``.
+* The routing check's minimum area and spacing markers on the ECO layout.
+* The decap gaps that the stage leaves.
+
+Until these are closed, ``make signoff`` judges the flow's layout
+(``base``).
