@@ -109,7 +109,10 @@ eco-verdict        ECO stage on the verdict   -0.055      -0.055     -0.011    n
                                                                                                       (stopped the router on
                                                                                                       net425); new nets sized by
                                                                                                       the wire load model: 3 slew
-                                                                                                      and 7 capacitance misses
+                                                                                                      and 7 capacitance misses;
+                                                                                                      SIGNOFF FAIL, 24 pass,
+                                                                                                      routing fails on min. area
+                                                                                                      markers new to this layout
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``

@@ -43,8 +43,9 @@ that the repair set off the rows. Its antenna round stopped the detailed router 
 the SRAM bit mask, so it is off unless asked for. On the verdict layout the stage took setup from
 -0.332 ns to -0.055 ns (1 endpoint) and met hold in `func` and `bist`, by sign-off (`runs/eco-verdict.rst`).
 Its design repair, however, sized new nets by the wire load model. That left one SRAM input at
-2.5 ns of slew, 7 capacitance misses and two new antenna nets, so `make signoff` still judges the
-flow's layout (`base`). The Activ fill no longer lays its densest pattern in windows near the Activ
+2.5 ns of slew, 7 capacitance misses and two new antenna nets. The routing check also failed on
+minimum area markers across that layout, which the kit's deck does not report, and on one spacing
+marker. So `make signoff` still judges the flow's layout (`base`). The Activ fill no longer lays its densest pattern in windows near the Activ
 maximum; on the ECO layout the kit's deck found that maximum met. Every miss stands with its figure
 in `signoff/pending`.
 
