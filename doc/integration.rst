@@ -602,8 +602,8 @@ accept the two SControl writes without a delay between them.
 
 A drive is used only if it supports NCQ (IDENTIFY word 76 bit 8). A drive
 without NCQ is shown present and not ready. Auto-activate is turned on when
-word 78 bit 2 is set. The queue depth of word 75 is kept, and the capacity is
-taken from words 100 to 102.
+word 78 bit 2 is set. The queue depth (word 75 bits 4:0, plus one) is kept,
+and the capacity is taken from words 100 to 102.
 
 The timeout of each bring-up and reset step is SIG_TIMEOUT, 1000 units
 (8.68 ms) after a chip reset and at most 65535 units (569 ms). Bring-up after

@@ -130,7 +130,7 @@ The four pipes follow these rules:
   consecutive dwords with ``cmd_last`` on the final one. ``cmd_ready`` is high
   only when the command FIFO has room, the USB domain is out of reset, the
   crossing is up, and ``cmd_accept`` (``bridge_clean`` and ``usb_up``) is
-  high.
+  high. ``cmd_valid`` may drop between the dwords of an IU.
 - Status: each SENSE or RESPONSE IU is presented as consecutive dwords with
   its tag on ``sts_stream`` and ``sts_last`` on the final one.
 - Data-in: data comes in bursts of 1 to 128 dwords of one stream.
@@ -143,7 +143,8 @@ The four pipes follow these rules:
   must answer each request with one burst of exactly that length, in
   request order, with the stream on every dword and ``dout_last`` on the final
   dword. A burst whose stream is not that of the oldest outstanding request is
-  read and dropped, and that request stays outstanding.
+  read and dropped, and that request stays outstanding. ``dout_valid`` may
+  drop inside a burst.
 
 The bridge never produces READ READY or WRITE READY IUs. The macro must
 produce them itself from the data-in traffic and the data-out requests of
@@ -222,8 +223,10 @@ final inversion. The link rules that a device model needs are:
   payload dwords, is bad. A frame that the device ends with SYNC or WTRM
   before EOF is dropped and the link sends SYNC.
 - Transmit: X_RDY until R_RDY, SOF, dwords, CRC, EOF, then WTRM until R_OK,
-  R_ERR or SYNC. The link sends HOLD when its queue runs dry, and HOLDA with
-  no data to the device's HOLD, after at most about 3 more dwords. If X_RDY
+  R_ERR or SYNC. The link sends HOLD when its queue runs dry. It answers the
+  device's HOLD with HOLDA in place of data from the third dword after the
+  HOLD at the PHY pins (the fifth when an ALIGN pair falls in between), so at
+  most 2 data dwords follow the HOLD. If X_RDY
   arrives while it sends X_RDY, or while it waits to send, the link backs off
   and receives the device's frame. It sends X_RDY again in the first dword
   after its R_OK or R_ERR, once the device has answered with SYNC, with no
@@ -314,15 +317,17 @@ the outcome.
    length from CDB bytes 7 and 8. READ(16) 88h and WRITE(16) 8Ah take the LBA
    from CDB bytes 2 to 9 and the length from CDB bytes 10 to 13, and give
    05h/24h/00h when the LBA is 2^48 or above or the length above 65535. A
-   length of 0 gives GOOD at once. Otherwise the command is queued, TASK SET
-   FULL is returned when the drive has no free NCQ tag, and the status comes
-   when the command completes. The LBA range is not checked against the
-   capacity.
+   length of 0 with valid fields gives GOOD at once. Otherwise the command is
+   queued, TASK SET FULL is returned when the drive has no free NCQ tag, and
+   the status comes when the command completes. The LBA range is not checked
+   against the capacity.
 #. SYNCHRONIZE CACHE(10) 35h and (16) 91h are queued as a flush of the whole
-   drive (the range fields are ignored).
+   drive (the range fields are ignored). Each takes an NCQ tag and gives TASK
+   SET FULL when none is free.
 #. TEST UNIT READY (00h) gives GOOD. READ CAPACITY(10) 25h, READ CAPACITY(16)
-   9Eh with service action 10h (else 05h/24h/00h), REQUEST SENSE 03h, MODE
-   SENSE(6) 1Ah and MODE SENSE(10) 5Ah give their data.
+   9Eh with service action (CDB byte 1 bits 4:0) 10h (else 05h/24h/00h),
+   REQUEST SENSE 03h, MODE SENSE(6) 1Ah and MODE SENSE(10) 5Ah give their
+   data.
 #. Any other opcode gives 05h/20h/00h.
 
 The data of an answered command is sent on data-in with the command's tag,
@@ -390,7 +395,8 @@ flush error            02h     03h/11h/00h  FLUSH CACHE EXT answered with ERR, i
                                             valid
 retry                  02h     0Bh/00h/00h  drive reset, link loss, drive not ready at issue,
                                             other commands of a recovered drive
-CRC                    02h     0Bh/47h/00h  R_ERR on a host Data FIS, log error bit 7 (ICRC)
+CRC                    02h     0Bh/47h/00h  R_ERR on a host Data FIS, read Data FIS with a bad
+                                            CRC, log error bit 7 (ICRC)
 protocol               02h     0Bh/4Bh/00h  non-zero DMA buffer offset
 not ready              02h     02h/04h/00h  LUN present and not ready
 LUN not present        02h     05h/25h/00h  LUN not valid or not present
@@ -410,7 +416,8 @@ TMF IU. The functions and their codes are given below.
 =========================  =======================================================  ========================
 Function                   Action                                                   Response code
 =========================  =======================================================  ========================
-unknown function           none                                                     04h at once
+unknown function           none                                                     04h at once, whatever
+                                                                                    the LUN
 wrong LUN                  none; any function but I_T NEXUS RESET with a LUN of 5   09h at once
                            or above or not present
 QUERY TASK (80h)           scan for the managed tag                                 08h if outstanding, else
@@ -442,10 +449,13 @@ given below.
 Address  Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==================================================================
 00h      ID               RO      48464253h   ``HFBS``
-04h      CONTROL          RW      00000000h   3:0 context limit per drive (0 or above 4 means 4);
-                                              12:8 port disable, bit 8 + n for bay n, read at bring-up
+04h      CONTROL          RW      00000000h   3:0 context limit per drive (0 or above ``LIVE_CONTEXTS`` (4)
+                                              means ``LIVE_CONTEXTS``), where a lower limit stops issue to a
+                                              drive until it holds fewer live contexts; 12:8 port disable,
+                                              bit 8 + n for bay n, read when port 15 answers its reset
 08h      SIG_TIMEOUT      RW      000003E8h   15:0 timeout of each bring-up and reset step, in units of
-                                              1024 core cycles (0 counts as 1)
+                                              1024 core cycles (0 counts as 1). A step's wait keeps the
+                                              value it started with.
 0Ch      STATUS           RO      00000000h   0 link up; 12:8 drive present; 20:16 drive ready
 10h      LINK_ERRORS      RO      00000000h   15:0 device Data FISes with a bad CRC, saturating
 14h      DMA_LATENCY      RO, W   00000000h   7:0 largest DMA Setup or DMA Activate latency in core cycles,
@@ -601,7 +611,8 @@ Item                                         Value
 ===========================================  ===========================================
 each bring-up, log and reset step            ``SIG_TIMEOUT`` units, 1000 after reset
                                              (8.68 ms)
-SRST set to SRST clear                       exactly 1 unit (8.68 us)
+SRST set to SRST clear                       1 unit (8.68 us) from the R_OK of SRST set to
+                                             the queueing of SRST clear
 ``comreset`` (chip reset, failed port 15)    until ``phy_ready`` falls, at most 1 unit
 router FIS answered R_ERR or aborted         sent again, up to 3 times
 router FIS held back by the link             sent again, not counted as a refusal
@@ -647,7 +658,8 @@ error SDB against a Data FIS of the same drive      no further host Data FIS to 
                                                     is finished with zero dwords if its context fails
 CONFIG WRITE then CONFIG READ of one register       IUs execute one at a time in pipe order; the read returns the
                                                     written value
-CONFIG WRITE of CONTROL against bring-up            port disable is read only at the next bring-up
+CONFIG WRITE of CONTROL against bring-up            the port disables are read when port 15 answers its reset, and a
+                                                    write before then applies to the running bring-up
 write to DMA_LATENCY against a measurement          cleared; the open measurement continues and may set it again
 QUERY TASK or ABORT TASK against completion         if the command completes before the scan finds it, QUERY TASK
                                                     gives 00h and ABORT TASK gives 00h at once; the command keeps
@@ -687,7 +699,8 @@ Port group                      USB reset                           SATA reset  
 ``sata_tx_*``                   link running; open host Data FIS    ALIGN                               ALIGN
                                 ended with SYNC
 ``sata_comreset``               unaffected                          low                                 low; COMRESET after release
-``led_drive``, ``led_host``     activity continues (drive resets)   off until bring-up                  low (chip reset), off (BIST)
+``led_drive``                   activity continues (drive resets)   off until bring-up                  low (chip reset), off (BIST)
+``led_host``                    off until IUs resume                activity continues                  low (chip reset), off (BIST)
 ``bist_done``, ``bist_fail``    unaffected                          unaffected                          low (chip reset), running (BIST)
 ==============================  ==================================  ==================================  =================================
 

@@ -428,8 +428,8 @@ the timer restarts at every step.
    each answered from port 15. The drive's signature from port n is then
    awaited, and the drive is present.
 #. IDENTIFY DEVICE (PIO data-in into the read ring) gives the queue depth
-   (word 75 bits 4:0), NCQ support (word 76 bit 8), auto-activate support
-   (word 78 bit 2) and the capacity in blocks (words 100 to 102).
+   (word 75 bits 4:0, plus one), NCQ support (word 76 bit 8), auto-activate
+   support (word 78 bit 2) and the capacity in blocks (words 100 to 102).
 #. If auto-activate is supported, SET FEATURES enables it.
 #. The drive is ready if it supports NCQ. A drive without NCQ stays present
    and not ready.
@@ -438,7 +438,8 @@ A timeout or a refused FIS at step 3 leaves the bay not present, and at steps
 4 and 5 present and not ready. Bay jobs interleave with other sequencer jobs,
 which are taken in the order drive resets, NCQ recoveries, bays, lowest drive
 first. A ready drive runs NCQ commands while later bays are still being
-probed. ``cfg_port_disable`` is read only at bring-up.
+probed. ``cfg_port_disable`` is read when port 15 answers its reset, and a
+write before then applies to the running bring-up.
 
 The sequencer also leaves every chip reset, and so the BIST hold, by raising
 ``comreset_req``, because a drive that the reset caught inside a frame never
@@ -461,7 +462,7 @@ has an issue FIFO in arrival order, and the issue view moves round robin over
 the drives, so a busy drive never blocks the others.
 
 The router takes the head of a drive's issue order when the drive is ready,
-not held and not waiting for a register FIS, has a free context slot below
+not held and not waiting for a register FIS, holds fewer live contexts than
 ``cfg_ctx_limit`` (0 or above ``LIVE_CONTEXTS`` means ``LIVE_CONTEXTS``), and
 holds fewer commands than its queue depth. It then allocates the context (bytes
 = blocks x 512) and sends READ FPDMA QUEUED or WRITE FPDMA QUEUED. A command
@@ -475,8 +476,9 @@ and resumes. Other drives continue. FLUSH CACHE EXT has no timeout.
 A context completes when its SDB bit has arrived and, for a read, all its data
 has been written to the data-in queue, or when the router fails it. The first
 error recorded on a context wins. Completions leave one at a time, round
-robin. A completion that is not silent gives one status to the UAS engine, and
-the tag is freed in the next cycle.
+robin over drives, the lowest ready slot of a drive first. A completion that
+is not silent gives one status to the UAS engine, and the tag is freed in the
+next cycle.
 
 Resets of one domain
 ==============================================================================
@@ -591,13 +593,15 @@ drives keep streaming.
    (error bit 7, ICRC) or the retry code, with the LBA as information. Every
    other outstanding command of d ends with the retry code. With NQ set there
    is no failing tag and every outstanding command is retried. Reads whose SDB
-   bit already arrived still complete good.
+   bit already arrived still complete good. A flush waiting for earlier
+   commands also ends with the retry code.
 #. Issue to d resumes.
 
 A log that cannot be read (error, CRC error or timeout) leads to a drive
 reset. A host Data FIS answered with R_ERR fails its context with the CRC
-code. A read Data FIS with a bad CRC is delivered and counted in LINK_ERRORS,
-and its command fails when the drive reports the error.
+code. A read Data FIS with a bad CRC is delivered and counted in LINK_ERRORS.
+It records the CRC code on its context, which the command ends with unless an
+earlier error was recorded.
 
 A context that fails while it holds the turnaround grant finishes its Data FIS
 with zero dwords and no buffer read, and is freed only after the grant ends. A
@@ -617,10 +621,13 @@ one unit (1024 core cycles, 8.7 us, above the 5 us that ATA requires),
 sends it with SRST clear, and waits for the signature. On a timeout or a
 refused FIS the port is disabled (not present, not ready). Then the drive's
 doomed commands end silently, its other issued commands end with the retry
-code, and its outstanding and busy state are cleared. The job ends when no
-command is issued to the drive and no flush is pending, and ``sb_discard[d]``
-then falls. Commands still in the issue order are not ended. They are issued
-after the reset, except doomed ones, which are freed silently at the head.
+code, and its outstanding and busy state are cleared. A flush already taken
+from the head of the issue order, waiting for earlier commands or for its
+answer, ends at the reset, silently when doomed and else with the retry code.
+The job ends when no command is issued to the drive and no flush is pending,
+and ``sb_discard[d]`` then falls. Commands still in the issue order are not
+ended. They are issued after the reset, except doomed ones, which are freed
+silently at the head.
 
 ``tx_abort[d]`` follows ``sb_discard[d]``, at most one core cycle behind it,
 for every drive reset whatever its cause. The link ends an
@@ -633,7 +640,9 @@ Task management
 
 Task functions are handled one at a time. ABORT TASK and QUERY TASK scan all
 160 tag table entries for the managed UAS tag, one cycle per unused entry and
-about 4 per used one. The actions are:
+6 per used one, more while the issue engine reads the table. The scan also
+sees commands taken after the function, so a host must not reuse a managed
+tag before the function's RESPONSE. The actions are:
 
 - ABORT TASK: if the tag is found, it is doomed and its drive is reset. The
   aborted command ends silently and the drive's other issued commands end with
@@ -642,7 +651,9 @@ about 4 per used one. The actions are:
   command that reuses the UAS tag.
 - ABORT TASK SET, CLEAR TASK SET and LOGICAL UNIT RESET: every tag of the LUN
   is doomed and the drive is reset. The RESPONSE follows once they are free.
-- I_T NEXUS RESET: the same for each drive that is present or holds tags.
+- I_T NEXUS RESET: the same for each drive that is present or holds tags. It
+  dooms the tags of every target drive when it is decided, and the drive
+  resets then run one at a time.
 - QUERY TASK: the answer tells whether the tag is outstanding.
 
 The response codes are given in the interface specification.
