@@ -660,7 +660,8 @@ CONFIG WRITE then CONFIG READ of one register       IUs execute one at a time in
                                                     written value
 CONFIG WRITE of CONTROL against bring-up            the port disables are read when port 15 answers its reset, and a
                                                     write before then applies to the running bring-up
-write to DMA_LATENCY against a measurement          cleared; the open measurement continues and may set it again
+write to DMA_LATENCY against a measurement          cleared; a measurement open at the write sets it when it ends,
+                                                    with its whole count (FFh if it saturates)
 QUERY TASK or ABORT TASK against completion         if the command completes before the scan finds it, QUERY TASK
                                                     gives 00h and ABORT TASK gives 00h at once; the command keeps
                                                     its own status

@@ -435,10 +435,11 @@ the timer restarts at every step.
    and not ready.
 
 A timeout or a refused FIS at step 3 leaves the bay not present, and at steps
-4 and 5 present and not ready. Bay jobs interleave with other sequencer jobs,
-which are taken in the order drive resets, NCQ recoveries, bays, lowest drive
-first. A ready drive runs NCQ commands while later bays are still being
-probed. ``cfg_port_disable`` is read when port 15 answers its reset, and a
+4 and 5 present and not ready. Sequencer jobs are taken in the order drive
+resets, NCQ recoveries, bays, lowest drive first, and each runs to its end
+before the next is taken, so a bay job can hold the other jobs through its
+five waits, each of up to one step's timeout. A ready drive runs NCQ commands
+while later bays are still being probed. ``cfg_port_disable`` is read when port 15 answers its reset, and a
 write before then applies to the running bring-up.
 
 The sequencer also leaves every chip reset, and so the BIST hold, by raising
