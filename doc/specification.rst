@@ -549,19 +549,9 @@ returns, the link goes on from the dword at which it stopped. A PHY that also
 loses line dwords gives a frame with a bad CRC, which the link answers as any
 other.
 
-A stop can lengthen the DMA_LATENCY count. The receive side learns the type
-of a FIS one cycle after its first dword, and until then commits stored
-dwords as if the previous FIS were still running. The first dword of a FIS
-that directly follows a device Data FIS is therefore committed as it
-arrives, and it is readable at the core side while the FIS's record waits
-for the EOF. The count starts with that dword (section `Verification
-figures`_), so it includes the rest of the FIS. A DMA Setup placed there
-measured 20 core cycles, above the ceiling of section `DMA Setup latency`_
-(run ``fis`` of the testbench with ``+stop_ns=0.001``, a stop of 1 ps). A
-stop of the SATA clock inside that window adds to the count, and a stop
-longer than 255 core cycles (2.16 us) saturates DMA_LATENCY at FFh. A stop at
-any other point leaves the count unchanged, because a FIS's first dword and
-record are then published together.
+A stop inside a FIS leaves the DMA_LATENCY count unchanged. The receive side
+commits a FIS other than a Data FIS only at its close, so its first dword and
+its record are published together after the stop.
 
 USB reset
 ------------------------------------------------------------------------------

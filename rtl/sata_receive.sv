@@ -140,6 +140,7 @@ module sata_receive
     end else if (rx_event == PRIM_SOF) begin
       index       <= '0;
       header_seen <= 1'b0;
+      data_fis    <= 1'b0;
       offset_nz   <= 1'b0;
       too_long    <= 1'b0;
     end else if (emit) begin
