@@ -220,7 +220,7 @@ final inversion. The link rules that a device model needs are:
   length limits) or R_ERR until the device sends SYNC.
 - Length limits: a non-Data FIS above 32 dwords, or a Data FIS above 2048
   payload dwords, is bad. A frame that the device ends with SYNC or WTRM
-  before EOF is dropped and the link sends SYNC.
+  before EOF is dropped and the link sends SYNC until the device sends SYNC.
 - Transmit: X_RDY until R_RDY, SOF, dwords, CRC, EOF, then WTRM until R_OK,
   R_ERR or SYNC. The link sends HOLD when its queue runs dry, and HOLDA with
   no data to the device's HOLD, after at most about 3 more dwords. If X_RDY

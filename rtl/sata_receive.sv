@@ -382,7 +382,7 @@ module sata_receive
         RX_CLOSE: begin
           if (!rxr_valid || !header_seen || dropped) begin
             status_good <= good && !dropped;
-            state       <= aborted ? RX_IDLE : RX_STATUS;
+            state       <= RX_STATUS;
           end
         end
         RX_STATUS: begin
@@ -435,8 +435,11 @@ module sata_receive
       RX_CLOSE: begin
         line_primitive = aborted ? PRIM_SYNC : PRIM_R_IP;
       end
+      // A device that cut its frame with WTRM waits for SYNC, and an ALIGN
+      // pair can take the place of the first SYNC dwords, so SYNC is held
+      // until the device answers with SYNC.
       RX_STATUS: begin
-        line_primitive = status_good ? PRIM_R_OK : PRIM_R_ERR;
+        line_primitive = aborted ? PRIM_SYNC : (status_good ? PRIM_R_OK : PRIM_R_ERR);
       end
       default: begin
         line_primitive = power_request ? PRIM_PMNAK : PRIM_SYNC;
