@@ -80,9 +80,12 @@ module transmit_engine
   logic start_router;
   logic can_start;
 
-  assign can_start    = (state == TX_IDLE) && txq_up && !txr_valid;
+  // A grant is taken even while the queue is down, and the FIS ends at
+  // once, so a context failed by the link loss does not wait in the grant
+  // register until the link returns.
+  assign can_start    = (state == TX_IDLE) && !txr_valid;
   assign take_data    = can_start && gr_valid && (!rtx_valid || !prefer_router);
-  assign start_router = can_start && rtx_valid && !take_data;
+  assign start_router = can_start && txq_up && rtx_valid && !take_data;
   assign gr_take      = take_data;
 
   // ---------------------------------------------------------------- slice fill of the sending context
