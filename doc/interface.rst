@@ -228,9 +228,9 @@ final inversion. The link rules that a device model needs are:
   and receives the device's frame. It sends X_RDY again in the first dword
   after its R_OK or R_ERR, once the device has answered with SYNC, with no
   SYNC of its own in between.
-- A router FIS to a drive that has opened a write grant, or a command FIS to a
-  drive in its NCQ error state, is not sent (see the specification, section
-  *Held FISes*). FISes to port 15 are never held back.
+- A router FIS to a drive that has opened a write grant, or a command FIS or
+  host Data FIS to a drive in its NCQ error state, is not sent (see the
+  specification, section *Held FISes*). FISes to port 15 are never held back.
 - PMREQ_P and PMREQ_S are answered with PMNAK. DMAT is ignored. The link has
   no timeouts.
 - ``comreset`` is ``comreset_req`` of the router, synchronized into the SATA

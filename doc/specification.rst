@@ -371,23 +371,24 @@ frames it handles itself, and holds back router FISes to a drive whose flag
 is set. The flags are given below.
 
 =======  ==============================================  ==============================================  ========================
-Flag     Set by                                          Cleared by                                      Router FISes held
+Flag     Set by                                          Cleared by                                      FISes held
 =======  ==============================================  ==============================================  ========================
-grant    a DMA Activate, or a DMA Setup with D clear     the status of the drive's next host Data FIS,   all
+grant    a DMA Activate, or a DMA Setup with D clear     the status of the drive's next host Data FIS,   all router FISes
          and A set, received from the drive              whatever its code, or the setting of the
                                                          error flag
-error    an SDB with ERR received from the drive, a      the first sequencer FIS to the drive that is    the issue engine's only
+error    an SDB with ERR received from the drive, a      the first sequencer FIS to the drive that is    the issue engine's
          Data FIS from the drive that fails its checks   answered with R_OK (READ LOG EXT or SRST)       (NCQ commands and
-         or is cut short, or a host Data FIS to the                                                      FLUSH CACHE EXT)
-         drive answered with R_ERR
+         or is cut short, or a host Data FIS to the                                                      FLUSH CACHE EXT) and
+         drive answered with R_ERR                                                                       host Data FISes
 =======  ==============================================  ==============================================  ========================
 
 Both flags of a drive are clear while the link is down and while the drive's
 ``tx_abort`` is high. FISes to the control port are never held. The link
-checks a router FIS when it takes the FIS's record and in every cycle after
-that until R_RDY lets the frame start. A held FIS is drained from the transmit
-queue unsent, and its status carries TX_HELD. The status codes are listed
-below.
+checks a FIS when it takes the FIS's record and in every cycle after that
+until R_RDY lets the frame start. A held FIS is drained from the transmit
+queue unsent, and its status carries TX_HELD. A held host Data FIS is not
+sent again, and its command ends in the recovery or drive reset. The status
+codes are listed below.
 
 ==============  =====  ==========================================================
 Code            Value  Meaning
@@ -397,7 +398,8 @@ Code            Value  Meaning
                        or in place of R_OK
 ``TX_ABORTED``  2      host Data FIS of a drive under ``tx_abort``, ended with
                        SYNC or drained unsent
-``TX_HELD``     3      router FIS drained unsent while its drive was flagged
+``TX_HELD``     3      router FIS or host Data FIS drained unsent while its
+                       drive was flagged
 ==============  =====  ==========================================================
 
 The FIS builder sends a held FIS again and does not count it as a refusal. It

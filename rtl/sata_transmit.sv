@@ -79,14 +79,16 @@ module sata_transmit
   assign device_hold = rx_current == PRIM_HOLD;
 
   // ==========================================================================
-  // Router FISes held back
+  // FISes held back
   // ==========================================================================
 
   // A router FIS queued before the core learned of a drive's write grant or
   // NCQ error is drained unsent with TX_HELD, and the core sends it again. A
   // grant lets nothing reach the drive before its Data FIS, and an NCQ error
   // (also a host Data FIS answered with R_ERR) lets only the sequencer's FISes
-  // through (owner bit 4 clear) until the first of them is delivered.
+  // through (owner bit 4 clear) until the first of them is delivered. A host
+  // Data FIS not yet started is drained the same way, and the recovery ends
+  // its context.
   logic [DRIVES-1:0] granted;
   logic [DRIVES-1:0] failed;
   logic [7:0]        granted_any;
@@ -99,13 +101,16 @@ module sata_transmit
   assign granted_any = 8'(granted);
   assign failed_any  = 8'(failed);
 
-  function automatic logic held_back(logic [7:0] fis_owner);
-    return !fis_owner[7] && !fis_owner[3]
+  function automatic logic held_back(logic [7:0] fis_owner, logic [2:0] data_drive);
+    if (fis_owner[7]) begin
+      return failed_any[data_drive];
+    end
+    return !fis_owner[3]
            && (granted_any[fis_owner[2:0]] || (fis_owner[4] && failed_any[fis_owner[2:0]]));
   endfunction
 
-  assign head_held    = held_back(txr_data.owner);
-  assign frame_held   = held_back(owner);
+  assign head_held    = held_back(txr_data.owner, head_drive);
+  assign frame_held   = held_back(owner, owner_drive);
   assign status_first = (state == TX_STATUS) && !in_status;
 
   always_ff @(posedge clk or negedge rst_n) begin
