@@ -88,7 +88,8 @@ module sata_transmit
   // (also a host Data FIS answered with R_ERR) lets only the sequencer's FISes
   // through (owner bit 4 clear) until the first of them is delivered. A host
   // Data FIS not yet started is drained the same way, and the recovery ends
-  // its context.
+  // its context. tx_abort clears only the grant, so that a held command FIS
+  // is still held when the sequencer withdraws it.
   logic [DRIVES-1:0] granted;
   logic [DRIVES-1:0] failed;
   logic [7:0]        granted_any;
@@ -121,7 +122,7 @@ module sata_transmit
     end else begin
       in_status <= state == TX_STATUS;
       for (int d = 0; d < DRIVES; d++) begin
-        if (!link_up || tx_abort[d]) begin
+        if (!link_up) begin
           granted[d] <= 1'b0;
           failed[d]  <= 1'b0;
         end else if (seen_valid && (seen_port == 4'(d))) begin
@@ -141,6 +142,9 @@ module sata_transmit
           if (!owner[7] && !owner[4] && (owner[3:0] == 4'(d)) && (code == TX_OK)) begin
             failed[d] <= 1'b0;
           end
+        end
+        if (tx_abort[d]) begin
+          granted[d] <= 1'b0;
         end
       end
     end
