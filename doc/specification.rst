@@ -371,23 +371,24 @@ frames it handles itself, and holds back router FISes to a drive whose flag
 is set. The flags are given below.
 
 =======  ==============================================  ==============================================  ========================
-Flag     Set by                                          Cleared by                                      Router FISes held
+Flag     Set by                                          Cleared by                                      FISes held
 =======  ==============================================  ==============================================  ========================
-grant    a DMA Activate, or a DMA Setup with D clear     the status of the drive's next host Data FIS,   all
+grant    a DMA Activate, or a DMA Setup with D clear     the status of the drive's next host Data FIS,   all router FISes
          and A set, received from the drive              whatever its code, or the setting of the
                                                          error flag
-error    an SDB with ERR received from the drive, a      the first sequencer FIS to the drive that is    the issue engine's only
+error    an SDB with ERR received from the drive, a      the first sequencer FIS to the drive that is    the issue engine's
          Data FIS from the drive that fails its checks   answered with R_OK (READ LOG EXT or SRST)       (NCQ commands and
-         or is cut short, or a host Data FIS to the                                                      FLUSH CACHE EXT)
-         drive answered with R_ERR
+         or is cut short, or a host Data FIS to the                                                      FLUSH CACHE EXT) and
+         drive answered with R_ERR                                                                       host Data FISes
 =======  ==============================================  ==============================================  ========================
 
-Both flags of a drive are clear while the link is down and while the drive's
-``tx_abort`` is high. FISes to the control port are never held. The link
-checks a router FIS when it takes the FIS's record and in every cycle after
-that until R_RDY lets the frame start. A held FIS is drained from the transmit
-queue unsent, and its status carries TX_HELD. The status codes are listed
-below.
+Both flags of a drive are clear while the link is down, and its grant flag
+while ``tx_abort`` is high. FISes to the control port are never held. The link
+checks a FIS when it takes the FIS's record and in every cycle after that
+until R_RDY lets the frame start. A held FIS is drained from the transmit
+queue unsent, and its status carries TX_HELD. A held host Data FIS is not
+sent again, and its command ends in the recovery or drive reset. The status
+codes are listed below.
 
 ==============  =====  ==========================================================
 Code            Value  Meaning
@@ -397,7 +398,8 @@ Code            Value  Meaning
                        or in place of R_OK
 ``TX_ABORTED``  2      host Data FIS of a drive under ``tx_abort``, ended with
                        SYNC or drained unsent
-``TX_HELD``     3      router FIS drained unsent while its drive was flagged
+``TX_HELD``     3      router FIS or host Data FIS drained unsent while its
+                       drive was flagged
 ==============  =====  ==========================================================
 
 The FIS builder sends a held FIS again and does not count it as a refusal. It
@@ -552,19 +554,9 @@ returns, the link goes on from the dword at which it stopped. A PHY that also
 loses line dwords gives a frame with a bad CRC, which the link answers as any
 other.
 
-A stop can lengthen the DMA_LATENCY count. The receive side learns the type
-of a FIS one cycle after its first dword, and until then commits stored
-dwords as if the previous FIS were still running. The first dword of a FIS
-that directly follows a device Data FIS is therefore committed as it
-arrives, and it is readable at the core side while the FIS's record waits
-for the EOF. The count starts with that dword (section `Verification
-figures`_), so it includes the rest of the FIS. A DMA Setup placed there
-measured 20 core cycles, above the ceiling of section `DMA Setup latency`_
-(run ``fis`` of the testbench with ``+stop_ns=0.001``, a stop of 1 ps). A
-stop of the SATA clock inside that window adds to the count, and a stop
-longer than 255 core cycles (2.16 us) saturates DMA_LATENCY at FFh. A stop at
-any other point leaves the count unchanged, because a FIS's first dword and
-record are then published together.
+A stop inside a FIS leaves the DMA_LATENCY count unchanged. The receive side
+commits a FIS other than a Data FIS only at its close, so its first dword and
+its record are published together after the stop.
 
 USB reset
 ------------------------------------------------------------------------------
