@@ -38,9 +38,11 @@ module round_robin_pick #(
   assign pick         = masked_any ? first_masked : first_any;
 
   // ---------------------------------------------------------------- pointer
-  // The winner is registered and the mask follows a cycle later, which keeps
-  // the prefix of the mask off the pick path. Every user drops its own
-  // request once picked, so the late mask costs no fairness.
+  // The mask keeps the requesters above the last winner. The winner is
+  // registered and the mask follows a cycle later, which keeps the prefix of
+  // the mask off the pick path. Each user drops its own request once picked
+  // or picks again only after the mask has moved, so the late mask costs no
+  // fairness.
   logic [N-1:0] winner_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,7 +57,7 @@ module round_robin_pick #(
     if (!rst_n) begin
       eligible_q <= '1;
     end else if (winner_q != '0) begin
-      eligible_q <= ~(any_below(winner_q) | winner_q);
+      eligible_q <= any_below(winner_q);
     end
   end
 
