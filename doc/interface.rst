@@ -493,7 +493,9 @@ FISes expected
 The fields the bridge reads from each device FIS are given below. Dword 0 bits
 11:8 are the port in each FIS. Any other FIS type is read and ignored. A
 Data FIS from port 5 or above is dropped, and other FISes from those ports are
-ignored except the answers of port 15.
+ignored except the answers of port 15. A Data FIS is also dropped when its
+drive expects no PIO data and has no read open. A read is open from its DMA
+Setup until the command completes or fails.
 
 ====================  =======  ====================================================================
 FIS                   Dwords   Fields used

@@ -20,6 +20,7 @@ module fis_dispatch
 
   // payload to the mover
   input  logic [DRIVES-1:0]           pio_expect,
+  input  logic [CONTEXTS-1:0]         ctx_drop,
   output logic                        rxd_valid,
   output logic [31:0]                 rxd_data,
   output logic [DRIVE_BITS-1:0]       rxd_drive,
@@ -93,6 +94,7 @@ module fis_dispatch
   logic rec_setup;
   logic rec_activate;
   logic take_idle;
+  logic data_expected;
 
   assign rec_fis      = rxr_data.kind == RX_REC_FIS;
   assign rec_start    = rxr_data.kind == RX_REC_DATA_START;
@@ -101,6 +103,13 @@ module fis_dispatch
   assign rec_setup    = rec_fis && rxr_data.fis_type == FIS_DMA_SETUP && port_valid;
   assign rec_activate = rec_fis && rxr_data.fis_type == FIS_DMA_ACT && port_valid;
   assign take_idle    = (mode == MODE_IDLE) && rxr_valid && rxq_up;
+
+  // a Data FIS is taken only from a drive that expects PIO data or has an
+  // open read
+  logic [DRIVES-1:0] read_open;
+
+  assign data_expected = pio_expect[rxr_data.pm_port[DRIVE_BITS-1:0]] ||
+                         read_open[rxr_data.pm_port[DRIVE_BITS-1:0]];
 
   // ==========================================================================
   // Dword pipeline
@@ -262,7 +271,7 @@ module fis_dispatch
             word_index   <= '0;
             take_left    <= rxr_data.count;
             data_taken   <= '0;
-            data_forward <= port_valid;
+            data_forward <= port_valid && data_expected;
             data_drive   <= rxr_data.pm_port[DRIVE_BITS-1:0];
             if (rec_start) begin
               mode <= MODE_DATA;
@@ -360,15 +369,38 @@ module fis_dispatch
     end
   end
 
+  logic setup_taken;
+
+  assign setup_taken = sb_setup_done && sb_setup_hit && setup_pending;
+
+  // Each drive's registers start at its own first context, so a segment
+  // never names another drive's context.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ctx  <= '0;
-      write_ctx <= '0;
-    end else if (sb_setup_done && sb_setup_hit && setup_pending) begin
+      for (int d = 0; d < DRIVES; d++) begin
+        read_ctx[d]  <= CTX_BITS'(d * LIVE_CONTEXTS);
+        write_ctx[d] <= CTX_BITS'(d * LIVE_CONTEXTS);
+      end
+    end else if (setup_taken) begin
       if (setup_write) begin
         write_ctx[setup_drive] <= sb_setup_ctx;
       end else begin
         read_ctx[setup_drive] <= sb_setup_ctx;
+      end
+    end
+  end
+
+  // a read stays open from its DMA Setup until its context drops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_open <= '0;
+    end else begin
+      for (int d = 0; d < DRIVES; d++) begin
+        if (setup_taken && !setup_write && setup_drive == DRIVE_BITS'(d)) begin
+          read_open[d] <= 1'b1;
+        end else if (ctx_drop[read_ctx[d]]) begin
+          read_open[d] <= 1'b0;
+        end
       end
     end
   end

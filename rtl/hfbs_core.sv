@@ -690,6 +690,7 @@ module hfbs_core
   logic [2:0]            sb_ctx_fail_code;
 
   logic [DRIVES-1:0]     sb_discard;
+  logic [CONTEXTS-1:0]   ctx_drop;
 
   logic                  sb_cpl_valid;
   logic [DRIVE_BITS-1:0] sb_cpl_drive;
@@ -791,6 +792,7 @@ module hfbs_core
     .sb_ctx_fail_ctx   (sb_ctx_fail_ctx),
     .sb_ctx_fail_code  (sb_ctx_fail_code),
     .sb_discard        (sb_discard),
+    .ctx_drop          (ctx_drop),
     .sb_cpl_valid      (sb_cpl_valid),
     .sb_cpl_drive      (sb_cpl_drive),
     .sb_cpl_ncq        (sb_cpl_ncq),
@@ -879,7 +881,6 @@ module hfbs_core
 
   // context table lookups for the mover
   logic [CONTEXTS-1:0][1:0]  ctx_gen;
-  logic [CONTEXTS-1:0]       ctx_drop;
   logic [6:0]                ctx_tx_fill;
   logic                      ctx_tx_drop;
   logic [1:0]                ctx_look_gen;
