@@ -335,7 +335,8 @@ tag it serves next and can leave the slice full of another tag's data
 
 Each context has a 2-bit generation, advanced at allocation. Ring segments and
 data-out requests carry it, so data of a context that was freed early is
-dropped instead of being given to the next command in that slot.
+dropped instead of being given to the next command in that slot. A freed slot
+is not allocated again while a data-out request that it made is outstanding.
 
 NCQ and FBS rules
 ==============================================================================

@@ -80,6 +80,7 @@ module ctx_scoreboard
   input  logic [1:0]                  mv_dout_word_gen,
   input  logic                        mv_tx_word_valid,
   input  logic                        mv_tx_fis_end,
+  input  logic [CONTEXTS-1:0]         mv_dout_pending,
 
   // ---------------------------------------------------------------- data-out requests
   output logic                        dq_valid,
@@ -261,7 +262,10 @@ module ctx_scoreboard
   end
 
   // ---------------------------------------------------------------- per-drive occupancy
+  // A freed slot stays in use until the data-out requests that it made are
+  // answered, so it never takes a generation that one of them carries.
   logic [DRIVES-1:0][LIVE_CONTEXTS-1:0] drive_live;
+  logic [DRIVES-1:0][LIVE_CONTEXTS-1:0] drive_used;
   logic [COUNT_BITS-1:0]                limit;
 
   assign limit = ((cfg_ctx_limit == 4'd0) || (32'(cfg_ctx_limit) > LIVE_CONTEXTS)) ?
@@ -270,6 +274,7 @@ module ctx_scoreboard
   always_comb begin
     for (int d = 0; d < DRIVES; d++) begin
       drive_live[d] = live[d*LIVE_CONTEXTS +: LIVE_CONTEXTS];
+      drive_used[d] = drive_live[d] | mv_dout_pending[d*LIVE_CONTEXTS +: LIVE_CONTEXTS];
     end
   end
 
@@ -278,7 +283,7 @@ module ctx_scoreboard
       logic [COUNT_BITS-1:0] count;
       count = '0;
       for (int s = 0; s < LIVE_CONTEXTS; s++) begin
-        count = count + COUNT_BITS'(drive_live[d][s]);
+        count = count + COUNT_BITS'(drive_used[d][s]);
       end
       sb_drive_idle[d] = (drive_live[d] == '0);
       sb_ctx_avail[d]  = (count < limit);
@@ -297,7 +302,7 @@ module ctx_scoreboard
     alloc_free = '0;
     for (int d = 0; d < DRIVES; d++) begin
       if (sb_alloc_drive == DRIVE_BITS'(d)) begin
-        alloc_free = ~drive_live[d];
+        alloc_free = ~drive_used[d];
       end
     end
   end

@@ -53,6 +53,7 @@ module data_mover
   output logic [1:0]                         mv_dout_word_gen,
   output logic                               mv_tx_word_valid,
   output logic                               mv_tx_fis_end,
+  output logic [CONTEXTS-1:0]                mv_dout_pending,
 
   input  logic                               dq_valid,
   input  logic [CTX_BITS-1:0]                dq_ctx,
@@ -532,6 +533,31 @@ module data_mover
   assign mv_dout_word_valid = dowf_pop;
   assign mv_dout_word_ctx   = do_ctx;
   assign mv_dout_word_gen   = do_gen;
+
+  // ---------------------------------------------------------------- contexts with data-out outstanding
+  // A request counts from its push until the last word of its answer has
+  // left the word queue, because the host may pause inside a burst.
+  logic [REQ_DEPTH-1:0] req_queued;
+  logic                 do_active;
+
+  always_comb begin
+    for (int r = 0; r < REQ_DEPTH; r++) begin
+      logic [1:0] offset;
+      offset        = 2'(r) - req_read_ptr;
+      req_queued[r] = 3'(offset) < req_count;
+    end
+  end
+
+  assign do_active = do_match && (do_state != DO_IDLE || dowf_any);
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      mv_dout_pending[c] = do_active && (do_ctx == CTX_BITS'(c));
+      for (int r = 0; r < REQ_DEPTH; r++) begin
+        mv_dout_pending[c] = mv_dout_pending[c] || (req_queued[r] && req_ctx[r] == CTX_BITS'(c));
+      end
+    end
+  end
 
   // ==========================================================================
   // Transmit and data-in engines

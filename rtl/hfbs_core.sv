@@ -869,6 +869,7 @@ module hfbs_core
   logic [1:0]            mv_dout_word_gen;
   logic                  mv_tx_word_valid;
   logic                  mv_tx_fis_end;
+  logic [CONTEXTS-1:0]   mv_dout_pending;
 
   // data-out requests, scoreboard to mover
   logic                  dq_valid;
@@ -949,6 +950,7 @@ module hfbs_core
     .mv_dout_word_gen  (mv_dout_word_gen),
     .mv_tx_word_valid  (mv_tx_word_valid),
     .mv_tx_fis_end     (mv_tx_fis_end),
+    .mv_dout_pending   (mv_dout_pending),
     .dq_valid          (dq_valid),
     .dq_ctx            (dq_ctx),
     .dq_gen            (dq_gen),
@@ -1015,6 +1017,7 @@ module hfbs_core
     .mv_dout_word_gen  (mv_dout_word_gen),
     .mv_tx_word_valid  (mv_tx_word_valid),
     .mv_tx_fis_end     (mv_tx_fis_end),
+    .mv_dout_pending   (mv_dout_pending),
     .dq_valid          (dq_valid),
     .dq_ctx            (dq_ctx),
     .dq_gen            (dq_gen),
