@@ -739,6 +739,7 @@ module ctx_scoreboard
   logic [LIVE_CONTEXTS-1:0] request_slots;
   logic [LIVE_CONTEXTS-1:0] request_first;
   logic [CONTEXTS-1:0]      request_hold;
+  logic                     request_drop;
   logic [23:0]              request_left;
   logic [POINTER_BITS-1:0]  request_reserved;
   logic [POINTER_BITS-1:0]  request_ptr_q;
@@ -785,6 +786,10 @@ module ctx_scoreboard
   assign request_read  = (request_state == REQUEST_READ) && !mv_look_valid && !report_read && !cpl_read;
   assign request_write = (request_state == REQUEST_WRITE) && !sb_alloc_valid && !report_write;
 
+  // an offer is withdrawn in the cycle its context drops
+  assign request_drop = |(decode(request_ctx) & drop);
+  assign dq_valid     = (request_state == REQUEST_OFFER) && !request_drop;
+
   // sizing: min(64 dwords, free room, dwords not yet requested)
   logic [POINTER_BITS:0] free_words;
   logic [7:0]            room_dwords;
@@ -802,7 +807,6 @@ module ctx_scoreboard
     if (!rst_n) begin
       request_state <= REQUEST_IDLE;
       request_ctx   <= '0;
-      dq_valid      <= 1'b0;
     end else begin
       case (request_state)
         REQUEST_IDLE: begin
@@ -821,13 +825,11 @@ module ctx_scoreboard
         end
         REQUEST_WRITE: begin
           if (request_write) begin
-            dq_valid      <= 1'b1;
             request_state <= REQUEST_OFFER;
           end
         end
         default: begin
-          if (dq_ready) begin
-            dq_valid      <= 1'b0;
+          if (dq_ready || request_drop) begin
             request_state <= REQUEST_IDLE;
           end
         end
