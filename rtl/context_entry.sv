@@ -35,6 +35,7 @@ module context_entry
   input  logic                    setup_auto,
   output logic                    setup_match,
   input  logic                    act_hit,
+  input  logic                    answer_hit,
   input  logic                    sdb_hit,
   input  logic                    fail_hit,
   input  logic [2:0]              fail_code,
@@ -78,9 +79,10 @@ module context_entry
   logic fail_now;
   logic dout_ok;
   logic first_error;
+  logic answered;
 
   assign own_setup   = setup_valid && (setup_drive == DRIVE_BITS'(DRIVE));
-  assign setup_match = own_setup && live && !ended && (setup_ncq == ncq) && (setup_write == write);
+  assign setup_match = own_setup && live && answered && !ended && (setup_ncq == ncq) && (setup_write == write);
   assign setup_arm   = setup_match && setup_write && setup_auto;
   assign fail_now    = fail_hit && live && !ended;
   assign dout_ok     = dout_hit && live && (dout_gen == gen);
@@ -90,6 +92,7 @@ module context_entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live     <= 1'b0;
+      answered <= 1'b0;
       ended    <= 1'b0;
       sdb_seen <= 1'b0;
       armed    <= 1'b0;
@@ -97,6 +100,7 @@ module context_entry
       info_ref <= 1'b0;
     end else if (alloc_hit) begin
       live     <= 1'b1;
+      answered <= 1'b0;
       ended    <= 1'b0;
       sdb_seen <= 1'b0;
       armed    <= 1'b0;
@@ -105,6 +109,10 @@ module context_entry
     end else begin
       if (release_hit) begin
         live <= 1'b0;
+      end
+
+      if (answer_hit) begin
+        answered <= 1'b1;
       end
 
       if (fail_now) begin

@@ -33,6 +33,9 @@ module ctx_scoreboard
   input  logic                        sb_act_valid,
   input  logic [DRIVE_BITS-1:0]       sb_act_drive,
 
+  input  logic                        sb_answer_valid,
+  input  logic [DRIVE_BITS-1:0]       sb_answer_drive,
+
   input  logic                        sb_sdb_valid,
   input  logic [DRIVE_BITS-1:0]       sb_sdb_drive,
   input  logic [NCQ_TAGS-1:0]         sb_sdb_mask,
@@ -166,6 +169,7 @@ module ctx_scoreboard
   logic [CONTEXTS-1:0]                    alloc_hit;
   logic [CONTEXTS-1:0]                    release_hit;
   logic [CONTEXTS-1:0]                    act_hit;
+  logic [CONTEXTS-1:0]                    answer_hit;
   logic [CONTEXTS-1:0]                    sdb_hit;
   logic [CONTEXTS-1:0]                    fail_hit;
   logic [CONTEXTS-1:0]                    ctx_fail_hit;
@@ -207,6 +211,7 @@ module ctx_scoreboard
       .setup_auto        (sb_setup_auto),
       .setup_match       (setup_match[c]),
       .act_hit           (act_hit[c]),
+      .answer_hit        (answer_hit[c]),
       .sdb_hit           (sdb_hit[c]),
       .fail_hit          (fail_hit[c]),
       .fail_code         (sb_fail_code),
@@ -357,6 +362,7 @@ module ctx_scoreboard
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       act_hit[c]      = sb_act_valid && (sb_act_drive == DRIVE_BITS'(c / LIVE_CONTEXTS)) && current_write[c];
+      answer_hit[c]   = sb_answer_valid && (sb_answer_drive == DRIVE_BITS'(c / LIVE_CONTEXTS));
       ctx_fail_hit[c] = sb_ctx_fail_valid && (sb_ctx_fail_ctx == CTX_BITS'(c));
       dout_hit[c]     = mv_dout_word_valid && (mv_dout_word_ctx == CTX_BITS'(c));
     end

@@ -67,6 +67,8 @@ module fis_router
   input  logic [CTX_BITS-1:0]             sb_setup_ctx,
   output logic                            sb_act_valid,
   output logic [DRIVE_BITS-1:0]           sb_act_drive,
+  output logic                            sb_answer_valid,
+  output logic [DRIVE_BITS-1:0]           sb_answer_drive,
   output logic                            sb_sdb_valid,
   output logic [DRIVE_BITS-1:0]           sb_sdb_drive,
   output logic [NCQ_TAGS-1:0]             sb_sdb_mask,
@@ -231,6 +233,10 @@ module fis_router
     .rx_activity       (rx_activity),
     .stat_link_errors  (stat_link_errors)
   );
+
+  // a D2H register FIS with BSY clear releases the drive's command
+  assign sb_answer_valid = ev_valid && ev_type == FIS_REG_D2H && !ev_status[7] && ev_port < 4'(DRIVES);
+  assign sb_answer_drive = ev_port[DRIVE_BITS-1:0];
 
   latency_monitor u_monitor (
     .clk              (clk),

@@ -675,6 +675,9 @@ module hfbs_core
   logic                  sb_act_valid;
   logic [DRIVE_BITS-1:0] sb_act_drive;
 
+  logic                  sb_answer_valid;
+  logic [DRIVE_BITS-1:0] sb_answer_drive;
+
   logic                  sb_sdb_valid;
   logic [DRIVE_BITS-1:0] sb_sdb_drive;
   logic [NCQ_TAGS-1:0]   sb_sdb_mask;
@@ -780,6 +783,8 @@ module hfbs_core
     .sb_setup_ctx      (sb_setup_ctx),
     .sb_act_valid      (sb_act_valid),
     .sb_act_drive      (sb_act_drive),
+    .sb_answer_valid   (sb_answer_valid),
+    .sb_answer_drive   (sb_answer_drive),
     .sb_sdb_valid      (sb_sdb_valid),
     .sb_sdb_drive      (sb_sdb_drive),
     .sb_sdb_mask       (sb_sdb_mask),
@@ -911,6 +916,8 @@ module hfbs_core
     .sb_setup_ctx      (sb_setup_ctx),
     .sb_act_valid      (sb_act_valid),
     .sb_act_drive      (sb_act_drive),
+    .sb_answer_valid   (sb_answer_valid),
+    .sb_answer_drive   (sb_answer_drive),
     .sb_sdb_valid      (sb_sdb_valid),
     .sb_sdb_drive      (sb_sdb_drive),
     .sb_sdb_mask       (sb_sdb_mask),
