@@ -33,6 +33,9 @@ module ctx_scoreboard
   input  logic                        sb_act_valid,
   input  logic [DRIVE_BITS-1:0]       sb_act_drive,
 
+  input  logic                        sb_answer_valid,
+  input  logic [DRIVE_BITS-1:0]       sb_answer_drive,
+
   input  logic                        sb_sdb_valid,
   input  logic [DRIVE_BITS-1:0]       sb_sdb_drive,
   input  logic [NCQ_TAGS-1:0]         sb_sdb_mask,
@@ -80,6 +83,7 @@ module ctx_scoreboard
   input  logic [1:0]                  mv_dout_word_gen,
   input  logic                        mv_tx_word_valid,
   input  logic                        mv_tx_fis_end,
+  input  logic [CONTEXTS-1:0]         mv_dout_pending,
 
   // ---------------------------------------------------------------- data-out requests
   output logic                        dq_valid,
@@ -165,6 +169,7 @@ module ctx_scoreboard
   logic [CONTEXTS-1:0]                    alloc_hit;
   logic [CONTEXTS-1:0]                    release_hit;
   logic [CONTEXTS-1:0]                    act_hit;
+  logic [CONTEXTS-1:0]                    answer_hit;
   logic [CONTEXTS-1:0]                    sdb_hit;
   logic [CONTEXTS-1:0]                    fail_hit;
   logic [CONTEXTS-1:0]                    ctx_fail_hit;
@@ -206,6 +211,7 @@ module ctx_scoreboard
       .setup_auto        (sb_setup_auto),
       .setup_match       (setup_match[c]),
       .act_hit           (act_hit[c]),
+      .answer_hit        (answer_hit[c]),
       .sdb_hit           (sdb_hit[c]),
       .fail_hit          (fail_hit[c]),
       .fail_code         (sb_fail_code),
@@ -261,7 +267,10 @@ module ctx_scoreboard
   end
 
   // ---------------------------------------------------------------- per-drive occupancy
+  // A freed slot stays in use until the data-out requests that it made are
+  // answered, so it never takes a generation that one of them carries.
   logic [DRIVES-1:0][LIVE_CONTEXTS-1:0] drive_live;
+  logic [DRIVES-1:0][LIVE_CONTEXTS-1:0] drive_used;
   logic [COUNT_BITS-1:0]                limit;
 
   assign limit = ((cfg_ctx_limit == 4'd0) || (32'(cfg_ctx_limit) > LIVE_CONTEXTS)) ?
@@ -270,6 +279,7 @@ module ctx_scoreboard
   always_comb begin
     for (int d = 0; d < DRIVES; d++) begin
       drive_live[d] = live[d*LIVE_CONTEXTS +: LIVE_CONTEXTS];
+      drive_used[d] = drive_live[d] | mv_dout_pending[d*LIVE_CONTEXTS +: LIVE_CONTEXTS];
     end
   end
 
@@ -278,7 +288,7 @@ module ctx_scoreboard
       logic [COUNT_BITS-1:0] count;
       count = '0;
       for (int s = 0; s < LIVE_CONTEXTS; s++) begin
-        count = count + COUNT_BITS'(drive_live[d][s]);
+        count = count + COUNT_BITS'(drive_used[d][s]);
       end
       sb_drive_idle[d] = (drive_live[d] == '0);
       sb_ctx_avail[d]  = (count < limit);
@@ -297,7 +307,7 @@ module ctx_scoreboard
     alloc_free = '0;
     for (int d = 0; d < DRIVES; d++) begin
       if (sb_alloc_drive == DRIVE_BITS'(d)) begin
-        alloc_free = ~drive_live[d];
+        alloc_free = ~drive_used[d];
       end
     end
   end
@@ -352,6 +362,7 @@ module ctx_scoreboard
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       act_hit[c]      = sb_act_valid && (sb_act_drive == DRIVE_BITS'(c / LIVE_CONTEXTS)) && current_write[c];
+      answer_hit[c]   = sb_answer_valid && (sb_answer_drive == DRIVE_BITS'(c / LIVE_CONTEXTS));
       ctx_fail_hit[c] = sb_ctx_fail_valid && (sb_ctx_fail_ctx == CTX_BITS'(c));
       dout_hit[c]     = mv_dout_word_valid && (mv_dout_word_ctx == CTX_BITS'(c));
     end
@@ -734,6 +745,7 @@ module ctx_scoreboard
   logic [LIVE_CONTEXTS-1:0] request_slots;
   logic [LIVE_CONTEXTS-1:0] request_first;
   logic [CONTEXTS-1:0]      request_hold;
+  logic                     request_drop;
   logic [23:0]              request_left;
   logic [POINTER_BITS-1:0]  request_reserved;
   logic [POINTER_BITS-1:0]  request_ptr_q;
@@ -780,6 +792,10 @@ module ctx_scoreboard
   assign request_read  = (request_state == REQUEST_READ) && !mv_look_valid && !report_read && !cpl_read;
   assign request_write = (request_state == REQUEST_WRITE) && !sb_alloc_valid && !report_write;
 
+  // an offer is withdrawn in the cycle its context drops
+  assign request_drop = |(decode(request_ctx) & drop);
+  assign dq_valid     = (request_state == REQUEST_OFFER) && !request_drop;
+
   // sizing: min(64 dwords, free room, dwords not yet requested)
   logic [POINTER_BITS:0] free_words;
   logic [7:0]            room_dwords;
@@ -797,7 +813,6 @@ module ctx_scoreboard
     if (!rst_n) begin
       request_state <= REQUEST_IDLE;
       request_ctx   <= '0;
-      dq_valid      <= 1'b0;
     end else begin
       case (request_state)
         REQUEST_IDLE: begin
@@ -816,13 +831,11 @@ module ctx_scoreboard
         end
         REQUEST_WRITE: begin
           if (request_write) begin
-            dq_valid      <= 1'b1;
             request_state <= REQUEST_OFFER;
           end
         end
         default: begin
-          if (dq_ready) begin
-            dq_valid      <= 1'b0;
+          if (dq_ready || request_drop) begin
             request_state <= REQUEST_IDLE;
           end
         end

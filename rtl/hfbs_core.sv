@@ -675,6 +675,9 @@ module hfbs_core
   logic                  sb_act_valid;
   logic [DRIVE_BITS-1:0] sb_act_drive;
 
+  logic                  sb_answer_valid;
+  logic [DRIVE_BITS-1:0] sb_answer_drive;
+
   logic                  sb_sdb_valid;
   logic [DRIVE_BITS-1:0] sb_sdb_drive;
   logic [NCQ_TAGS-1:0]   sb_sdb_mask;
@@ -690,6 +693,7 @@ module hfbs_core
   logic [2:0]            sb_ctx_fail_code;
 
   logic [DRIVES-1:0]     sb_discard;
+  logic [CONTEXTS-1:0]   ctx_drop;
 
   logic                  sb_cpl_valid;
   logic [DRIVE_BITS-1:0] sb_cpl_drive;
@@ -779,6 +783,8 @@ module hfbs_core
     .sb_setup_ctx      (sb_setup_ctx),
     .sb_act_valid      (sb_act_valid),
     .sb_act_drive      (sb_act_drive),
+    .sb_answer_valid   (sb_answer_valid),
+    .sb_answer_drive   (sb_answer_drive),
     .sb_sdb_valid      (sb_sdb_valid),
     .sb_sdb_drive      (sb_sdb_drive),
     .sb_sdb_mask       (sb_sdb_mask),
@@ -791,6 +797,7 @@ module hfbs_core
     .sb_ctx_fail_ctx   (sb_ctx_fail_ctx),
     .sb_ctx_fail_code  (sb_ctx_fail_code),
     .sb_discard        (sb_discard),
+    .ctx_drop          (ctx_drop),
     .sb_cpl_valid      (sb_cpl_valid),
     .sb_cpl_drive      (sb_cpl_drive),
     .sb_cpl_ncq        (sb_cpl_ncq),
@@ -867,6 +874,7 @@ module hfbs_core
   logic [1:0]            mv_dout_word_gen;
   logic                  mv_tx_word_valid;
   logic                  mv_tx_fis_end;
+  logic [CONTEXTS-1:0]   mv_dout_pending;
 
   // data-out requests, scoreboard to mover
   logic                  dq_valid;
@@ -879,7 +887,6 @@ module hfbs_core
 
   // context table lookups for the mover
   logic [CONTEXTS-1:0][1:0]  ctx_gen;
-  logic [CONTEXTS-1:0]       ctx_drop;
   logic [6:0]                ctx_tx_fill;
   logic                      ctx_tx_drop;
   logic [1:0]                ctx_look_gen;
@@ -909,6 +916,8 @@ module hfbs_core
     .sb_setup_ctx      (sb_setup_ctx),
     .sb_act_valid      (sb_act_valid),
     .sb_act_drive      (sb_act_drive),
+    .sb_answer_valid   (sb_answer_valid),
+    .sb_answer_drive   (sb_answer_drive),
     .sb_sdb_valid      (sb_sdb_valid),
     .sb_sdb_drive      (sb_sdb_drive),
     .sb_sdb_mask       (sb_sdb_mask),
@@ -948,6 +957,7 @@ module hfbs_core
     .mv_dout_word_gen  (mv_dout_word_gen),
     .mv_tx_word_valid  (mv_tx_word_valid),
     .mv_tx_fis_end     (mv_tx_fis_end),
+    .mv_dout_pending   (mv_dout_pending),
     .dq_valid          (dq_valid),
     .dq_ctx            (dq_ctx),
     .dq_gen            (dq_gen),
@@ -1014,6 +1024,7 @@ module hfbs_core
     .mv_dout_word_gen  (mv_dout_word_gen),
     .mv_tx_word_valid  (mv_tx_word_valid),
     .mv_tx_fis_end     (mv_tx_fis_end),
+    .mv_dout_pending   (mv_dout_pending),
     .dq_valid          (dq_valid),
     .dq_ctx            (dq_ctx),
     .dq_gen            (dq_gen),
