@@ -649,7 +649,7 @@ CONFIG WRITE then CONFIG READ of one register       IUs execute one at a time in
                                                     written value
 CONFIG WRITE of CONTROL against bring-up            port disable is read only at the next bring-up
 write to DMA_LATENCY against a measurement          cleared; the open measurement continues and may set it again
-QUERY TASK or ABORT TASK against completion         if the command completes before the scan finds it, QUERY TASK
+QUERY TASK or ABORT TASK against completion         if the command completes before the scan acts on it, QUERY TASK
                                                     gives 00h and ABORT TASK gives 00h at once; the command keeps
                                                     its own status
 ABORT TASK against data of the aborted tag          no data-in or status of the tag after the RESPONSE; data before

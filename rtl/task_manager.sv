@@ -70,6 +70,7 @@ module task_manager
   logic [7:0]            entry;
   logic [DRIVES-1:0]     targets;
   logic                  single;
+  logic                  entry_kept;
 
   // ---------------------------------------------------------------- decode
   logic supported;
@@ -109,15 +110,18 @@ module task_manager
     end
   end
 
+  // An ABORT TASK whose tag was freed after the scan found it has nothing
+  // left to abort, so it neither dooms nor resets. A doom on a free tag would
+  // never be cleared.
   assign tmf_ready = state == T_IDLE;
-  assign reset_set = (state == T_APPLY) ? targets : '0;
+  assign reset_set = (state == T_APPLY && (entry_used || !single)) ? targets : '0;
 
   // one task for ABORT TASK, otherwise every tag the targets hold now
   always_comb begin
     for (int d = 0; d < DRIVES; d++) begin
       doom_set[d] = '0;
       if (state == T_APPLY && targets[d]) begin
-        doom_set[d] = single ? (NCQ_TAGS'(1) << entry_ncq) : tag_used[d];
+        doom_set[d] = single ? (NCQ_TAGS'(entry_used) << entry_ncq) : tag_used[d];
       end
     end
   end
@@ -133,6 +137,7 @@ module task_manager
       entry          <= '0;
       targets        <= '0;
       single         <= 1'b0;
+      entry_kept     <= 1'b0;
       tmf_done_valid   <= 1'b0;
       tmf_done_uas_tag <= '0;
       tmf_done_code    <= '0;
@@ -181,13 +186,20 @@ module task_manager
               entry <= entry + 8'd1;
             end
           end else if (scan_ready) begin
-            state <= T_SCAN_WAIT;
+            entry_kept <= 1'b1;
+            state      <= T_SCAN_WAIT;
           end
         end
 
+        // A tag freed while its entry is read may be taken again by a new
+        // command before the answer, which still carries the old UAS tag.
+        // Such an answer is skipped.
         T_SCAN_WAIT: begin
+          if (!entry_used) begin
+            entry_kept <= 1'b0;
+          end
           if (scan_rsp_valid) begin
-            if (scan_rsp_uas_tag == task_tag && tag_used[entry_drive][entry_ncq]) begin
+            if (scan_rsp_uas_tag == task_tag && entry_kept && entry_used) begin
               if (function_code == TMF_QUERY_TASK) begin
                 code  <= RSP_SUCCEEDED;
                 state <= T_DONE;
