@@ -428,7 +428,8 @@ invalid IU                 none                                                 
 One task function is handled at a time, and at most 4 may be open. The scan
 looks at all 160 tag table entries and is not limited to the LUN. A doomed
 command gives no status. Commands of the drive that were not yet issued stay
-queued and run after the reset.
+queued and run after the reset. A function still open at a USB reset is
+dropped and gets no RESPONSE.
 
 Configuration registers
 ==============================================================================

@@ -553,6 +553,7 @@ module fis_router
   task_manager u_tasks (
     .clk              (clk),
     .rst_n            (rst_n),
+    .clear            (!usb_up),
     .tmf_valid        (tmf_valid),
     .tmf_uas_tag      (tmf_uas_tag),
     .tmf_function     (tmf_function),

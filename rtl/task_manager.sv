@@ -8,6 +8,7 @@ module task_manager
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            clear,
 
   input  logic                            tmf_valid,
   input  logic [15:0]                     tmf_uas_tag,
@@ -141,6 +142,9 @@ module task_manager
       tmf_done_valid   <= 1'b0;
       tmf_done_uas_tag <= '0;
       tmf_done_code    <= '0;
+    end else if (clear) begin
+      state          <= T_IDLE;
+      tmf_done_valid <= 1'b0;
     end else begin
       tmf_done_valid <= 1'b0;
       case (state)
