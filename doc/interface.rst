@@ -561,7 +561,9 @@ Flush
 For SYNCHRONIZE CACHE, issue to the drive stops until the commands issued to
 it has completed. FLUSH CACHE EXT is then sent alone, and the answer completes
 it (with ERR set it ends as a medium error with information 0). There is no
-timeout. Issue resumes after the answer.
+timeout. Issue resumes after the answer. Once a drive reset is requested, a
+D2H FIS is no longer taken as the answer, and the reset ends the flush with
+retry.
 
 Error recovery
 ------------------------------------------------------------------------------

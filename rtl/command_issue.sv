@@ -531,6 +531,9 @@ module command_issue
   end
 
   // ---------------------------------------------------------------- flush
+  // Once the sequencer holds the drive, a D2H FIS is the answer of its own
+  // job (the signature after SRST among them), so the flush waits for the
+  // clear, which ends it with the retry code.
   logic flush_taken;
 
   assign flush_taken = engine == ENGINE_TABLE && table_mine && take_kind == TAKE_FLUSH;
@@ -553,7 +556,7 @@ module command_issue
           flush_code[d]  <= CPL_RETRY;
         end else if (flush_start && go_drive == DRIVE_BITS'(d)) begin
           flush_state[d] <= FLUSH_SENT;
-        end else if (flush_state[d] == FLUSH_SENT && register_clear[d]) begin
+        end else if (flush_state[d] == FLUSH_SENT && register_clear[d] && !stop[d]) begin
           flush_state[d] <= FLUSH_DONE;
           flush_code[d]  <= ev_status[0] ? CPL_MEDIUM : CPL_GOOD;
         end else if (cur_drive == DRIVE_BITS'(d) && done_flush && take_done) begin
