@@ -60,7 +60,8 @@ The analog pads (``usb_ssrx_p``, ``usb_ssrx_n``, ``usb_sstx_p``,
 ``sata_avss[1:0]``) are wired from the macro pins straight to their pads and
 have no timing. The straps are sampled at every bring-up. An LED stays lit
 for 30 to 31 periods of 65,536 core cycles (16.7 to 17.2 ms) after the last
-activity. With ``strap[3]`` set the LED pads are active low, so they light
+activity. A drive's LED stays off while the drive is not present.
+With ``strap[3]`` set the LED pads are active low, so they light
 while the chip is in reset, because the pad registers reset low.
 
 USB macro interface
@@ -690,7 +691,8 @@ Port group                      USB reset                           SATA reset  
 ``sata_tx_*``                   link running; open host Data FIS    ALIGN                               ALIGN
                                 ended with SYNC
 ``sata_comreset``               unaffected                          low                                 low; COMRESET after release
-``led_drive``, ``led_host``     activity continues (drive resets)   off until bring-up                  low (chip reset), off (BIST)
+``led_drive``, ``led_host``     activity continues (drive resets)   ``led_drive`` off until bring-up;   low (chip reset), off (BIST)
+                                                                    ``led_host`` unaffected
 ``bist_done``, ``bist_fail``    unaffected                          unaffected                          low (chip reset), running (BIST)
 ==============================  ==================================  ==================================  =================================
 

@@ -73,6 +73,8 @@ module hfbs_core
   logic        mbist_fail;
   logic [4:0]  drive_activity;
   logic        host_activity;
+  logic [4:0]  drv_present;
+  logic        bist_hold;
 
   io_regs u_io (
     .clk            (core_clk),
@@ -90,6 +92,8 @@ module hfbs_core
     .bist_fail_in   (mbist_fail),
     .drive_activity (drive_activity),
     .host_activity  (host_activity),
+    .drive_present  (drv_present),
+    .bist_hold      (bist_hold),
     .bist_done_pad  (bist_done),
     .bist_fail_pad  (bist_fail),
     .led_drive_pad  (led_drive),
@@ -104,7 +108,6 @@ module hfbs_core
   logic sata_rst_n;
   logic usb_bist_rst_n;
   logic sata_bist_rst_n;
-  logic bist_hold;
 
   clocks_resets u_clk (
     .core_clk        (core_clk),
@@ -485,7 +488,6 @@ module hfbs_core
   logic [15:0]           tmf_done_uas_tag;
   logic [7:0]            tmf_done_code;
 
-  logic [DRIVES-1:0]       drv_present;
   logic [DRIVES-1:0]       drv_ready;
   logic [DRIVES-1:0][47:0] drv_capacity;
   logic [DRIVES-1:0][4:0]  drv_queue_depth;

@@ -19,6 +19,8 @@ module io_regs (
   input  logic       bist_fail_in,
   input  logic [4:0] drive_activity,
   input  logic       host_activity,
+  input  logic [4:0] drive_present,
+  input  logic       bist_hold,
   output logic       bist_done_pad,
   output logic       bist_fail_pad,
   output logic [4:0] led_drive_pad,
@@ -85,14 +87,21 @@ module io_regs (
   end
 
   logic [5:0]      activity;
+  logic [5:0]      shown;
   logic [5:0][4:0] hold_ticks;
   logic [5:0]      lit;
 
+  // A drive's LED is dark while its drive is not present, which covers a SATA
+  // reset until bring-up and the BIST hold, because the hold resets the core.
   assign activity = {host_activity, drive_activity};
+  assign shown    = {!bist_hold, drive_present};
 
   for (genvar led = 0; led < 6; led++) begin : g_led
     always_ff @(posedge clk or negedge chip_rst_n) begin
       if (!chip_rst_n) begin
+        hold_ticks[led] <= 5'd0;
+        lit[led]        <= 1'b0;
+      end else if (!shown[led]) begin
         hold_ticks[led] <= 5'd0;
         lit[led]        <= 1'b0;
       end else begin
