@@ -69,6 +69,7 @@ module async_fifo #(
   );
 
   pointer_t read_gray_sync;
+  pointer_t read_seen;
   pointer_t read_view;
   pointer_t write_used;
   logic     write_take;
@@ -82,11 +83,16 @@ module async_fifo #(
     );
   end
 
+  // A view passes one register more than the far request does on its way to
+  // up, so up falls no later than a far reset moves a view, even when a
+  // pointer bit's synchronizer takes the reset one edge ahead of the request's.
   always_ff @(posedge w_clk or negedge w_rst_n) begin
     if (!w_rst_n) begin
+      read_seen <= '0;
       read_view <= '0;
     end else begin
-      read_view <= gray_to_binary(read_gray_sync);
+      read_seen <= gray_to_binary(read_gray_sync);
+      read_view <= read_seen;
     end
   end
 
@@ -129,6 +135,7 @@ module async_fifo #(
   );
 
   pointer_t write_gray_sync;
+  pointer_t write_seen;
   pointer_t write_view;
   logic     read_take;
 
@@ -143,9 +150,11 @@ module async_fifo #(
 
   always_ff @(posedge r_clk or negedge r_rst_n) begin
     if (!r_rst_n) begin
+      write_seen <= '0;
       write_view <= '0;
     end else begin
-      write_view <= gray_to_binary(write_gray_sync);
+      write_seen <= gray_to_binary(write_gray_sync);
+      write_view <= write_seen;
     end
   end
 
