@@ -691,8 +691,7 @@ Port group                      USB reset                           SATA reset  
 ``sata_tx_*``                   link running; open host Data FIS    ALIGN                               ALIGN
                                 ended with SYNC
 ``sata_comreset``               unaffected                          low                                 low; COMRESET after release
-``led_drive``, ``led_host``     activity continues (drive resets)   ``led_drive`` off until bring-up;   low (chip reset), off (BIST)
-                                                                    ``led_host`` unaffected
+``led_drive``, ``led_host``     activity continues (drive resets)   off until bring-up                  low (chip reset), off (BIST)
 ``bist_done``, ``bist_fail``    unaffected                          unaffected                          low (chip reset), running (BIST)
 ==============================  ==================================  ==================================  =================================
 

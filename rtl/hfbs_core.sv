@@ -74,7 +74,7 @@ module hfbs_core
   logic [4:0]  drive_activity;
   logic        host_activity;
   logic [4:0]  drv_present;
-  logic        bist_hold;
+  logic        usb_up;
 
   io_regs u_io (
     .clk            (core_clk),
@@ -93,7 +93,7 @@ module hfbs_core
     .drive_activity (drive_activity),
     .host_activity  (host_activity),
     .drive_present  (drv_present),
-    .bist_hold      (bist_hold),
+    .usb_up         (usb_up),
     .bist_done_pad  (bist_done),
     .bist_fail_pad  (bist_fail),
     .led_drive_pad  (led_drive),
@@ -108,6 +108,7 @@ module hfbs_core
   logic sata_rst_n;
   logic usb_bist_rst_n;
   logic sata_bist_rst_n;
+  logic bist_hold;
 
   clocks_resets u_clk (
     .core_clk        (core_clk),
@@ -378,7 +379,6 @@ module hfbs_core
   logic [15:0] dout_rec_stream;
   logic [8:0]  dout_rec_count;
   logic        dout_rec_ready;
-  logic        usb_up;
 
   bist_req_t   bist_dinq_a;
   bist_req_t   bist_dinq_b;

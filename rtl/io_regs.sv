@@ -20,7 +20,7 @@ module io_regs (
   input  logic [4:0] drive_activity,
   input  logic       host_activity,
   input  logic [4:0] drive_present,
-  input  logic       bist_hold,
+  input  logic       usb_up,
   output logic       bist_done_pad,
   output logic       bist_fail_pad,
   output logic [4:0] led_drive_pad,
@@ -91,10 +91,11 @@ module io_regs (
   logic [5:0][4:0] hold_ticks;
   logic [5:0]      lit;
 
-  // A drive's LED is dark while its drive is not present, which covers a SATA
-  // reset until bring-up and the BIST hold, because the hold resets the core.
+  // A drive's LED is dark while the drive is not present, from a SATA reset
+  // until bring-up, and the host LED while the USB crossing is down. The BIST
+  // hold resets the core, so every LED is dark through it.
   assign activity = {host_activity, drive_activity};
-  assign shown    = {!bist_hold, drive_present};
+  assign shown    = {usb_up, drive_present};
 
   for (genvar led = 0; led < 6; led++) begin : g_led
     always_ff @(posedge clk or negedge chip_rst_n) begin
