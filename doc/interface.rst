@@ -60,7 +60,8 @@ The analog pads (``usb_ssrx_p``, ``usb_ssrx_n``, ``usb_sstx_p``,
 ``sata_avss[1:0]``) are wired from the macro pins straight to their pads and
 have no timing. The straps are sampled at every bring-up. An LED stays lit
 for 30 to 31 periods of 65,536 core cycles (16.7 to 17.2 ms) after the last
-activity. With ``strap[3]`` set the LED pads are active low, so they light
+activity. A drive's LED stays off while the drive is not present.
+With ``strap[3]`` set the LED pads are active low, so they light
 while the chip is in reset, because the pad registers reset low.
 
 USB macro interface
@@ -435,7 +436,8 @@ invalid IU                 none                                                 
 One task function is handled at a time, and at most 4 may be open. The scan
 looks at all 160 tag table entries and is not limited to the LUN. A doomed
 command gives no status. Commands of the drive that were not yet issued stay
-queued and run after the reset.
+queued and run after the reset. A function still open at a USB reset is
+dropped and gets no RESPONSE.
 
 Configuration registers
 ==============================================================================
@@ -572,7 +574,9 @@ Flush
 For SYNCHRONIZE CACHE, issue to the drive stops until the commands issued to
 it has completed. FLUSH CACHE EXT is then sent alone, and the answer completes
 it (with ERR set it ends as a medium error with information 0). There is no
-timeout. Issue resumes after the answer.
+timeout. Issue resumes after the answer. Once a drive reset is requested, a
+D2H FIS is no longer taken as the answer, and the reset ends the flush with
+retry.
 
 Error recovery
 ------------------------------------------------------------------------------
@@ -664,7 +668,7 @@ CONFIG WRITE of CONTROL against bring-up            the port disables are read w
                                                     write before then applies to the running bring-up
 write to DMA_LATENCY against a measurement          cleared; a measurement open at the write sets it when it ends,
                                                     with its whole count (FFh if it saturates)
-QUERY TASK or ABORT TASK against completion         if the command completes before the scan finds it, QUERY TASK
+QUERY TASK or ABORT TASK against completion         if the command completes before the scan acts on it, QUERY TASK
                                                     gives 00h and ABORT TASK gives 00h at once; the command keeps
                                                     its own status
 ABORT TASK against data of the aborted tag          no data-in or status of the tag after the RESPONSE; data before

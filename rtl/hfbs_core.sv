@@ -73,6 +73,8 @@ module hfbs_core
   logic        mbist_fail;
   logic [4:0]  drive_activity;
   logic        host_activity;
+  logic [4:0]  drv_present;
+  logic        usb_up;
 
   io_regs u_io (
     .clk            (core_clk),
@@ -90,6 +92,8 @@ module hfbs_core
     .bist_fail_in   (mbist_fail),
     .drive_activity (drive_activity),
     .host_activity  (host_activity),
+    .drive_present  (drv_present),
+    .usb_up         (usb_up),
     .bist_done_pad  (bist_done),
     .bist_fail_pad  (bist_fail),
     .led_drive_pad  (led_drive),
@@ -375,7 +379,6 @@ module hfbs_core
   logic [15:0] dout_rec_stream;
   logic [8:0]  dout_rec_count;
   logic        dout_rec_ready;
-  logic        usb_up;
 
   bist_req_t   bist_dinq_a;
   bist_req_t   bist_dinq_b;
@@ -485,7 +488,6 @@ module hfbs_core
   logic [15:0]           tmf_done_uas_tag;
   logic [7:0]            tmf_done_code;
 
-  logic [DRIVES-1:0]       drv_present;
   logic [DRIVES-1:0]       drv_ready;
   logic [DRIVES-1:0][47:0] drv_capacity;
   logic [DRIVES-1:0][4:0]  drv_queue_depth;
