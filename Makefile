@@ -52,6 +52,12 @@ xcheck:
 txq-commit:
 	BUILD_DIR=$(BUILD) THREADS=$(THREADS) scripts/txq_commit.sh
 
+# ---------------------------------------------------------------- flop FIFO against a skewed far reset, in Icarus
+.PHONY: fifo-reset
+
+fifo-reset:
+	BUILD_DIR=$(BUILD) scripts/fifo_reset.sh
+
 include $(wildcard flow/flow.mk)
 include scripts/netlist_checks.mk
 
@@ -63,7 +69,7 @@ ci-function:
 # by side: the mutants take most of the first and global placement most of
 # the second, and one after the other they took 37 to 44 min.
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-function flow-ci xcheck FLOW_CORES=6
+	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-function flow-ci xcheck fifo-reset FLOW_CORES=6
 
 # ---------------------------------------------------------------- full sign-off, outside CI
 # Rebuilds the chip from RTL to the filled GDS, runs the sign-off command and
