@@ -190,6 +190,14 @@ package sata_dev_pkg;
   int unsigned abandon_frames = 400;
   int unsigned sdb_merge_percent = 25;
 
+  // held answers
+  // While completion_hold is set the drive sends no SDB for its completed
+  // commands, and its further data phases wait too. The next FLUSH CACHE EXT
+  // is answered after flush_hold cycles instead of 200, then the knob clears
+  // itself; a drive reset drops the answer still owed.
+  bit          completion_hold[DRIVES] = '{default: 1'b0};
+  int unsigned flush_hold[DRIVES] = '{default: 0};
+
   localparam longint DEFAULT_CAPACITY[DRIVES] = '{
     64'd1953525168, 64'd3907029168, 64'd7814037168, 64'd976773168, 64'd11721045168
   };
@@ -228,6 +236,10 @@ package sata_dev_pkg;
       crc_bad_nth[d] = 0;
       r_err_nth[d] = 0;
       no_signature[d] = 1'b0;
+    end
+    for (int d = 0; d < DRIVES; d++) begin
+      completion_hold[d] = 1'b0;
+      flush_hold[d] = 0;
     end
   endfunction
 

@@ -541,6 +541,10 @@ module sata_device;
       ATA_FLUSH_EXT, ATA_FLUSH: begin
         flushes[d]++;
         respond_later(d, R_REG, 200);
+        if (flush_hold[d] != 0) begin
+          nq_timer[d] = int'(flush_hold[d]);
+          flush_hold[d] = 0;
+        end
       end
       default: begin
         violation(V_UNSUPPORTED_COMMAND, d, $sformatf("command %02h", command));
@@ -1022,6 +1026,10 @@ module sata_device;
       post(d, F_PIO_DATA);
       return;
     end
+
+    // held completions
+    if (completion_hold[d] && done_pending[d] != 0 && !err_sdb_owed[d] && !error_state[d])
+      return;
 
     // completions, then the error report
     if (done_pending[d] != 0 && (err_sdb_owed[d] || error_state[d] || !sdb_hold[d] || !reads_outstanding(d))) begin
