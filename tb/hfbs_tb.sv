@@ -1294,6 +1294,7 @@ module hfbs_tb;
     write_and_check(1, 50000, 16, 81, 1'b1);
 
     readiness_during_drain();
+    leds_in_sata_reset();
   endtask
 
   // Readiness returning during a drain
@@ -1357,6 +1358,39 @@ module hfbs_tb;
     sata_dev_pkg::features_delay[0] = 10;
     if (sata_dev_pkg::soft_resets[0] != soft_before)
       fail($sformatf("drive 0 got %0d SRST in a step without any cause for a drive reset", sata_dev_pkg::soft_resets[0] - soft_before));
+  endtask
+
+  // LEDs in a SATA reset
+  // From 1 us after phy_ready falls until it rises again, led_drive is
+  // sampled at every change and must be off. The link losses of this run
+  // come in traffic on every drive, so the LEDs are lit as the first begins.
+  bit [4:0]    sata_reset_leds_at_start = '0;
+  bit [4:0]    sata_reset_leds_lit = '0;
+  int unsigned sata_resets_watched = 0;
+
+  initial
+    forever begin
+      bit [4:0] at_fall;
+      @(negedge sata_dev_pkg::phy_ready);
+      at_fall = led_drive ^ {5{strap[3]}};
+      #(1us);
+      if (!sata_dev_pkg::phy_ready && rst_n) begin
+        sata_resets_watched++;
+        sata_reset_leds_at_start |= at_fall;
+        while (!sata_dev_pkg::phy_ready && rst_n) begin
+          sata_reset_leds_lit |= led_drive ^ {5{strap[3]}};
+          @(led_drive or posedge sata_dev_pkg::phy_ready or negedge rst_n);
+        end
+      end
+    end
+
+  task automatic leds_in_sata_reset();
+    note("LEDs in the SATA resets");
+    if (sata_resets_watched == 0 || sata_reset_leds_at_start != 5'h1F)
+      fail($sformatf("led_drive %05b as the %0d SATA resets began, expected every LED lit in one; case not reached",
+                     sata_reset_leds_at_start, sata_resets_watched));
+    if (sata_reset_leds_lit != 5'h00)
+      fail($sformatf("led_drive %05b lit in a SATA reset, from 1 us after phy_ready fell until it rose", sata_reset_leds_lit));
   endtask
 
   // ==========================================================================
@@ -1591,6 +1625,35 @@ module hfbs_tb;
       fail("bist_done or bist_fail still high after chip reset");
     wait_bring_up(5'h1F, 300.0);
     read_each_drive(500, 4);
+
+    leds_in_bist_hold();
+  endtask
+
+  // LEDs in the BIST hold
+  // Each LED is sampled at every change from 1 us after bist_start rises
+  // until the chip reset, and must be off throughout.
+  bit [5:0] bist_leds_at_start = '0;
+  bit [5:0] bist_leds_lit = '0;
+
+  initial
+    forever begin
+      @(posedge bist_start);
+      bist_leds_at_start = {led_host, led_drive} ^ {6{strap[3]}};
+      #(1us);
+      while (rst_n) begin
+        bist_leds_lit |= {led_host, led_drive} ^ {6{strap[3]}};
+        @(led_drive or led_host or negedge rst_n);
+      end
+    end
+
+  task automatic leds_in_bist_hold();
+    note("LEDs in the BIST hold");
+    if (bist_leds_at_start != 6'h3F)
+      fail($sformatf("LEDs %06b (led_host, led_drive[4:0]) when bist_start rose, expected every LED lit; case not reached",
+                     bist_leds_at_start));
+    if (bist_leds_lit != 6'h00)
+      fail($sformatf("LEDs %06b (led_host, led_drive[4:0]) lit in the BIST hold, from 1 us after bist_start rose until the chip reset",
+                     bist_leds_lit));
   endtask
 
   // ==========================================================================
