@@ -1454,6 +1454,75 @@ module hfbs_tb;
     read_each_drive(16000, 4);
     run(u_host.make_report_luns(0, new_tag(), 64));
     run(u_host.make_test_unit_ready(2, new_tag()));
+
+    usb_reset_in_task_function();
+  endtask
+
+  // Status words on one stream while the watch is on
+  // Taken here in the half cycle before the rising edge, when the chip's
+  // valid and the host's ready for that edge are both on the pins.
+  bit          status_watch = 1'b0;
+  bit [15:0]   status_watch_tag;
+  int unsigned status_watch_words = 0;
+
+  always @(negedge usb_clk)
+    if (status_watch) begin
+      #(usb_period_ns / 4.0);
+      if (sts_valid_in && sts_ready && sts_stream_in == status_watch_tag)
+        status_watch_words++;
+    end
+
+  // USB reset with a task function open
+  // Drive 4 holds three reads unserved, and ABORT TASK SET of its LUN dooms
+  // them and resets the drive. The USB reset comes 50 and 600 core cycles
+  // after the function's IU, inside that drive reset. The function is
+  // outstanding at the reset, so no status may carry its tag afterwards.
+  task automatic usb_reset_in_task_function();
+    int offsets[2] = '{50, 600};
+    int reached = 0;
+
+    note("USB reset with a task function open");
+    foreach (offsets[round]) begin
+      host_command reads[$];
+      host_command function_iu;
+      host_command after;
+
+      sata_dev_pkg::command_delay[4] = 1000000;
+      for (int i = 0; i < 3; i++) begin
+        host_command read = u_host.make_read(4, new_tag(), 19000 + 8 * (3 * round + i), 1);
+        issue(read);
+        reads.push_back(read);
+      end
+      wait_sent(reads[2], 50.0);
+      #(3us);
+      if (sata_dev_pkg::drive_sactive[4] == 0)
+        fail($sformatf("round %0d: drive 4 holds none of the three reads; case not reached", round));
+
+      function_iu = u_host.make_tmf(4, new_tag(), 8'h02, 16'h0);
+      issue(function_iu);
+      wait_sent(function_iu, 20.0);
+      repeat (offsets[round]) @(posedge core_clk);
+      if (function_iu.done)
+        $display("round %0d: ABORT TASK SET answered within %0d core cycles, before the USB reset", round, offsets[round]);
+      else
+        reached++;
+
+      status_watch_tag = function_iu.tag;
+      status_watch_words = 0;
+      status_watch = 1'b1;
+      sata_dev_pkg::command_delay[4] = 12;
+      usb_reset_pulse(1.0);
+      after = u_host.make_read(4, new_tag(), 19500 + 8 * round, 4);
+      issue(after);
+      wait_done(after, 400.0);
+      usb_cycles(500);
+      status_watch = 1'b0;
+      if (status_watch_words != 0)
+        fail($sformatf("round %0d: %0d status words on tag %0d of the ABORT TASK SET that was open at the USB reset %0d core cycles after its IU",
+                       round, status_watch_words, function_iu.tag, offsets[round]));
+    end
+    if (reached == 0)
+      fail("no USB reset came while the ABORT TASK SET was open; case not reached");
   endtask
 
   // ==========================================================================
