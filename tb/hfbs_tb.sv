@@ -1818,6 +1818,89 @@ module hfbs_tb;
         forget_lun(d);
     usb_cycles(200);
     read_each_drive(24000, 4);
+
+    abort_against_completion();
+  endtask
+
+  // ABORT TASK against the completion of its command
+  // A one-block read on drive 1 has sent its data and the drive holds its
+  // SDB. The SDB is let go a fifth of a core cycle later after the ABORT TASK
+  // IU in each round, so the completion moves across the scan at the read's
+  // entry. An early completion ends the read GOOD and the function is
+  // answered at once. Once the scan finds the read, the drive is reset. The
+  // link state moves the meeting point by a cycle or two from round to round,
+  // so the outcomes mix over several rounds, and the sweep ends after six
+  // rounds that found the read. Every function must be answered with 00h,
+  // and the rounds must see both outcomes, or the completion never met the
+  // scan.
+  task automatic abort_against_completion();
+    int  rounds = 20;
+    int  found_limit = 6;
+    real lead = 0.0;
+    real step = 0.2;
+    int  found = 0;
+    int  completed = 0;
+    bit  hung = 1'b0;
+    bit [15:0] last_tag;
+
+    note("ABORT TASK against a completion");
+    void'($value$plusargs("abort_rounds=%d", rounds));
+    void'($value$plusargs("abort_found=%d", found_limit));
+    void'($value$plusargs("abort_lead=%f", lead));
+    void'($value$plusargs("abort_step=%f", step));
+    for (int round = 0; round < rounds && found < found_limit; round++) begin
+      host_command read = u_host.make_read(1, new_tag(), 25000 + round, 1);
+      host_command abort;
+      int unsigned resets = sata_dev_pkg::soft_resets[1];
+      real cycles = lead + step * round;
+
+      sata_dev_pkg::completion_hold[1] = 1'b1;
+      issue(read);
+      wait_data(read, 512, 100.0);
+      usb_cycles(20);
+      if (u_sata.done_pending[1] == 0) begin
+        sata_dev_pkg::completion_hold[1] = 1'b0;
+        fail($sformatf("round %0d: drive 1 holds no completion after the read's data; case not reached", round));
+        wait_done(read, 100.0);
+        continue;
+      end
+
+      abort = u_host.make_tmf(1, new_tag(), 8'h01, read.tag);
+      last_tag = read.tag;
+      issue(abort);
+      wait_sent(abort, 20.0);
+      #(cycles * core_period_ns * 1ns);
+      sata_dev_pkg::completion_hold[1] = 1'b0;
+      wait_done(abort, 100.0);
+      if (!abort.done) begin
+        fail($sformatf("round %0d: ABORT TASK not answered, with the read's SDB let go %0.2f core cycles after the IU",
+                       round, cycles));
+        hung = 1'b1;
+        break;
+      end
+
+      // a status of the read after the RESPONSE is caught by the host
+      if (sata_dev_pkg::soft_resets[1] != resets) begin
+        found++;
+        if (!read.done)
+          forget(read);
+      end else begin
+        wait_done(read, 50.0);
+        completed++;
+      end
+      $display("round %0d: SDB let go %0.2f core cycles after the IU, read %0s", round, cycles,
+               sata_dev_pkg::soft_resets[1] != resets ? "found by the scan" : "completed first");
+    end
+    sata_dev_pkg::completion_hold[1] = 1'b0;
+    if (hung)
+      return;
+
+    // the pipe still takes IUs
+    run(u_host.make_tmf(1, new_tag(), 8'h80, last_tag), 50.0);
+    run(u_host.make_read(1, new_tag(), 25100, 1), 100.0);
+    if (found == 0 || completed == 0)
+      fail($sformatf("%0d reads found by the scan and %0d completed first; the completion never met the scan, case not reached",
+                     found, completed));
   endtask
 
   // ==========================================================================
