@@ -1820,6 +1820,7 @@ module hfbs_tb;
     read_each_drive(24000, 4);
 
     abort_against_completion();
+    abort_behind_flush();
   endtask
 
   // ABORT TASK against the completion of its command
@@ -1901,6 +1902,54 @@ module hfbs_tb;
     if (found == 0 || completed == 0)
       fail($sformatf("%0d reads found by the scan and %0d completed first; the completion never met the scan, case not reached",
                      found, completed));
+  endtask
+
+  // ABORT TASK of a read queued behind an unanswered flush
+  // Drive 2 never answers its FLUSH CACHE EXT, so the read behind the
+  // SYNCHRONIZE CACHE waits in the issue order, and its abort resets the
+  // drive. The signature after SRST does not answer the flush. The
+  // SYNCHRONIZE CACHE must end with the retry code, or the flush must be sent
+  // again and its own answer complete it.
+  task automatic abort_behind_flush();
+    host_command write = u_host.make_write(2, new_tag(), 25200, 4, 180);
+    host_command flush = u_host.make_sync_cache(2, new_tag());
+    host_command read = u_host.make_read(2, new_tag(), 25300, 4);
+    host_command abort;
+    int unsigned flushes = sata_dev_pkg::flushes[2];
+    int unsigned resets = sata_dev_pkg::soft_resets[2];
+    realtime limit;
+
+    note("ABORT TASK behind an unanswered flush");
+    sata_dev_pkg::flush_hold[2] = 1000000;
+    flush.extra.push_back(u_ref.retry());
+    issue(write);
+    issue(flush);
+    issue(read);
+    wait_done(write, 200.0);
+    limit = $realtime + 50us;
+    while (sata_dev_pkg::flushes[2] == flushes && $realtime < limit)
+      @(posedge usb_clk);
+    if (sata_dev_pkg::flushes[2] == flushes)
+      fail("drive 2 got no FLUSH CACHE EXT after the write; case not reached");
+    wait_sent(read, 20.0);
+    usb_cycles(20);
+
+    abort = u_host.make_tmf(2, new_tag(), 8'h01, read.tag);
+    issue(abort);
+    wait_done(abort, 100.0);
+    if (sata_dev_pkg::soft_resets[2] == resets) begin
+      fail("the ABORT TASK of the read behind the flush reset no drive; case not reached");
+      wait_done(read, 100.0);
+    end else if (abort.done) begin
+      forget(read);
+    end
+    wait_done(flush, 100.0);
+    sata_dev_pkg::flush_hold[2] = 0;
+    $display("SYNCHRONIZE CACHE after the drive reset: %0s, %0d FLUSH CACHE EXT sent",
+             flush.done ? u_ref.describe(flush.status) : "no status", sata_dev_pkg::flushes[2] - flushes);
+    if (flush.done && flush.status.status == STATUS_GOOD && sata_dev_pkg::flushes[2] - flushes < 2)
+      fail("SYNCHRONIZE CACHE ended GOOD after the drive reset, with its only FLUSH CACHE EXT unanswered");
+    run(u_host.make_read(2, new_tag(), 25300, 4));
   endtask
 
   // ==========================================================================
