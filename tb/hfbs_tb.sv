@@ -1294,6 +1294,7 @@ module hfbs_tb;
     write_and_check(1, 50000, 16, 81, 1'b1);
 
     readiness_during_drain();
+    leds_in_sata_reset();
   endtask
 
   // Readiness returning during a drain
@@ -1359,6 +1360,39 @@ module hfbs_tb;
       fail($sformatf("drive 0 got %0d SRST in a step without any cause for a drive reset", sata_dev_pkg::soft_resets[0] - soft_before));
   endtask
 
+  // LEDs in a SATA reset
+  // From 1 us after phy_ready falls until it rises again, led_drive is
+  // sampled at every change and must be off. The link losses of this run
+  // come in traffic on every drive, so the LEDs are lit as the first begins.
+  bit [4:0]    sata_reset_leds_at_start = '0;
+  bit [4:0]    sata_reset_leds_lit = '0;
+  int unsigned sata_resets_watched = 0;
+
+  initial
+    forever begin
+      bit [4:0] at_fall;
+      @(negedge sata_dev_pkg::phy_ready);
+      at_fall = led_drive ^ {5{strap[3]}};
+      #(1us);
+      if (!sata_dev_pkg::phy_ready && rst_n) begin
+        sata_resets_watched++;
+        sata_reset_leds_at_start |= at_fall;
+        while (!sata_dev_pkg::phy_ready && rst_n) begin
+          sata_reset_leds_lit |= led_drive ^ {5{strap[3]}};
+          @(led_drive or posedge sata_dev_pkg::phy_ready or negedge rst_n);
+        end
+      end
+    end
+
+  task automatic leds_in_sata_reset();
+    note("LEDs in the SATA resets");
+    if (sata_resets_watched == 0 || sata_reset_leds_at_start != 5'h1F)
+      fail($sformatf("led_drive %05b as the %0d SATA resets began, expected every LED lit in one; case not reached",
+                     sata_reset_leds_at_start, sata_resets_watched));
+    if (sata_reset_leds_lit != 5'h00)
+      fail($sformatf("led_drive %05b lit in a SATA reset, from 1 us after phy_ready fell until it rose", sata_reset_leds_lit));
+  endtask
+
   // ==========================================================================
   // Run: USB reset and a missing signature
   // ==========================================================================
@@ -1420,6 +1454,75 @@ module hfbs_tb;
     read_each_drive(16000, 4);
     run(u_host.make_report_luns(0, new_tag(), 64));
     run(u_host.make_test_unit_ready(2, new_tag()));
+
+    usb_reset_in_task_function();
+  endtask
+
+  // Status words on one stream while the watch is on
+  // Taken here in the half cycle before the rising edge, when the chip's
+  // valid and the host's ready for that edge are both on the pins.
+  bit          status_watch = 1'b0;
+  bit [15:0]   status_watch_tag;
+  int unsigned status_watch_words = 0;
+
+  always @(negedge usb_clk)
+    if (status_watch) begin
+      #(usb_period_ns / 4.0);
+      if (sts_valid_in && sts_ready && sts_stream_in == status_watch_tag)
+        status_watch_words++;
+    end
+
+  // USB reset with a task function open
+  // Drive 4 holds three reads unserved, and ABORT TASK SET of its LUN dooms
+  // them and resets the drive. The USB reset comes 50 and 600 core cycles
+  // after the function's IU, inside that drive reset. The function is
+  // outstanding at the reset, so no status may carry its tag afterwards.
+  task automatic usb_reset_in_task_function();
+    int offsets[2] = '{50, 600};
+    int reached = 0;
+
+    note("USB reset with a task function open");
+    foreach (offsets[round]) begin
+      host_command reads[$];
+      host_command function_iu;
+      host_command after;
+
+      sata_dev_pkg::command_delay[4] = 1000000;
+      for (int i = 0; i < 3; i++) begin
+        host_command read = u_host.make_read(4, new_tag(), 19000 + 8 * (3 * round + i), 1);
+        issue(read);
+        reads.push_back(read);
+      end
+      wait_sent(reads[2], 50.0);
+      #(3us);
+      if (sata_dev_pkg::drive_sactive[4] == 0)
+        fail($sformatf("round %0d: drive 4 holds none of the three reads; case not reached", round));
+
+      function_iu = u_host.make_tmf(4, new_tag(), 8'h02, 16'h0);
+      issue(function_iu);
+      wait_sent(function_iu, 20.0);
+      repeat (offsets[round]) @(posedge core_clk);
+      if (function_iu.done)
+        $display("round %0d: ABORT TASK SET answered within %0d core cycles, before the USB reset", round, offsets[round]);
+      else
+        reached++;
+
+      status_watch_tag = function_iu.tag;
+      status_watch_words = 0;
+      status_watch = 1'b1;
+      sata_dev_pkg::command_delay[4] = 12;
+      usb_reset_pulse(1.0);
+      after = u_host.make_read(4, new_tag(), 19500 + 8 * round, 4);
+      issue(after);
+      wait_done(after, 400.0);
+      usb_cycles(500);
+      status_watch = 1'b0;
+      if (status_watch_words != 0)
+        fail($sformatf("round %0d: %0d status words on tag %0d of the ABORT TASK SET that was open at the USB reset %0d core cycles after its IU",
+                       round, status_watch_words, function_iu.tag, offsets[round]));
+    end
+    if (reached == 0)
+      fail("no USB reset came while the ABORT TASK SET was open; case not reached");
   endtask
 
   // ==========================================================================
@@ -1591,6 +1694,35 @@ module hfbs_tb;
       fail("bist_done or bist_fail still high after chip reset");
     wait_bring_up(5'h1F, 300.0);
     read_each_drive(500, 4);
+
+    leds_in_bist_hold();
+  endtask
+
+  // LEDs in the BIST hold
+  // Each LED is sampled at every change from 1 us after bist_start rises
+  // until the chip reset, and must be off throughout.
+  bit [5:0] bist_leds_at_start = '0;
+  bit [5:0] bist_leds_lit = '0;
+
+  initial
+    forever begin
+      @(posedge bist_start);
+      bist_leds_at_start = {led_host, led_drive} ^ {6{strap[3]}};
+      #(1us);
+      while (rst_n) begin
+        bist_leds_lit |= {led_host, led_drive} ^ {6{strap[3]}};
+        @(led_drive or led_host or negedge rst_n);
+      end
+    end
+
+  task automatic leds_in_bist_hold();
+    note("LEDs in the BIST hold");
+    if (bist_leds_at_start != 6'h3F)
+      fail($sformatf("LEDs %06b (led_host, led_drive[4:0]) when bist_start rose, expected every LED lit; case not reached",
+                     bist_leds_at_start));
+    if (bist_leds_lit != 6'h00)
+      fail($sformatf("LEDs %06b (led_host, led_drive[4:0]) lit in the BIST hold, from 1 us after bist_start rose until the chip reset",
+                     bist_leds_lit));
   endtask
 
   // ==========================================================================
@@ -1686,6 +1818,138 @@ module hfbs_tb;
         forget_lun(d);
     usb_cycles(200);
     read_each_drive(24000, 4);
+
+    abort_against_completion();
+    abort_behind_flush();
+  endtask
+
+  // ABORT TASK against the completion of its command
+  // A one-block read on drive 1 has sent its data and the drive holds its
+  // SDB. The SDB is let go a fifth of a core cycle later after the ABORT TASK
+  // IU in each round, so the completion moves across the scan at the read's
+  // entry. An early completion ends the read GOOD and the function is
+  // answered at once. Once the scan finds the read, the drive is reset. The
+  // link state moves the meeting point by a cycle or two from round to round,
+  // so the outcomes mix over several rounds, and the sweep ends after six
+  // rounds that found the read. Every function must be answered with 00h,
+  // and the rounds must see both outcomes, or the completion never met the
+  // scan.
+  task automatic abort_against_completion();
+    int  rounds = 20;
+    int  found_limit = 6;
+    real lead = 0.0;
+    real step = 0.2;
+    int  found = 0;
+    int  completed = 0;
+    bit  hung = 1'b0;
+    bit [15:0] last_tag;
+
+    note("ABORT TASK against a completion");
+    void'($value$plusargs("abort_rounds=%d", rounds));
+    void'($value$plusargs("abort_found=%d", found_limit));
+    void'($value$plusargs("abort_lead=%f", lead));
+    void'($value$plusargs("abort_step=%f", step));
+    for (int round = 0; round < rounds && found < found_limit; round++) begin
+      host_command read = u_host.make_read(1, new_tag(), 25000 + round, 1);
+      host_command abort;
+      int unsigned resets = sata_dev_pkg::soft_resets[1];
+      real cycles = lead + step * round;
+
+      sata_dev_pkg::completion_hold[1] = 1'b1;
+      issue(read);
+      wait_data(read, 512, 100.0);
+      usb_cycles(20);
+      if (u_sata.done_pending[1] == 0) begin
+        sata_dev_pkg::completion_hold[1] = 1'b0;
+        fail($sformatf("round %0d: drive 1 holds no completion after the read's data; case not reached", round));
+        wait_done(read, 100.0);
+        continue;
+      end
+
+      abort = u_host.make_tmf(1, new_tag(), 8'h01, read.tag);
+      last_tag = read.tag;
+      issue(abort);
+      wait_sent(abort, 20.0);
+      #(cycles * core_period_ns * 1ns);
+      sata_dev_pkg::completion_hold[1] = 1'b0;
+      wait_done(abort, 100.0);
+      if (!abort.done) begin
+        fail($sformatf("round %0d: ABORT TASK not answered, with the read's SDB let go %0.2f core cycles after the IU",
+                       round, cycles));
+        hung = 1'b1;
+        break;
+      end
+
+      // a status of the read after the RESPONSE is caught by the host
+      if (sata_dev_pkg::soft_resets[1] != resets) begin
+        found++;
+        if (!read.done)
+          forget(read);
+      end else begin
+        wait_done(read, 50.0);
+        completed++;
+      end
+      $display("round %0d: SDB let go %0.2f core cycles after the IU, read %0s", round, cycles,
+               sata_dev_pkg::soft_resets[1] != resets ? "found by the scan" : "completed first");
+    end
+    sata_dev_pkg::completion_hold[1] = 1'b0;
+    if (hung)
+      return;
+
+    // the pipe still takes IUs
+    run(u_host.make_tmf(1, new_tag(), 8'h80, last_tag), 50.0);
+    run(u_host.make_read(1, new_tag(), 25100, 1), 100.0);
+    if (found == 0 || completed == 0)
+      fail($sformatf("%0d reads found by the scan and %0d completed first; the completion never met the scan, case not reached",
+                     found, completed));
+  endtask
+
+  // ABORT TASK of a read queued behind an unanswered flush
+  // Drive 2 never answers its FLUSH CACHE EXT, so the read behind the
+  // SYNCHRONIZE CACHE waits in the issue order, and its abort resets the
+  // drive. The signature after SRST does not answer the flush. The
+  // SYNCHRONIZE CACHE must end with the retry code, or the flush must be sent
+  // again and its own answer complete it.
+  task automatic abort_behind_flush();
+    host_command write = u_host.make_write(2, new_tag(), 25200, 4, 180);
+    host_command flush = u_host.make_sync_cache(2, new_tag());
+    host_command read = u_host.make_read(2, new_tag(), 25300, 4);
+    host_command abort;
+    int unsigned flushes = sata_dev_pkg::flushes[2];
+    int unsigned resets = sata_dev_pkg::soft_resets[2];
+    realtime limit;
+
+    note("ABORT TASK behind an unanswered flush");
+    sata_dev_pkg::flush_hold[2] = 1000000;
+    flush.extra.push_back(u_ref.retry());
+    issue(write);
+    issue(flush);
+    issue(read);
+    wait_done(write, 200.0);
+    limit = $realtime + 50us;
+    while (sata_dev_pkg::flushes[2] == flushes && $realtime < limit)
+      @(posedge usb_clk);
+    if (sata_dev_pkg::flushes[2] == flushes)
+      fail("drive 2 got no FLUSH CACHE EXT after the write; case not reached");
+    wait_sent(read, 20.0);
+    usb_cycles(20);
+
+    abort = u_host.make_tmf(2, new_tag(), 8'h01, read.tag);
+    issue(abort);
+    wait_done(abort, 100.0);
+    if (sata_dev_pkg::soft_resets[2] == resets) begin
+      fail("the ABORT TASK of the read behind the flush reset no drive; case not reached");
+      wait_done(read, 100.0);
+    end else if (abort.done) begin
+      forget(read);
+    end
+    wait_done(flush, 100.0);
+    sata_dev_pkg::flush_hold[2] = 0;
+    $display("SYNCHRONIZE CACHE after the drive reset: %0s, %0d FLUSH CACHE EXT sent",
+             flush.done ? u_ref.describe(flush.status) : "no status", sata_dev_pkg::flushes[2] - flushes);
+    if (flush.done && flush.status.status == STATUS_GOOD && sata_dev_pkg::flushes[2] - flushes < 2)
+      fail("SYNCHRONIZE CACHE ended GOOD after the drive reset, with its only FLUSH CACHE EXT unanswered");
+    run(u_host.make_read(2, new_tag(), 25300, 4));
   endtask
 
   // ==========================================================================
