@@ -190,6 +190,37 @@ package sata_dev_pkg;
   int unsigned abandon_frames = 400;
   int unsigned sdb_merge_percent = 25;
 
+  // frame faults
+  // The next device frame other than a Data FIS that directly follows a
+  // device Data FIS, with no host frame between, gets follow_fault once: 1 a
+  // bad CRC, 2 rx_err on its dword follow_fault_at (SOF is 0), 3 an unknown K
+  // pattern (0010b) on that dword, 4 WTRM in place of that dword. A frame cut
+  // by WTRM is sent again after one SYNC. With follow_other set, only a
+  // frame from another port than the Data FIS's is hit.
+  int unsigned follow_fault = 0;
+  int unsigned follow_fault_at = 2;
+  bit          follow_other = 1'b0;
+
+  // A cut frame against the host's ALIGN pair
+  // With cut_state set to 1, the next host X_RDY meets a device X_RDY for a
+  // vendor FIS (C7h) of 32 dwords from port cut_port. After cut_after dwords
+  // the device sends HOLD, then WTRM at the dword that puts the host's next
+  // ALIGN pair at the device's input cut_lead dwords after the WTRM. The FIS
+  // is not sent again. cut_state is 2 in the frame, 3 from the WTRM and 4
+  // once the host has answered it.
+  int          cut_state = 0;
+  int unsigned cut_port = 4;
+  int unsigned cut_after = 4;
+  int unsigned cut_lead = 100;
+
+  // errors at chosen points
+  // error_after_activate fails the drive's write with ABRT after its next
+  // DMA Activate, and its error SDB meets the host's X_RDY for the Data FIS.
+  // error_after_release counts the drive's releases down and fails the drive
+  // with the last one, and the error SDB follows at once.
+  bit          error_after_activate[DRIVES] = '{default: 1'b0};
+  int unsigned error_after_release[DRIVES] = '{default: 0};
+
   localparam longint DEFAULT_CAPACITY[DRIVES] = '{
     64'd1953525168, 64'd3907029168, 64'd7814037168, 64'd976773168, 64'd11721045168
   };
@@ -228,6 +259,19 @@ package sata_dev_pkg;
       crc_bad_nth[d] = 0;
       r_err_nth[d] = 0;
       no_signature[d] = 1'b0;
+    end
+
+    // frame faults and errors at chosen points
+    follow_fault = 0;
+    follow_fault_at = 2;
+    follow_other = 1'b0;
+    cut_state = 0;
+    cut_port = 4;
+    cut_after = 4;
+    cut_lead = 100;
+    for (int d = 0; d < DRIVES; d++) begin
+      error_after_activate[d] = 1'b0;
+      error_after_release[d] = 0;
     end
   endfunction
 
@@ -405,5 +449,33 @@ package sata_dev_pkg;
       $display("sata_device: drive %0d: %0d commands, %0d device Data FIS, %0d host Data FIS, %0d NCQ errors, %0d resets, %0d flushes",
                d, commands_done[d], device_data_fis_count[d], host_data_fis_count[d], ncq_errors[d], drive_resets[d], flushes[d]);
   endfunction
+
+  // ==========================================================================
+  // Line records
+  // ==========================================================================
+
+  // frames hit by a fault, and the host's answer to a cut frame in cycles
+  // from the first WTRM (-1 while not seen)
+  int unsigned follow_faults = 0;
+  int          follow_fault_port = -1;
+  bit [7:0]    follow_fault_type = 8'h00;
+  int          cut_sync_delay = -1;
+  int          cut_align_delay = -1;
+
+  // grant FISes (write DMA Setup with A, DMA Activate) that directly follow
+  // a device Data FIS of their own port or of another port
+  int unsigned grant_after_own_data[DRIVES] = '{default: 0};
+  int unsigned grant_after_other_data[DRIVES] = '{default: 0};
+
+  // error SDBs sent, with the start of the last one and whether its X_RDY
+  // met the host's X_RDY
+  int unsigned error_sdbs[DRIVES] = '{default: 0};
+  realtime     error_sdb_time[DRIVES];
+  bit          error_sdb_collided[DRIVES];
+
+  // dword 0 of every host frame, at its first dword, while frame_log_on is set
+  bit          frame_log_on = 1'b0;
+  bit [31:0]   frame_log_word[$];
+  realtime     frame_log_time[$];
 
 endpackage

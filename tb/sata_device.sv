@@ -1513,4 +1513,261 @@ module sata_device;
     end
   end
 
+  // ==========================================================================
+  // Frame faults and line records
+  // ==========================================================================
+
+  // This step runs 1 ps after the cycle's link step. It may change the dword
+  // just built, which the PHY model takes on the falling edge, or the link
+  // state for the next dword.
+  link_state_t state_before = L_DOWN;
+  int          position_before = 0;
+  int          line_source = 0;
+  frame_kind_t line_kind = F_DONE;
+  int          line_data_port = -1;
+  int unsigned fault_kind = 0;
+  bit          fault_resend = 1'b0;
+  bit          xrdy_met = 1'b0;
+  bit          host_logged = 1'b0;
+  bit          host_align_last = 1'b0;
+  longint      line_cycle = 0;
+  longint      host_align_next = -1;
+  longint      cut_wtrm_at = -1;
+  bit          cut_holding = 1'b0;
+  bit          activate_error[DRIVES] = '{default: 1'b0};
+  int          activate_wait[DRIVES] = '{default: 0};
+
+  function automatic void post_cut_frame();
+    int p = int'(cut_port);
+    outbox_len[p] = 0;
+    push(p, {16'h0000, 4'h0, 4'(p), 8'hC7});
+    for (int n = 1; n < 32; n++)
+      push(p, {16'hC7C7, 16'(n)});
+    post(p, F_SDB, 32'h0);
+  endfunction
+
+  // A device answered with SYNC sends one SYNC before its next X_RDY, as a
+  // link in L_IDLE does.
+  function automatic void sync_before_retry();
+    if (link_state == L_TX_XRDY) begin
+      link_state = L_IDLE;
+      emit_primitive(P_SYNC);
+    end
+  endfunction
+
+  function automatic void frame_start();
+    int source = tx_source;
+
+    line_source = source;
+    line_kind = outbox_kind[source];
+    if (source < DRIVES && line_data_port >= 0
+        && ((line_kind == F_DMA_SETUP && outbox_arg[source][0]) || line_kind == F_DMA_ACTIVATE)) begin
+      if (line_data_port == source)
+        grant_after_own_data[source]++;
+      else
+        grant_after_other_data[source]++;
+    end
+    if (source < DRIVES && outbox[source][0][7:0] == FIS_SDB && outbox[source][0][16]) begin
+      error_sdbs[source]++;
+      error_sdb_time[source] = $realtime;
+      error_sdb_collided[source] = xrdy_met;
+    end
+
+    // a fault goes to the first frame after a Data FIS that is not one itself
+    fault_kind = 0;
+    if (follow_fault != 0 && line_data_port >= 0 && line_kind != F_DATA && line_kind != F_PIO_DATA
+        && !(follow_other && line_data_port == source)) begin
+      fault_kind = follow_fault;
+      follow_fault = 0;
+      follow_faults++;
+      follow_fault_port = source == PM_SOURCE ? PM_PORT : source;
+      follow_fault_type = outbox[source][0][7:0];
+      $display("[%0t] sata_device: port %0d FIS %02h after a Data FIS of port %0d gets fault %0d", $time,
+               follow_fault_port, follow_fault_type, line_data_port, fault_kind);
+    end
+    line_data_port = source < DRIVES && (line_kind == F_DATA || line_kind == F_PIO_DATA) ? source : -1;
+    xrdy_met = 1'b0;
+  endfunction
+
+  function automatic void frame_fault();
+    bit moved = tx_position != position_before;
+
+    case (fault_kind)
+      1:
+        if (state_before == L_TX_CRC && link_state == L_TX_EOF) begin
+          rx_data ^= 32'h0000_0100;
+          fault_kind = 0;
+        end
+      2:
+        if (moved && tx_position - 1 == int'(follow_fault_at)) begin
+          rx_err = 1'b1;
+          fault_kind = 0;
+        end
+      3:
+        if (moved && tx_position - 1 == int'(follow_fault_at)) begin
+          rx_k = 4'b0010;
+          fault_kind = 0;
+        end
+      4:
+        if (moved && tx_position == int'(follow_fault_at) && (link_state == L_TX_DATA || link_state == L_TX_CRC)) begin
+          link_state = L_TX_WTRM;
+          tx_hold_left = 0;
+          fault_resend = 1'b1;
+          fault_kind = 0;
+        end
+      default: ;
+    endcase
+
+    if (fault_resend && state_before == L_TX_WTRM && link_state != L_TX_WTRM) begin
+      fault_resend = 1'b0;
+      sync_before_retry();
+    end
+  endfunction
+
+  function automatic void cut_step();
+    case (cut_state)
+      1:
+        if (state_before == L_IDLE && link_state == L_RX_RDY && !outbox_full[cut_port]) begin
+          post_cut_frame();
+          tx_source = int'(cut_port);
+          standoff = 0;
+          link_state = L_TX_XRDY;
+          emit_primitive(P_X_RDY);
+          collisions++;
+          cut_holding = 1'b0;
+          cut_wtrm_at = -1;
+          cut_sync_delay = -1;
+          cut_align_delay = -1;
+          cut_state = 2;
+        end
+      2: begin
+        if (!cut_holding && link_state == L_TX_DATA && tx_source == int'(cut_port) && tx_index >= int'(cut_after)) begin
+          cut_holding = 1'b1;
+          tx_hold_left = 1000000;
+        end
+        // The WTRM takes the place of this cycle's dword, even of one of
+        // the device's own ALIGNs, whose pair falls close to the host's.
+        if (cut_holding && host_align_next >= 0 && host_align_next - line_cycle == longint'(cut_lead)) begin
+          link_state = L_TX_WTRM;
+          tx_hold_left = 0;
+          cut_holding = 1'b0;
+          emit_primitive(P_WTRM);
+          cut_wtrm_at = line_cycle;
+          cut_state = 3;
+        end
+      end
+      3: begin
+        if (cut_align_delay < 0 && tx_data == P_ALIGN && tx_k == 4'h1)
+          cut_align_delay = int'(line_cycle - cut_wtrm_at);
+        if (state_before == L_TX_WTRM && link_state != L_TX_WTRM) begin
+          if (host_prim == P_SYNC)
+            cut_sync_delay = int'(line_cycle - cut_wtrm_at);
+          outbox_full[cut_port] = 1'b0;
+          sync_before_retry();
+          cut_state = 4;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // errors set off by a delivered frame
+  function automatic void frame_delivered();
+    int d = line_source;
+
+    if (d >= DRIVES || !(state_before == L_TX_WTRM && link_state == L_TX_DONE && host_prim == P_R_OK))
+      return;
+    if (line_kind == F_DMA_ACTIVATE && error_after_activate[d] && xfer_tag[d] >= 0) begin
+      error_after_activate[d] = 1'b0;
+      activate_error[d] = 1'b1;
+      activate_wait[d] = 0;
+    end
+    if (line_kind == F_RELEASE && error_after_release[d] != 0) begin
+      error_after_release[d]--;
+      if (error_after_release[d] == 0) begin
+        $display("[%0t] sata_device: drive %0d fails after a release, SActive %08h", $time, d, sactive[d]);
+        enter_error(d, lowest_bit(sactive[d]), 1'b0, ER_ABRT, 0, 1'b1);
+      end
+    end
+  endfunction
+
+  // The error SDB after a DMA Activate waits for the host's X_RDY of its
+  // Data FIS and meets it, or goes out after 2000 cycles without it.
+  function automatic void activate_error_step();
+    for (int d = 0; d < DRIVES; d++) begin
+      if (!activate_error[d])
+        continue;
+      activate_wait[d]++;
+      if (link_state == L_RX_RDY && state_before != L_RX_RDY && !outbox_full[d]) begin
+        activate_error[d] = 1'b0;
+        $display("[%0t] sata_device: drive %0d fails tag %0d against the host's X_RDY after its DMA Activate", $time, d, xfer_tag[d]);
+        enter_error(d, xfer_tag[d], 1'b0, ER_ABRT, cmd_lba[d][xfer_tag[d]] + xfer_done[d] / 128, 1'b1);
+        err_sdb_owed[d] = 1'b0;
+        put_sdb(d, ST_ERROR, log_error[d], 32'h0);
+        post(d, F_SDB, 32'h0);
+        tx_source = d;
+        standoff = 0;
+        link_state = L_TX_XRDY;
+        emit_primitive(P_X_RDY);
+        collisions++;
+      end else if (activate_wait[d] > 2000) begin
+        activate_error[d] = 1'b0;
+        $display("[%0t] sata_device: drive %0d fails tag %0d, no host X_RDY after its DMA Activate", $time, d, xfer_tag[d]);
+        enter_error(d, xfer_tag[d], 1'b0, ER_ABRT, cmd_lba[d][xfer_tag[d]] + xfer_done[d] / 128, 1'b1);
+      end
+    end
+  endfunction
+
+  always @(posedge sata_clk) begin
+    #1ps;
+    rx_err = 1'b0;
+    line_cycle++;
+
+    if (!phy_ready) begin
+      line_data_port = -1;
+      fault_kind = 0;
+      fault_resend = 1'b0;
+      cut_holding = 1'b0;
+      host_align_next = -1;
+      for (int d = 0; d < DRIVES; d++)
+        activate_error[d] = 1'b0;
+      if (cut_state == 2 || cut_state == 3)
+        cut_state = 0;
+    end else begin
+      // host ALIGN pairs at the device's input
+      if (tx_data == P_ALIGN && tx_k == 4'h1) begin
+        if (host_align_last)
+          host_align_next = line_cycle + 255;
+        host_align_last = 1'b1;
+      end else begin
+        host_align_last = 1'b0;
+      end
+
+      if (link_state == L_RX_DATA) begin
+        line_data_port = -1;
+        if (!host_logged && rx_frame.size() != 0) begin
+          host_logged = 1'b1;
+          if (frame_log_on) begin
+            frame_log_word.push_back(rx_frame[0]);
+            frame_log_time.push_back($realtime);
+          end
+        end
+      end else begin
+        host_logged = 1'b0;
+      end
+
+      if (link_state == L_TX_XRDY && host_prim == P_X_RDY)
+        xrdy_met = 1'b1;
+      if (rx_data == P_SOF && rx_k == 4'h1)
+        frame_start();
+      frame_fault();
+      cut_step();
+      activate_error_step();
+      frame_delivered();
+    end
+
+    state_before = link_state;
+    position_before = tx_position;
+  end
+
 endmodule
