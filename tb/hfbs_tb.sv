@@ -517,6 +517,56 @@ module hfbs_tb;
   endtask
 
   // ==========================================================================
+  // Link case checks
+  // ==========================================================================
+
+  // A failed check of a link case also names itself on a BENCH FAIL line
+  function automatic void link_case_fail(string text);
+    $display("BENCH FAIL %s: %s", test_name, text);
+    fail(text);
+  endfunction
+
+  function automatic bit ended_with_retry(host_command command);
+    return command.done && !command.status.response && command.status.status == STATUS_CHECK
+           && command.status.sense_key == 8'h0B && command.status.asc == 8'h00 && command.status.ascq == 8'h00;
+  endfunction
+
+  // GOOD and every data-in dword as the media holds it
+  function automatic void check_read_exact(host_command command, string what);
+    int words = command.blocks * 128;
+
+    if (!command.done || command.status.status != STATUS_GOOD || command.status.response) begin
+      link_case_fail($sformatf("%s: %s ended %s, expected GOOD", what, command.name,
+                               command.done ? u_ref.describe(command.status) : "without status"));
+      return;
+    end
+    if (command.data_in.size() != 4 * words) begin
+      link_case_fail($sformatf("%s: %s gave %0d data-in dwords, expected %0d", what, command.name, command.data_in.size() / 4, words));
+      return;
+    end
+    for (int i = 0; i < words; i++) begin
+      bit [31:0] got = {command.data_in[4 * i + 3], command.data_in[4 * i + 2], command.data_in[4 * i + 1], command.data_in[4 * i]};
+      bit [31:0] wanted = u_ref.media_word(command.lun, command.lba + i / 128, i % 128);
+      if (got != wanted) begin
+        link_case_fail($sformatf("%s: %s data-in dword %0d is %08h, expected %08h", what, command.name, i, got, wanted));
+        return;
+      end
+    end
+  endfunction
+
+  // A link loss and bring-up, after a case that left the link stuck
+  task automatic recover_link();
+    note("link loss to recover");
+    allow_reset_outcomes();
+    expect_down();
+    sata_dev_pkg::link_enable = 1'b0;
+    #(3us);
+    sata_dev_pkg::link_enable = 1'b1;
+    wait_idle(200.0);
+    wait_bring_up(5'h1F);
+  endtask
+
+  // ==========================================================================
   // Run: workload
   // ==========================================================================
 
@@ -638,6 +688,7 @@ module hfbs_tb;
       if (latency > worst)
         worst = latency;
     end
+    latency_after_data(worst);
     $display("FIGURE dma_setup_cycles %0d", worst);
     if (worst > 10)
       fail($sformatf("DMA Setup latency %0d core cycles, above the ceiling of 10", worst));
@@ -870,6 +921,71 @@ module hfbs_tb;
     check_media(0, 37000, 16, write.name);
   endtask
 
+  // DMA Setup directly after a device Data FIS
+  // A write DMA Setup with A set follows a Data FIS with nothing else on the
+  // link, at two phase steps of the SATA clock. The Data FIS is drive 0's
+  // for drive 1's write, or drive 2's own: drive 2 serves its last read
+  // first, holds that read's SDB behind the first read and serves the write
+  // next.
+  task automatic latency_after_data(inout int worst);
+    bit [31:0] value;
+    int latency;
+    realtime limit;
+
+    note("DMA Setup directly after a device Data FIS");
+    for (int step = 0; step < 4; step++) begin
+      bit own = step % 2 == 1;
+      int drive = own ? 2 : 1;
+      int unsigned cases = own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive];
+      host_command write = u_host.make_write(drive, new_tag(), 44000 + 64 * step, 4, 180 + step);
+
+      sata_stretch_ns = sata_period_ns * (step / 2 + 1) / 3;
+      usb_cycles(4);
+      write_register(REG_DMA_LATENCY, 32'h0);
+      if (own) begin
+        host_command first = u_host.make_read(drive, new_tag(), 44000 + 64 * step + 8, 4);
+        host_command last = u_host.make_read(drive, new_tag(), 44000 + 64 * step + 16, 1);
+        sata_dev_pkg::highest_tag_first[drive] = 1'b1;
+        sata_dev_pkg::sdb_merge_percent = 100;
+        sata_dev_pkg::command_delay[drive] = 1500;
+        issue(first);
+        issue(write);
+        issue(last);
+        limit = $realtime + 50us;
+        while (!($countones(u_sata.queued[drive]) == 3 && write.dout_bytes >= 512) && $realtime < limit)
+          @(posedge usb_clk);
+        sata_dev_pkg::command_delay[drive] = 12;
+        if (u_sata.service_timer[drive] > 1)
+          u_sata.service_timer[drive] = 1;
+      end else begin
+        sata_dev_pkg::command_delay[drive] = 300;
+        issue(u_host.make_read(0, new_tag(), 44000 + 64 * step, 4));
+        issue(write);
+      end
+      wait_idle(300.0);
+      sata_dev_pkg::highest_tag_first[drive] = 1'b0;
+      sata_dev_pkg::sdb_merge_percent = 25;
+      sata_dev_pkg::command_delay[drive] = 12;
+      check_media(drive, write.lba, 4, write.name);
+
+      if ((own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive]) == cases) begin
+        link_case_fail($sformatf("DMA Setup of drive %0d did not directly follow a Data FIS of %s; case not reached",
+                                 drive, own ? "its own" : "drive 0"));
+        continue;
+      end
+      read_register(REG_DMA_LATENCY, value, 1'b0);
+      latency = value[7:0];
+      $display("DMA Setup latency of drive %0d after a Data FIS of %s: %0d core cycles", drive, own ? "its own" : "drive 0", latency);
+      if (latency == 0)
+        link_case_fail($sformatf("DMA_LATENCY reads 0 after a DMA Setup of drive %0d directly after a Data FIS", drive));
+      else if (latency > 10)
+        link_case_fail($sformatf("DMA Setup of drive %0d directly after a Data FIS of %s: %0d core cycles, above the ceiling of 10",
+                                 drive, own ? "its own" : "drive 0", latency));
+      if (latency > worst)
+        worst = latency;
+    end
+  endtask
+
   // ==========================================================================
   // Run: enumeration and configuration
   // ==========================================================================
@@ -1036,13 +1152,15 @@ module hfbs_tb;
     run(u_host.make_read(1, new_tag(), 600, 16));
 
     clock_stop_in_setup();
+    frame_after_data_faults();
   endtask
 
   // SATA clock stopped inside a write DMA Setup
   // Drive 1 serves a write while drive 0 sends a read, so the write's DMA
-  // Setup follows a device Data FIS and its first dword crosses ahead of its
-  // record. The PHY clock then stops before the record, for two lengths over
-  // 2 us, and each measurement must saturate.
+  // Setup follows a device Data FIS. The PHY clock then stops before the
+  // FIS's EOF, for two lengths over 2 us. The FIS's first dword and record
+  // are published together after the stop, so the count must stay within
+  // the ceiling of 10 cycles.
   task automatic clock_stop_in_setup();
     real lengths[2] = '{3000.0, 3140.0};
     int unsigned link_resets = sata_dev_pkg::link_resets;
@@ -1073,8 +1191,9 @@ module hfbs_tb;
       end
       read_register(REG_DMA_LATENCY, value, 1'b0);
       $display("DMA_LATENCY after a PHY clock stop of %0.0f ns: %02h", lengths[i], value[7:0]);
-      if (value[7:0] != 8'hFF)
-        fail($sformatf("DMA_LATENCY %02h after a PHY clock stop of %0.0f ns inside the DMA Setup, expected FF", value[7:0], lengths[i]));
+      if (value[7:0] == 8'h00 || value[7:0] > 8'd10)
+        link_case_fail($sformatf("DMA_LATENCY %0d core cycles after a PHY clock stop of %0.0f ns inside a DMA Setup that follows a Data FIS, expected 1 to 10",
+                                 value[7:0], lengths[i]));
       check_media(1, write.lba, 1, write.name);
     end
 
@@ -1087,6 +1206,75 @@ module hfbs_tb;
     read_register(REG_STATUS, value, 1'b0);
     if ((value & 32'h001F_1F01) != 32'h001F_1F01)
       fail($sformatf("STATUS %08h after the PHY clock stops, expected every drive present and ready", value));
+  endtask
+
+  // Faults in the frame after a device Data FIS
+  // A read on drive 3 ends with its Data FIS and then its SDB, which carries
+  // a bad CRC, rx_err on its second dword or an unknown K pattern there. The
+  // link answers R_ERR, the drive sends the SDB again, and the read and the
+  // next one must give exact data. Last, drives 0 and 1 read at once, and the
+  // first frame of one that follows a Data FIS of the other is cut by WTRM.
+  // A variant that fails is followed by a link loss, so that the next one
+  // starts from a clean link.
+  task automatic frame_after_data_faults();
+    string names[3] = '{"a bad CRC", "rx_err on a dword", "an unknown K pattern"};
+    host_command reads[$];
+
+    note("faults in the frame after a Data FIS");
+    for (int kind = 1; kind <= 3; kind++) begin
+      host_command first = u_host.make_read(3, new_tag(), 45000 + 64 * kind, 4);
+      host_command second = u_host.make_read(3, new_tag(), 45000 + 64 * kind + 8, 4);
+      int unsigned faults = sata_dev_pkg::follow_faults;
+      int unsigned refused = sata_dev_pkg::host_r_err;
+      int unsigned failed = failures;
+
+      sata_dev_pkg::follow_fault_at = 2;
+      sata_dev_pkg::follow_other = 1'b0;
+      sata_dev_pkg::follow_fault = kind;
+      run(first, 100.0);
+      sata_dev_pkg::follow_fault = 0;
+      if (sata_dev_pkg::follow_faults == faults || sata_dev_pkg::follow_fault_type != 8'hA1 || sata_dev_pkg::follow_fault_port != 3) begin
+        link_case_fail($sformatf("no SDB of drive 3 with %s directly after its Data FIS; case not reached", names[kind - 1]));
+      end else begin
+        if (sata_dev_pkg::host_r_err == refused)
+          link_case_fail($sformatf("the SDB with %s was not answered with R_ERR", names[kind - 1]));
+        run(second, 100.0);
+        check_read_exact(first, $sformatf("read ended by an SDB with %s", names[kind - 1]));
+        check_read_exact(second, $sformatf("read after an SDB with %s", names[kind - 1]));
+      end
+      if (failures != failed)
+        recover_link();
+    end
+
+    begin
+      int unsigned faults = sata_dev_pkg::follow_faults;
+      int unsigned failed = failures;
+
+      sata_dev_pkg::follow_fault_at = 3;
+      sata_dev_pkg::follow_other = 1'b1;
+      sata_dev_pkg::follow_fault = 4;
+      for (int i = 0; i < 4; i++) begin
+        host_command read = u_host.make_read(i % 2, new_tag(), 45400 + 8 * i, 4);
+        issue(read);
+        reads.push_back(read);
+      end
+      wait_idle(200.0);
+      sata_dev_pkg::follow_fault = 0;
+      if (sata_dev_pkg::follow_faults == faults) begin
+        link_case_fail("no frame cut by WTRM directly after a Data FIS of another drive; case not reached");
+      end else begin
+        for (int d = 0; d < 2; d++) begin
+          host_command read = u_host.make_read(d, new_tag(), 45440 + 8 * d, 4);
+          run(read, 100.0);
+          reads.push_back(read);
+        end
+        foreach (reads[i])
+          check_read_exact(reads[i], $sformatf("read around a FIS %02h of port %0d cut by WTRM",
+                                               sata_dev_pkg::follow_fault_type, sata_dev_pkg::follow_fault_port));
+      end
+      if (failures != failed)
+        recover_link();
+    end
   endtask
 
   // ==========================================================================
