@@ -1152,6 +1152,7 @@ module hfbs_tb;
     run(u_host.make_read(1, new_tag(), 600, 16));
 
     clock_stop_in_setup();
+    cut_against_align();
     frame_after_data_faults();
   endtask
 
@@ -1275,6 +1276,70 @@ module hfbs_tb;
       if (failures != failed)
         recover_link();
     end
+  endtask
+
+  // WTRM against the host's ALIGN pair
+  // The host's X_RDY for a read's command FIS meets the device's X_RDY for a
+  // vendor FIS from port 4, which the device cuts with WTRM. A first cut far
+  // from the host's ALIGN pair gives the dwords from the WTRM to the host's
+  // SYNC. Three more cuts then bring the ALIGN pair onto that dword and one
+  // dword to either side of it. The link has no timeouts, so a link that
+  // stops answering is caught by a bounded wait, and a link loss ends it.
+  task automatic cut_against_align();
+    int loop_delay;
+    int align_delay;
+    bit on_sync = 1'b0;
+
+    note("WTRM against the host's ALIGN pair");
+    cut_frame(100, loop_delay, align_delay);
+    if (loop_delay <= 1 || loop_delay > 200) begin
+      link_case_fail($sformatf("the host answered a cut frame's WTRM with SYNC after %0d dwords; case not reached", loop_delay));
+      return;
+    end
+    for (int lead = loop_delay - 1; lead <= loop_delay + 1; lead++) begin
+      int sync_delay;
+      cut_frame(lead, sync_delay, align_delay);
+      if (align_delay == loop_delay)
+        on_sync = 1'b1;
+    end
+    if (!on_sync)
+      link_case_fail($sformatf("no cut frame had the host's ALIGN pair on the dword of its SYNC (%0d after the WTRM); case not reached", loop_delay));
+  endtask
+
+  task automatic cut_frame(int lead, output int sync_delay, output int align_delay);
+    host_command read = u_host.make_read(2, new_tag(), 46000 + lead, 1);
+    realtime limit;
+
+    sata_dev_pkg::cut_port = 4;
+    sata_dev_pkg::cut_after = 4;
+    sata_dev_pkg::cut_lead = lead;
+    sata_dev_pkg::cut_state = 1;
+    issue(read);
+    limit = $realtime + 30us;
+    while (sata_dev_pkg::cut_state < 3 && $realtime < limit)
+      @(posedge usb_clk);
+    sync_delay = -1;
+    align_delay = -1;
+    if (sata_dev_pkg::cut_state < 3) begin
+      sata_dev_pkg::cut_state = 0;
+      link_case_fail("no host X_RDY met a device frame to be cut; case not reached");
+      wait_done(read, 100.0);
+      return;
+    end
+
+    limit = $realtime + 20us;
+    while (sata_dev_pkg::cut_state == 3 && $realtime < limit)
+      @(posedge usb_clk);
+    sync_delay = sata_dev_pkg::cut_sync_delay;
+    align_delay = sata_dev_pkg::cut_align_delay;
+    $display("cut for the ALIGN pair %0d dwords after the WTRM: ALIGN after %0d, SYNC after %0d", lead, align_delay, sync_delay);
+    if (sata_dev_pkg::cut_state != 3) begin
+      wait_done(read, 100.0);
+      return;
+    end
+
+    link_case_fail($sformatf("link deadlock: the device's WTRM had no SYNC for 20 us, the host's ALIGN pair came %0d dwords after it", align_delay));
+    recover_link();
   endtask
 
   // ==========================================================================
