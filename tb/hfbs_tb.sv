@@ -1546,6 +1546,7 @@ module hfbs_tb;
     sata_reset_in_traffic(5'h1F);
     write_and_check(1, 50000, 16, 81, 1'b1);
 
+    grant_waiting_at_link_loss();
     readiness_during_drain();
   endtask
 
@@ -1610,6 +1611,68 @@ module hfbs_tb;
     sata_dev_pkg::features_delay[0] = 10;
     if (sata_dev_pkg::soft_resets[0] != soft_before)
       fail($sformatf("drive 0 got %0d SRST in a step without any cause for a drive reset", sata_dev_pkg::soft_resets[0] - soft_before));
+  endtask
+
+  // Link loss with a grant waiting
+  // Drives 0 and 1 hold 4-block writes until the data-out that the host
+  // lets through has filled both slices, then send their DMA Setups with A
+  // set back to back. The host holds the rest of the data-out, so the first
+  // host Data FIS runs dry, and the link is lost 3 us later and stays down.
+  // Both writes must end with retry while it is down.
+  task automatic grant_waiting_at_link_loss();
+    host_command writes[$];
+    realtime limit;
+    longint unsigned mark = u_host.dout_words;
+
+    note("link loss with a grant waiting");
+    for (int d = 0; d < 2; d++) begin
+      host_command write = u_host.make_write(d, new_tag(), 62000, 4, 190 + d);
+      sata_dev_pkg::command_delay[d] = 1000000;
+      writes.push_back(write);
+    end
+    u_host.dout_hold = 1'b1;
+    u_host.dout_release = 4;
+    foreach (writes[i])
+      issue(writes[i]);
+    wait_dout(mark + 256, 50.0);
+    usb_cycles(100);
+
+    // both DMA Setups posted in the same cycle
+    for (int d = 0; d < 2; d++) begin
+      sata_dev_pkg::command_delay[d] = 12;
+      u_sata.service_timer[d] = 1;
+    end
+    limit = $realtime + 30us;
+    while (!(u_sata.grant_open[0] && u_sata.grant_open[1] && u_sata.rx_frame.size() >= 100) && $realtime < limit)
+      @(posedge usb_clk);
+    if (!(u_sata.grant_open[0] && u_sata.grant_open[1] && u_sata.rx_frame.size() >= 100)) begin
+      link_case_fail("drives 0 and 1 did not both open a write grant with a host Data FIS under way; case not reached");
+      u_host.dout_hold = 1'b0;
+      wait_idle(300.0);
+      return;
+    end
+    #(3us);
+    if (u_sata.rx_frame.size() >= 513)
+      link_case_fail("the first host Data FIS did not run dry; case not reached");
+
+    allow_reset_outcomes();
+    expect_down();
+    sata_dev_pkg::link_enable = 1'b0;
+    limit = $realtime + 30us;
+    while (!(writes[0].done && writes[1].done) && $realtime < limit)
+      @(posedge usb_clk);
+    foreach (writes[i])
+      if (!writes[i].done)
+        link_case_fail($sformatf("%s: no status within 30 us of a link loss, with its grant waiting", writes[i].name));
+      else if (!ended_with_retry(writes[i]))
+        link_case_fail($sformatf("%s: %s after a link loss, expected retry", writes[i].name, u_ref.describe(writes[i].status)));
+
+    sata_dev_pkg::link_enable = 1'b1;
+    u_host.dout_hold = 1'b0;
+    wait_idle(300.0);
+    wait_bring_up(5'h1F);
+    for (int d = 0; d < 2; d++)
+      write_and_check(d, 62000, 4, 192 + d);
   endtask
 
   // ==========================================================================
