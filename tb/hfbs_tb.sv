@@ -566,6 +566,11 @@ module hfbs_tb;
     wait_bring_up(5'h1F);
   endtask
 
+  function automatic void clear_frame_log();
+    sata_dev_pkg::frame_log_word.delete();
+    sata_dev_pkg::frame_log_time.delete();
+  endfunction
+
   // ==========================================================================
   // Run: workload
   // ==========================================================================
@@ -2087,6 +2092,46 @@ module hfbs_tb;
     u_host.din_stall_percent = 0;
     write_register(REG_CONTROL, 32'h0);
     read_each_drive(29500, 4);
+
+    data_after_error_sdb();
+  endtask
+
+  // Error SDB right after a DMA Activate
+  // Drive 3 runs without auto-activate. It sends the DMA Setup of a 17-block
+  // write, then its DMA Activate, and at once an error SDB, which wins the
+  // X_RDY collision with the host's Data FIS. No host Data FIS may reach the
+  // drive after that SDB, and the log's ABRT ends the write with retry.
+  task automatic data_after_error_sdb();
+    host_command write = u_host.make_write(3, new_tag(), 47000, 17, 200);
+    int unsigned errors = sata_dev_pkg::error_sdbs[3];
+    int late = 0;
+
+    note("error SDB right after a DMA Activate");
+    write.extra.push_back(u_ref.retry());
+    sata_dev_pkg::collide_percent = 100;
+    sata_dev_pkg::error_after_activate[3] = 1'b1;
+    clear_frame_log();
+    sata_dev_pkg::frame_log_on = 1'b1;
+    run(write, 300.0);
+    wait_idle(200.0);
+    sata_dev_pkg::frame_log_on = 1'b0;
+    sata_dev_pkg::error_after_activate[3] = 1'b0;
+    sata_dev_pkg::collide_percent = 25;
+
+    if (sata_dev_pkg::error_sdbs[3] == errors) begin
+      link_case_fail("drive 3 sent no error SDB after its DMA Activate; case not reached");
+      return;
+    end
+    $display("error SDB of drive 3 %0s the host's X_RDY", sata_dev_pkg::error_sdb_collided[3] ? "met" : "did not meet");
+    foreach (sata_dev_pkg::frame_log_word[i])
+      if (sata_dev_pkg::frame_log_word[i][11:0] == 12'h346 && sata_dev_pkg::frame_log_time[i] > sata_dev_pkg::error_sdb_time[3])
+        late++;
+    if (late != 0)
+      link_case_fail($sformatf("%0d host Data FIS to drive 3 after its error SDB", late));
+    if (!ended_with_retry(write))
+      link_case_fail($sformatf("%s: %s after an error SDB with ABRT, expected retry", write.name,
+                               write.done ? u_ref.describe(write.status) : "no status"));
+    write_and_check(3, 47000, 17, 201);
   endtask
 
   // ==========================================================================
