@@ -2007,6 +2007,87 @@ module hfbs_tb;
         forget_lun(d);
     usb_cycles(200);
     read_each_drive(24000, 4);
+
+    command_held_at_lun_reset();
+  endtask
+
+  // LOGICAL UNIT RESET against a held command FIS
+  // Drive 4 holds three reads. It releases the first two and sends an error
+  // SDB at once, so the third read's command FIS is held back by the link. A
+  // LOGICAL UNIT RESET of LUN 4 follows the SDB after a delay swept over
+  // several steps. The drive must get no command FIS between its error SDB
+  // and the SRST or READ LOG EXT.
+  task automatic command_held_at_lun_reset();
+    int steps = 6;
+    int spacing = 2;
+
+    note("LOGICAL UNIT RESET against a held command FIS");
+    void'($value$plusargs("held_steps=%d", steps));
+    void'($value$plusargs("held_spacing=%d", spacing));
+    for (int step = 0; step < steps; step++) begin
+      host_command reads[$];
+      host_command reset;
+      int unsigned errors = sata_dev_pkg::error_sdbs[4];
+      realtime limit;
+      bit third_waiting;
+      int earlier = 0;
+      int late = 0;
+      bit sequencer = 1'b0;
+
+      sata_dev_pkg::command_delay[4] = 1000000;
+      sata_dev_pkg::error_after_release[4] = 2;
+      sata_dev_pkg::collide_percent = 100;
+      clear_frame_log();
+      sata_dev_pkg::frame_log_on = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        host_command read = u_host.make_read(4, new_tag(), 48000 + 64 * step + 8 * i, 1);
+        read.extra.push_back(u_ref.retry());
+        issue(read);
+        reads.push_back(read);
+      end
+      limit = $realtime + 50us;
+      while (sata_dev_pkg::error_sdbs[4] == errors && $realtime < limit)
+        @(posedge usb_clk);
+      third_waiting = reads[2].sent;
+      usb_cycles(spacing * step);
+      reset = u_host.make_tmf(4, new_tag(), 8'h08, 16'h0);
+      issue(reset);
+      wait_done(reset, 400.0);
+      if (reset.done)
+        forget_lun(4);
+      wait_idle(300.0);
+      sata_dev_pkg::frame_log_on = 1'b0;
+      sata_dev_pkg::error_after_release[4] = 0;
+      sata_dev_pkg::command_delay[4] = 12;
+      sata_dev_pkg::collide_percent = 25;
+
+      if (sata_dev_pkg::error_sdbs[4] == errors) begin
+        link_case_fail("drive 4 sent no error SDB after its second release; case not reached");
+        continue;
+      end
+
+      // register FISes to drive 4 around the error SDB
+      foreach (sata_dev_pkg::frame_log_word[i]) begin
+        bit [31:0] word = sata_dev_pkg::frame_log_word[i];
+        if (word[11:0] != 12'h427)
+          continue;
+        if (sata_dev_pkg::frame_log_time[i] < sata_dev_pkg::error_sdb_time[4]) begin
+          earlier++;
+        end else if (!sequencer) begin
+          if (!word[15] || word[23:16] == 8'h2F)
+            sequencer = 1'b1;
+          else
+            late++;
+        end
+      end
+      $display("step %0d: LOGICAL UNIT RESET %0d USB cycles after the error SDB, %0d command FISes before it, %0d after it",
+               step, spacing * step, earlier, late);
+      if (!third_waiting || earlier != 2)
+        link_case_fail($sformatf("step %0d: the third read's command FIS was not waiting at the error SDB; case not reached", step));
+      if (late != 0)
+        link_case_fail($sformatf("step %0d: %0d command FIS to drive 4 after its error SDB and before SRST or READ LOG EXT", step, late));
+    end
+    run(u_host.make_read(4, new_tag(), 48500, 4));
   endtask
 
   // ==========================================================================
