@@ -517,6 +517,61 @@ module hfbs_tb;
   endtask
 
   // ==========================================================================
+  // Link case checks
+  // ==========================================================================
+
+  // A failed check of a link case also names itself on a BENCH FAIL line
+  function automatic void link_case_fail(string text);
+    $display("BENCH FAIL %s: %s", test_name, text);
+    fail(text);
+  endfunction
+
+  function automatic bit ended_with_retry(host_command command);
+    return command.done && !command.status.response && command.status.status == STATUS_CHECK
+           && command.status.sense_key == 8'h0B && command.status.asc == 8'h00 && command.status.ascq == 8'h00;
+  endfunction
+
+  // GOOD and every data-in dword as the media holds it
+  function automatic void check_read_exact(host_command command, string what);
+    int words = command.blocks * 128;
+
+    if (!command.done || command.status.status != STATUS_GOOD || command.status.response) begin
+      link_case_fail($sformatf("%s: %s ended %s, expected GOOD", what, command.name,
+                               command.done ? u_ref.describe(command.status) : "without status"));
+      return;
+    end
+    if (command.data_in.size() != 4 * words) begin
+      link_case_fail($sformatf("%s: %s gave %0d data-in dwords, expected %0d", what, command.name, command.data_in.size() / 4, words));
+      return;
+    end
+    for (int i = 0; i < words; i++) begin
+      bit [31:0] got = {command.data_in[4 * i + 3], command.data_in[4 * i + 2], command.data_in[4 * i + 1], command.data_in[4 * i]};
+      bit [31:0] wanted = u_ref.media_word(command.lun, command.lba + i / 128, i % 128);
+      if (got != wanted) begin
+        link_case_fail($sformatf("%s: %s data-in dword %0d is %08h, expected %08h", what, command.name, i, got, wanted));
+        return;
+      end
+    end
+  endfunction
+
+  // A link loss and bring-up, after a case that left the link stuck
+  task automatic recover_link();
+    note("link loss to recover");
+    allow_reset_outcomes();
+    expect_down();
+    sata_dev_pkg::link_enable = 1'b0;
+    #(3us);
+    sata_dev_pkg::link_enable = 1'b1;
+    wait_idle(200.0);
+    wait_bring_up(5'h1F);
+  endtask
+
+  function automatic void clear_frame_log();
+    sata_dev_pkg::frame_log_word.delete();
+    sata_dev_pkg::frame_log_time.delete();
+  endfunction
+
+  // ==========================================================================
   // Run: workload
   // ==========================================================================
 
@@ -638,6 +693,7 @@ module hfbs_tb;
       if (latency > worst)
         worst = latency;
     end
+    latency_after_data(worst);
     $display("FIGURE dma_setup_cycles %0d", worst);
     if (worst > 10)
       fail($sformatf("DMA Setup latency %0d core cycles, above the ceiling of 10", worst));
@@ -870,6 +926,71 @@ module hfbs_tb;
     check_media(0, 37000, 16, write.name);
   endtask
 
+  // DMA Setup directly after a device Data FIS
+  // A write DMA Setup with A set follows a Data FIS with nothing else on the
+  // link, at two phase steps of the SATA clock. The Data FIS is drive 0's
+  // for drive 1's write, or drive 2's own: drive 2 serves its last read
+  // first, holds that read's SDB behind the first read and serves the write
+  // next.
+  task automatic latency_after_data(inout int worst);
+    bit [31:0] value;
+    int latency;
+    realtime limit;
+
+    note("DMA Setup directly after a device Data FIS");
+    for (int step = 0; step < 4; step++) begin
+      bit own = step % 2 == 1;
+      int drive = own ? 2 : 1;
+      int unsigned cases = own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive];
+      host_command write = u_host.make_write(drive, new_tag(), 44000 + 64 * step, 4, 180 + step);
+
+      sata_stretch_ns = sata_period_ns * (step / 2 + 1) / 3;
+      usb_cycles(4);
+      write_register(REG_DMA_LATENCY, 32'h0);
+      if (own) begin
+        host_command first = u_host.make_read(drive, new_tag(), 44000 + 64 * step + 8, 4);
+        host_command last = u_host.make_read(drive, new_tag(), 44000 + 64 * step + 16, 1);
+        sata_dev_pkg::highest_tag_first[drive] = 1'b1;
+        sata_dev_pkg::sdb_merge_percent = 100;
+        sata_dev_pkg::command_delay[drive] = 1500;
+        issue(first);
+        issue(write);
+        issue(last);
+        limit = $realtime + 50us;
+        while (!($countones(u_sata.queued[drive]) == 3 && write.dout_bytes >= 512) && $realtime < limit)
+          @(posedge usb_clk);
+        sata_dev_pkg::command_delay[drive] = 12;
+        if (u_sata.service_timer[drive] > 1)
+          u_sata.service_timer[drive] = 1;
+      end else begin
+        sata_dev_pkg::command_delay[drive] = 300;
+        issue(u_host.make_read(0, new_tag(), 44000 + 64 * step, 4));
+        issue(write);
+      end
+      wait_idle(300.0);
+      sata_dev_pkg::highest_tag_first[drive] = 1'b0;
+      sata_dev_pkg::sdb_merge_percent = 25;
+      sata_dev_pkg::command_delay[drive] = 12;
+      check_media(drive, write.lba, 4, write.name);
+
+      if ((own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive]) == cases) begin
+        link_case_fail($sformatf("DMA Setup of drive %0d did not directly follow a Data FIS of %s; case not reached",
+                                 drive, own ? "its own" : "drive 0"));
+        continue;
+      end
+      read_register(REG_DMA_LATENCY, value, 1'b0);
+      latency = value[7:0];
+      $display("DMA Setup latency of drive %0d after a Data FIS of %s: %0d core cycles", drive, own ? "its own" : "drive 0", latency);
+      if (latency == 0)
+        link_case_fail($sformatf("DMA_LATENCY reads 0 after a DMA Setup of drive %0d directly after a Data FIS", drive));
+      else if (latency > 10)
+        link_case_fail($sformatf("DMA Setup of drive %0d directly after a Data FIS of %s: %0d core cycles, above the ceiling of 10",
+                                 drive, own ? "its own" : "drive 0", latency));
+      if (latency > worst)
+        worst = latency;
+    end
+  endtask
+
   // ==========================================================================
   // Run: enumeration and configuration
   // ==========================================================================
@@ -1036,13 +1157,16 @@ module hfbs_tb;
     run(u_host.make_read(1, new_tag(), 600, 16));
 
     clock_stop_in_setup();
+    cut_against_align();
+    frame_after_data_faults();
   endtask
 
   // SATA clock stopped inside a write DMA Setup
   // Drive 1 serves a write while drive 0 sends a read, so the write's DMA
-  // Setup follows a device Data FIS and its first dword crosses ahead of its
-  // record. The PHY clock then stops before the record, for two lengths over
-  // 2 us, and each measurement must saturate.
+  // Setup follows a device Data FIS. The PHY clock then stops before the
+  // FIS's EOF, for two lengths over 2 us. The FIS's first dword and record
+  // are published together after the stop, so the count must stay within
+  // the ceiling of 10 cycles.
   task automatic clock_stop_in_setup();
     real lengths[2] = '{3000.0, 3140.0};
     int unsigned link_resets = sata_dev_pkg::link_resets;
@@ -1073,8 +1197,9 @@ module hfbs_tb;
       end
       read_register(REG_DMA_LATENCY, value, 1'b0);
       $display("DMA_LATENCY after a PHY clock stop of %0.0f ns: %02h", lengths[i], value[7:0]);
-      if (value[7:0] != 8'hFF)
-        fail($sformatf("DMA_LATENCY %02h after a PHY clock stop of %0.0f ns inside the DMA Setup, expected FF", value[7:0], lengths[i]));
+      if (value[7:0] == 8'h00 || value[7:0] > 8'd10)
+        link_case_fail($sformatf("DMA_LATENCY %0d core cycles after a PHY clock stop of %0.0f ns inside a DMA Setup that follows a Data FIS, expected 1 to 10",
+                                 value[7:0], lengths[i]));
       check_media(1, write.lba, 1, write.name);
     end
 
@@ -1087,6 +1212,139 @@ module hfbs_tb;
     read_register(REG_STATUS, value, 1'b0);
     if ((value & 32'h001F_1F01) != 32'h001F_1F01)
       fail($sformatf("STATUS %08h after the PHY clock stops, expected every drive present and ready", value));
+  endtask
+
+  // Faults in the frame after a device Data FIS
+  // A read on drive 3 ends with its Data FIS and then its SDB, which carries
+  // a bad CRC, rx_err on its second dword or an unknown K pattern there. The
+  // link answers R_ERR, the drive sends the SDB again, and the read and the
+  // next one must give exact data. Last, drives 0 and 1 read at once, and the
+  // first frame of one that follows a Data FIS of the other is cut by WTRM.
+  // A variant that fails is followed by a link loss, so that the next one
+  // starts from a clean link.
+  task automatic frame_after_data_faults();
+    string names[3] = '{"a bad CRC", "rx_err on a dword", "an unknown K pattern"};
+    host_command reads[$];
+
+    note("faults in the frame after a Data FIS");
+    for (int kind = 1; kind <= 3; kind++) begin
+      host_command first = u_host.make_read(3, new_tag(), 45000 + 64 * kind, 4);
+      host_command second = u_host.make_read(3, new_tag(), 45000 + 64 * kind + 8, 4);
+      int unsigned faults = sata_dev_pkg::follow_faults;
+      int unsigned refused = sata_dev_pkg::host_r_err;
+      int unsigned failed = failures;
+
+      sata_dev_pkg::follow_fault_at = 2;
+      sata_dev_pkg::follow_other = 1'b0;
+      sata_dev_pkg::follow_fault = kind;
+      run(first, 100.0);
+      sata_dev_pkg::follow_fault = 0;
+      if (sata_dev_pkg::follow_faults == faults || sata_dev_pkg::follow_fault_type != 8'hA1 || sata_dev_pkg::follow_fault_port != 3) begin
+        link_case_fail($sformatf("no SDB of drive 3 with %s directly after its Data FIS; case not reached", names[kind - 1]));
+      end else begin
+        if (sata_dev_pkg::host_r_err == refused)
+          link_case_fail($sformatf("the SDB with %s was not answered with R_ERR", names[kind - 1]));
+        run(second, 100.0);
+        check_read_exact(first, $sformatf("read ended by an SDB with %s", names[kind - 1]));
+        check_read_exact(second, $sformatf("read after an SDB with %s", names[kind - 1]));
+      end
+      if (failures != failed)
+        recover_link();
+    end
+
+    begin
+      int unsigned faults = sata_dev_pkg::follow_faults;
+      int unsigned failed = failures;
+
+      sata_dev_pkg::follow_fault_at = 3;
+      sata_dev_pkg::follow_other = 1'b1;
+      sata_dev_pkg::follow_fault = 4;
+      for (int i = 0; i < 4; i++) begin
+        host_command read = u_host.make_read(i % 2, new_tag(), 45400 + 8 * i, 4);
+        issue(read);
+        reads.push_back(read);
+      end
+      wait_idle(200.0);
+      sata_dev_pkg::follow_fault = 0;
+      if (sata_dev_pkg::follow_faults == faults) begin
+        link_case_fail("no frame cut by WTRM directly after a Data FIS of another drive; case not reached");
+      end else begin
+        for (int d = 0; d < 2; d++) begin
+          host_command read = u_host.make_read(d, new_tag(), 45440 + 8 * d, 4);
+          run(read, 100.0);
+          reads.push_back(read);
+        end
+        foreach (reads[i])
+          check_read_exact(reads[i], $sformatf("read around a FIS %02h of port %0d cut by WTRM",
+                                               sata_dev_pkg::follow_fault_type, sata_dev_pkg::follow_fault_port));
+      end
+      if (failures != failed)
+        recover_link();
+    end
+  endtask
+
+  // WTRM against the host's ALIGN pair
+  // The host's X_RDY for a read's command FIS meets the device's X_RDY for a
+  // vendor FIS from port 4, which the device cuts with WTRM. A first cut far
+  // from the host's ALIGN pair gives the dwords from the WTRM to the host's
+  // SYNC. Three more cuts then bring the ALIGN pair onto that dword and one
+  // dword to either side of it. The link has no timeouts, so a link that
+  // stops answering is caught by a bounded wait, and a link loss ends it.
+  task automatic cut_against_align();
+    int loop_delay;
+    int align_delay;
+    bit on_sync = 1'b0;
+
+    note("WTRM against the host's ALIGN pair");
+    cut_frame(100, loop_delay, align_delay);
+    if (loop_delay <= 1 || loop_delay > 200) begin
+      link_case_fail($sformatf("the host answered a cut frame's WTRM with SYNC after %0d dwords; case not reached", loop_delay));
+      return;
+    end
+    for (int lead = loop_delay - 1; lead <= loop_delay + 1; lead++) begin
+      int sync_delay;
+      cut_frame(lead, sync_delay, align_delay);
+      if (align_delay == loop_delay)
+        on_sync = 1'b1;
+    end
+    if (!on_sync)
+      link_case_fail($sformatf("no cut frame had the host's ALIGN pair on the dword of its SYNC (%0d after the WTRM); case not reached", loop_delay));
+  endtask
+
+  task automatic cut_frame(int lead, output int sync_delay, output int align_delay);
+    host_command read = u_host.make_read(2, new_tag(), 46000 + lead, 1);
+    realtime limit;
+
+    sata_dev_pkg::cut_port = 4;
+    sata_dev_pkg::cut_after = 4;
+    sata_dev_pkg::cut_lead = lead;
+    sata_dev_pkg::cut_state = 1;
+    issue(read);
+    limit = $realtime + 30us;
+    while (sata_dev_pkg::cut_state < 3 && $realtime < limit)
+      @(posedge usb_clk);
+    sync_delay = -1;
+    align_delay = -1;
+    if (sata_dev_pkg::cut_state < 3) begin
+      sata_dev_pkg::cut_state = 0;
+      link_case_fail("no host X_RDY met a device frame to be cut; case not reached");
+      wait_done(read, 100.0);
+      return;
+    end
+
+    limit = $realtime + 20us;
+    while (sata_dev_pkg::cut_state == 3 && $realtime < limit)
+      @(posedge usb_clk);
+    sync_delay = sata_dev_pkg::cut_sync_delay;
+    align_delay = sata_dev_pkg::cut_align_delay;
+    $display("cut for the ALIGN pair %0d dwords after the WTRM: ALIGN after %0d, SYNC after %0d", lead, align_delay, sync_delay);
+    if (sata_dev_pkg::cut_state != 3) begin
+      wait_done(read, 100.0);
+      return;
+    end
+
+    link_case_fail($sformatf("link deadlock: the device's WTRM had no SYNC for 20 us, the host's ALIGN pair came %0d dwords after it", align_delay));
+    recover_link();
   endtask
 
   // ==========================================================================
@@ -1293,6 +1551,7 @@ module hfbs_tb;
     sata_reset_in_traffic(5'h1F);
     write_and_check(1, 50000, 16, 81, 1'b1);
 
+    grant_waiting_at_link_loss();
     readiness_during_drain();
     leds_in_sata_reset();
   endtask
@@ -1391,6 +1650,68 @@ module hfbs_tb;
                      sata_reset_leds_at_start, sata_resets_watched));
     if (sata_reset_leds_lit != 5'h00)
       fail($sformatf("led_drive %05b lit in a SATA reset, from 1 us after phy_ready fell until it rose", sata_reset_leds_lit));
+  endtask
+
+  // Link loss with a grant waiting
+  // Drives 0 and 1 hold 4-block writes until the data-out that the host
+  // lets through has filled both slices, then send their DMA Setups with A
+  // set back to back. The host holds the rest of the data-out, so the first
+  // host Data FIS runs dry, and the link is lost 3 us later and stays down.
+  // Both writes must end with retry while it is down.
+  task automatic grant_waiting_at_link_loss();
+    host_command writes[$];
+    realtime limit;
+    longint unsigned mark = u_host.dout_words;
+
+    note("link loss with a grant waiting");
+    for (int d = 0; d < 2; d++) begin
+      host_command write = u_host.make_write(d, new_tag(), 62000, 4, 190 + d);
+      sata_dev_pkg::command_delay[d] = 1000000;
+      writes.push_back(write);
+    end
+    u_host.dout_hold = 1'b1;
+    u_host.dout_release = 4;
+    foreach (writes[i])
+      issue(writes[i]);
+    wait_dout(mark + 256, 50.0);
+    usb_cycles(100);
+
+    // both DMA Setups posted in the same cycle
+    for (int d = 0; d < 2; d++) begin
+      sata_dev_pkg::command_delay[d] = 12;
+      u_sata.service_timer[d] = 1;
+    end
+    limit = $realtime + 30us;
+    while (!(u_sata.grant_open[0] && u_sata.grant_open[1] && u_sata.rx_frame.size() >= 100) && $realtime < limit)
+      @(posedge usb_clk);
+    if (!(u_sata.grant_open[0] && u_sata.grant_open[1] && u_sata.rx_frame.size() >= 100)) begin
+      link_case_fail("drives 0 and 1 did not both open a write grant with a host Data FIS under way; case not reached");
+      u_host.dout_hold = 1'b0;
+      wait_idle(300.0);
+      return;
+    end
+    #(3us);
+    if (u_sata.rx_frame.size() >= 513)
+      link_case_fail("the first host Data FIS did not run dry; case not reached");
+
+    allow_reset_outcomes();
+    expect_down();
+    sata_dev_pkg::link_enable = 1'b0;
+    limit = $realtime + 30us;
+    while (!(writes[0].done && writes[1].done) && $realtime < limit)
+      @(posedge usb_clk);
+    foreach (writes[i])
+      if (!writes[i].done)
+        link_case_fail($sformatf("%s: no status within 30 us of a link loss, with its grant waiting", writes[i].name));
+      else if (!ended_with_retry(writes[i]))
+        link_case_fail($sformatf("%s: %s after a link loss, expected retry", writes[i].name, u_ref.describe(writes[i].status)));
+
+    sata_dev_pkg::link_enable = 1'b1;
+    u_host.dout_hold = 1'b0;
+    wait_idle(300.0);
+    wait_bring_up(5'h1F);
+    for (int d = 0; d < 2; d++)
+      write_and_check(d, 62000, 4, 192 + d);
   endtask
 
   // ==========================================================================
@@ -1821,6 +2142,7 @@ module hfbs_tb;
 
     abort_against_completion();
     abort_behind_flush();
+    command_held_at_lun_reset();
   endtask
 
   // ABORT TASK against the completion of its command
@@ -1952,6 +2274,85 @@ module hfbs_tb;
     run(u_host.make_read(2, new_tag(), 25300, 4));
   endtask
 
+  // LOGICAL UNIT RESET against a held command FIS
+  // Drive 4 holds three reads. It releases the first two and sends an error
+  // SDB at once, so the third read's command FIS is held back by the link. A
+  // LOGICAL UNIT RESET of LUN 4 follows the SDB after a delay swept over
+  // several steps. The drive must get no command FIS between its error SDB
+  // and the SRST or READ LOG EXT.
+  task automatic command_held_at_lun_reset();
+    int steps = 6;
+    int spacing = 2;
+
+    note("LOGICAL UNIT RESET against a held command FIS");
+    void'($value$plusargs("held_steps=%d", steps));
+    void'($value$plusargs("held_spacing=%d", spacing));
+    for (int step = 0; step < steps; step++) begin
+      host_command reads[$];
+      host_command reset;
+      int unsigned errors = sata_dev_pkg::error_sdbs[4];
+      realtime limit;
+      bit third_waiting;
+      int earlier = 0;
+      int late = 0;
+      bit sequencer = 1'b0;
+
+      sata_dev_pkg::command_delay[4] = 1000000;
+      sata_dev_pkg::error_after_release[4] = 2;
+      sata_dev_pkg::collide_percent = 100;
+      clear_frame_log();
+      sata_dev_pkg::frame_log_on = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        host_command read = u_host.make_read(4, new_tag(), 48000 + 64 * step + 8 * i, 1);
+        read.extra.push_back(u_ref.retry());
+        issue(read);
+        reads.push_back(read);
+      end
+      limit = $realtime + 50us;
+      while (sata_dev_pkg::error_sdbs[4] == errors && $realtime < limit)
+        @(posedge usb_clk);
+      third_waiting = reads[2].sent;
+      usb_cycles(spacing * step);
+      reset = u_host.make_tmf(4, new_tag(), 8'h08, 16'h0);
+      issue(reset);
+      wait_done(reset, 400.0);
+      if (reset.done)
+        forget_lun(4);
+      wait_idle(300.0);
+      sata_dev_pkg::frame_log_on = 1'b0;
+      sata_dev_pkg::error_after_release[4] = 0;
+      sata_dev_pkg::command_delay[4] = 12;
+      sata_dev_pkg::collide_percent = 25;
+
+      if (sata_dev_pkg::error_sdbs[4] == errors) begin
+        link_case_fail("drive 4 sent no error SDB after its second release; case not reached");
+        continue;
+      end
+
+      // register FISes to drive 4 around the error SDB
+      foreach (sata_dev_pkg::frame_log_word[i]) begin
+        bit [31:0] word = sata_dev_pkg::frame_log_word[i];
+        if (word[11:0] != 12'h427)
+          continue;
+        if (sata_dev_pkg::frame_log_time[i] < sata_dev_pkg::error_sdb_time[4]) begin
+          earlier++;
+        end else if (!sequencer) begin
+          if (!word[15] || word[23:16] == 8'h2F)
+            sequencer = 1'b1;
+          else
+            late++;
+        end
+      end
+      $display("step %0d: LOGICAL UNIT RESET %0d USB cycles after the error SDB, %0d command FISes before it, %0d after it",
+               step, spacing * step, earlier, late);
+      if (!third_waiting || earlier != 2)
+        link_case_fail($sformatf("step %0d: the third read's command FIS was not waiting at the error SDB; case not reached", step));
+      if (late != 0)
+        link_case_fail($sformatf("step %0d: %0d command FIS to drive 4 after its error SDB and before SRST or READ LOG EXT", step, late));
+    end
+    run(u_host.make_read(4, new_tag(), 48500, 4));
+  endtask
+
   // ==========================================================================
   // Run: protocol model counterexamples
   // ==========================================================================
@@ -2035,6 +2436,46 @@ module hfbs_tb;
     u_host.din_stall_percent = 0;
     write_register(REG_CONTROL, 32'h0);
     read_each_drive(29500, 4);
+
+    data_after_error_sdb();
+  endtask
+
+  // Error SDB right after a DMA Activate
+  // Drive 3 runs without auto-activate. It sends the DMA Setup of a 17-block
+  // write, then its DMA Activate, and at once an error SDB, which wins the
+  // X_RDY collision with the host's Data FIS. No host Data FIS may reach the
+  // drive after that SDB, and the log's ABRT ends the write with retry.
+  task automatic data_after_error_sdb();
+    host_command write = u_host.make_write(3, new_tag(), 47000, 17, 200);
+    int unsigned errors = sata_dev_pkg::error_sdbs[3];
+    int late = 0;
+
+    note("error SDB right after a DMA Activate");
+    write.extra.push_back(u_ref.retry());
+    sata_dev_pkg::collide_percent = 100;
+    sata_dev_pkg::error_after_activate[3] = 1'b1;
+    clear_frame_log();
+    sata_dev_pkg::frame_log_on = 1'b1;
+    run(write, 300.0);
+    wait_idle(200.0);
+    sata_dev_pkg::frame_log_on = 1'b0;
+    sata_dev_pkg::error_after_activate[3] = 1'b0;
+    sata_dev_pkg::collide_percent = 25;
+
+    if (sata_dev_pkg::error_sdbs[3] == errors) begin
+      link_case_fail("drive 3 sent no error SDB after its DMA Activate; case not reached");
+      return;
+    end
+    $display("error SDB of drive 3 %0s the host's X_RDY", sata_dev_pkg::error_sdb_collided[3] ? "met" : "did not meet");
+    foreach (sata_dev_pkg::frame_log_word[i])
+      if (sata_dev_pkg::frame_log_word[i][11:0] == 12'h346 && sata_dev_pkg::frame_log_time[i] > sata_dev_pkg::error_sdb_time[3])
+        late++;
+    if (late != 0)
+      link_case_fail($sformatf("%0d host Data FIS to drive 3 after its error SDB", late));
+    if (!ended_with_retry(write))
+      link_case_fail($sformatf("%s: %s after an error SDB with ABRT, expected retry", write.name,
+                               write.done ? u_ref.describe(write.status) : "no status"));
+    write_and_check(3, 47000, 17, 201);
   endtask
 
   // ==========================================================================
