@@ -708,6 +708,7 @@ module hfbs_tb;
 
     data_router_alternation();
     router_behind_held_data();
+    grant_round_robin();
   endtask
 
   // Data FISes and router FISes both waiting
@@ -868,6 +869,126 @@ module hfbs_tb;
     else if (behind < 2)
       fail($sformatf("%0d command FISes to drives 1 and 2 after the held Data FIS, expected 2; case not reached", behind));
     check_media(0, 37000, 16, write.name);
+  endtask
+
+  // Grant order over several drives
+  // Drives 0 to 3 each write 24 blocks, host Data FISes of 2048 and 1024
+  // dwords, and the device wins every X_RDY collision, so each DMA Activate
+  // follows the drive's first Data FIS at once. The engine takes a grant only
+  // once the Data FIS before it has entered the transmit queue, and a Data
+  // FIS longer than the queue cannot all be in it before it starts, so the
+  // grant for Data FIS i is picked while Data FIS i-2 is on the wire. A
+  // drive whose grant opened before that FIS ended was therefore ready at
+  // the pick, and none of them may lie between the drives of Data FISes i-1
+  // and i in cyclic order.
+  task automatic grant_round_robin();
+    localparam int QUEUE_DWORDS = 512;
+    int drives = 4;
+    int blocks = 24;
+    host_command writes[$];
+    int opened_drive[$];
+    realtime opened_at[$];
+    int fis_drive[$];
+    realtime fis_end[$];
+    int fis_length[$];
+    bit was_open[DRIVES];
+    int ended;
+    int contested = 0;
+    int out_of_turn = 0;
+    realtime limit;
+
+    note("grant order over several drives");
+    void'($value$plusargs("grant_drives=%d", drives));
+    void'($value$plusargs("grant_blocks=%d", blocks));
+    sata_dev_pkg::collide_percent = 100;
+    for (int d = 0; d < drives; d++)
+      sata_dev_pkg::command_delay[d] = 300;
+    u_sata.host_log_port.delete();
+    u_sata.host_log_type.delete();
+    u_sata.host_log_time.delete();
+    u_sata.host_log_length.delete();
+    u_sata.host_log_on = 1'b1;
+    foreach (was_open[d])
+      was_open[d] = u_sata.grant_open[d];
+    for (int d = drives - 1; d >= 0; d--) begin
+      host_command write = u_host.make_write(d, new_tag(), 38000, blocks, 180 + d);
+      issue(write);
+      writes.push_back(write);
+    end
+
+    // grant openings at the drives
+    limit = $realtime + 800us;
+    do begin
+      for (int d = 0; d < DRIVES; d++) begin
+        if (u_sata.grant_open[d] && !was_open[d]) begin
+          opened_drive.push_back(d);
+          opened_at.push_back($realtime);
+        end
+        was_open[d] = u_sata.grant_open[d];
+      end
+      ended = 0;
+      foreach (writes[i])
+        ended += writes[i].done || writes[i].dropped;
+      @(posedge usb_clk);
+    end while (ended < writes.size() && $realtime < limit);
+    u_sata.host_log_on = 1'b0;
+    sata_dev_pkg::collide_percent = 25;
+    for (int d = 0; d < drives; d++)
+      sata_dev_pkg::command_delay[d] = 12;
+    if (ended < writes.size())
+      fail($sformatf("grant order: %0d of %0d writes ended within 800 us", ended, writes.size()));
+
+    foreach (u_sata.host_log_type[i])
+      if (u_sata.host_log_type[i] == 8'h46) begin
+        fis_drive.push_back(u_sata.host_log_port[i]);
+        fis_end.push_back(u_sata.host_log_time[i]);
+        fis_length.push_back(u_sata.host_log_length[i]);
+      end
+    $display("grant order: host Data FISes to drives %p", fis_drive);
+
+    for (int i = 2; i < fis_drive.size(); i++) begin
+      int last = fis_drive[i - 1];
+      int next = fis_drive[i];
+      int ready = 0;
+      if (fis_length[i - 2] <= QUEUE_DWORDS)
+        continue;
+      for (int m = 0; m < DRIVES; m++) begin
+        bit waiting = 1'b0;
+        if (m == last || m == next)
+          continue;
+
+        // still waiting at the pick
+        foreach (opened_drive[n])
+          if (opened_drive[n] == m && opened_at[n] < fis_end[i - 2]) begin
+            realtime closed = 0;
+            for (int f = 0; f < fis_drive.size() && closed == 0; f++)
+              if (fis_drive[f] == m && fis_end[f] > opened_at[n])
+                closed = fis_end[f];
+            if (closed == 0 || closed > fis_end[i])
+              waiting = 1'b1;
+          end
+        if (!waiting)
+          continue;
+        ready++;
+        if ((m - last + DRIVES) % DRIVES < (next - last + DRIVES) % DRIVES) begin
+          out_of_turn++;
+          if (out_of_turn <= 3)
+            fail($sformatf("grant order: host Data FIS %0d went to drive %0d after drive %0d, while drive %0d waited with its grant open and ready",
+                           i, next, last, m));
+        end
+      end
+      if (ready != 0)
+        contested++;
+    end
+    $display("grant order: %0d picks with another drive waiting", contested);
+    if (out_of_turn > 3)
+      fail($sformatf("grant order: %0d grants out of round-robin turn in all", out_of_turn));
+    if (fis_drive.size() != drives * ((blocks * 128 + 2047) / 2048))
+      fail($sformatf("grant order: %0d host Data FISes, expected %0d; case not reached", fis_drive.size(), drives * ((blocks * 128 + 2047) / 2048)));
+    else if (contested == 0)
+      fail("grant order: no grant was picked while another drive waited; case not reached");
+    foreach (writes[i])
+      check_media(writes[i].lun, 38000, blocks, writes[i].name);
   endtask
 
   // ==========================================================================
