@@ -1892,6 +1892,45 @@ module hfbs_tb;
     u_host.din_stall_percent = 0;
     write_register(REG_CONTROL, 32'h0);
     read_each_drive(29500, 4);
+
+    setup_before_release();
+  endtask
+
+  // DMA Setup ahead of the release
+  // Drive 1 sends the DMA Setup of a queued read, then of a queued write,
+  // before the register FIS that releases it. Each must reset the drive and
+  // end with the retry code, and the drive must serve a read after it.
+  task automatic setup_before_release();
+    for (int kind = 0; kind < 2; kind++) begin
+      host_command command;
+      int unsigned setups = sata_dev_pkg::early_setups_sent[1];
+      int unsigned resets = sata_dev_pkg::soft_resets[1];
+      realtime limit;
+
+      if (kind == 0)
+        command = u_host.make_read(1, new_tag(), 45000, 4);
+      else
+        command = u_host.make_write(1, new_tag(), 45100, 4, 190);
+      note($sformatf("DMA Setup ahead of the release, %s", command.name));
+      command.forced.push_back(u_ref.retry());
+      sata_dev_pkg::setup_before_release[1] = 1'b1;
+      issue(command);
+
+      limit = $realtime + 20us;
+      while (sata_dev_pkg::early_setups_sent[1] == setups && $realtime < limit)
+        @(posedge usb_clk);
+      if (sata_dev_pkg::early_setups_sent[1] == setups) begin
+        sata_dev_pkg::setup_before_release[1] = 1'b0;
+        fail($sformatf("%s: drive 1 sent no DMA Setup ahead of the release; case not reached", command.name));
+      end
+      limit = $realtime + 30us;
+      while (sata_dev_pkg::soft_resets[1] == resets && $realtime < limit)
+        @(posedge usb_clk);
+      if (sata_dev_pkg::soft_resets[1] == resets)
+        fail($sformatf("%s: no SRST to drive 1 within 30 us of a DMA Setup ahead of the release", command.name));
+      wait_done(command, 100.0);
+      run(u_host.make_read(1, new_tag(), 45000, 4), 100.0);
+    end
   endtask
 
   // ==========================================================================

@@ -190,6 +190,12 @@ package sata_dev_pkg;
   int unsigned abandon_frames = 400;
   int unsigned sdb_merge_percent = 25;
 
+  // protocol faults, each sent once
+  // With setup_before_release a drive sends the DMA Setup of its next NCQ
+  // command ahead of the release. The knob then clears itself.
+  bit          setup_before_release[DRIVES] = '{default: 1'b0};
+  int unsigned early_setups_sent[DRIVES] = '{default: 0};
+
   localparam longint DEFAULT_CAPACITY[DRIVES] = '{
     64'd1953525168, 64'd3907029168, 64'd7814037168, 64'd976773168, 64'd11721045168
   };
@@ -228,6 +234,9 @@ package sata_dev_pkg;
       crc_bad_nth[d] = 0;
       r_err_nth[d] = 0;
       no_signature[d] = 1'b0;
+    end
+    for (int d = 0; d < DRIVES; d++) begin
+      setup_before_release[d] = 1'b0;
     end
   endfunction
 

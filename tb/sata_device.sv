@@ -991,6 +991,8 @@ module sata_device;
       service_timer[d]--;
     if (outbox_full[d])
       return;
+    if (fault_step(d))
+      return;
 
     // answers first, so the host can issue again
     if (release_owed[d]) begin
@@ -1073,6 +1075,23 @@ module sata_device;
       put_d2h(PM_SOURCE, PM_PORT, 1'b1, pm_status, pm_error, {24'h0, pm_value[31:8]}, {8'h00, pm_value[7:0]});
       post(PM_SOURCE, F_PM_REG);
     end
+  endfunction
+
+  // ==========================================================================
+  // Protocol faults
+  // ==========================================================================
+
+  function automatic bit fault_step(int d);
+    if (setup_before_release[d] && release_owed[d] && release_status[d] == ST_NCQ
+        && $countones(sactive[d]) == 1 && queued[d] == sactive[d] && xfer_tag[d] < 0) begin
+      setup_before_release[d] = 1'b0;
+      early_setups_sent[d]++;
+      $display("[%0t] sata_device: drive %0d sends the DMA Setup of tag %0d ahead of its release", $time, d, lowest_bit(queued[d]));
+      select_command(d);
+      return outbox_full[d];
+    end
+
+    return 1'b0;
   endfunction
 
   // ==========================================================================
