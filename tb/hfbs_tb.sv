@@ -1157,6 +1157,7 @@ module hfbs_tb;
     run(u_host.make_read(1, new_tag(), 600, 16));
 
     clock_stop_in_setup();
+    stray_data_fis();
   endtask
 
   // SATA clock stopped inside a write DMA Setup
@@ -1208,6 +1209,59 @@ module hfbs_tb;
     read_register(REG_STATUS, value, 1'b0);
     if ((value & 32'h001F_1F01) != 32'h001F_1F01)
       fail($sformatf("STATUS %08h after the PHY clock stops, expected every drive present and ready", value));
+  endtask
+
+  // Data FIS that no transfer asked for
+  // Drive 2 ends a read, then takes one-block reads into every live context
+  // and releases them without serving them. It then sends a Data FIS of 128
+  // dwords with no DMA Setup before it, and serves the reads after that. The
+  // bridge expects neither read nor PIO data from the drive at that point,
+  // so the FIS must be dropped and each read must get exactly its own data.
+  task automatic stray_data_fis();
+    host_command held[$];
+    int unsigned sent = sata_dev_pkg::stray_data_sent[2];
+    realtime limit;
+
+    note("Data FIS that no transfer asked for");
+    run(u_host.make_read(2, new_tag(), 44000, 4));
+    sata_dev_pkg::command_delay[2] = 1000000;
+    for (int i = 0; i < 4; i++) begin
+      host_command read = u_host.make_read(2, new_tag(), 44100 + 8 * i, 1);
+      read.extra.push_back(u_ref.retry());
+      issue(read);
+      held.push_back(read);
+    end
+    wait_sent(held[held.size() - 1], 50.0);
+    limit = $realtime + 50us;
+    while ($countones(sata_dev_pkg::drive_sactive[2]) < held.size() && $realtime < limit)
+      @(posedge usb_clk);
+    #(2us);
+    if ($countones(sata_dev_pkg::drive_sactive[2]) != held.size())
+      fail($sformatf("stray Data FIS: drive 2 holds %0d commands, expected %0d; case not reached",
+                     $countones(sata_dev_pkg::drive_sactive[2]), held.size()));
+
+    sata_dev_pkg::stray_data_dwords[2] = 128;
+    limit = $realtime + 20us;
+    while (sata_dev_pkg::stray_data_sent[2] == sent && $realtime < limit)
+      @(posedge usb_clk);
+    if (sata_dev_pkg::stray_data_sent[2] == sent) begin
+      sata_dev_pkg::stray_data_dwords[2] = 0;
+      fail("stray Data FIS: drive 2 sent none; case not reached");
+    end
+    #(3us);
+
+    sata_dev_pkg::command_delay[2] = 12;
+    if (u_sata.service_timer[2] > 1)
+      u_sata.service_timer[2] = 1;
+    foreach (held[i])
+      wait_done(held[i], 100.0);
+    foreach (held[i])
+      for (int n = 0; n + 3 < held[i].data_in.size(); n += 4)
+        if ({held[i].data_in[n + 3], held[i].data_in[n + 2]} == 16'hD47A) begin
+          fail($sformatf("stray Data FIS: %s took its dwords as read data", held[i].name));
+          break;
+        end
+    run(u_host.make_read(2, new_tag(), 44000, 4));
   endtask
 
   // ==========================================================================

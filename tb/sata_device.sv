@@ -1081,6 +1081,8 @@ module sata_device;
   // Protocol faults
   // ==========================================================================
 
+  // The stray Data FIS is posted as an SDB without bits, a frame kind whose
+  // end changes no drive state.
   function automatic bit fault_step(int d);
     if (setup_before_release[d] && release_owed[d] && release_status[d] == ST_NCQ
         && $countones(sactive[d]) == 1 && queued[d] == sactive[d] && xfer_tag[d] < 0) begin
@@ -1091,6 +1093,18 @@ module sata_device;
       return outbox_full[d];
     end
 
+    if (stray_data_dwords[d] != 0 && !release_owed[d] && nq_state[d] == NQ_IDLE && xfer_tag[d] < 0
+        && done_pending[d] == 0 && !err_sdb_owed[d] && !error_state[d]) begin
+      outbox_len[d] = 0;
+      push(d, {16'h0000, 4'h0, 4'(d), FIS_DATA});
+      for (int i = 0; i < int'(stray_data_dwords[d]); i++)
+        push(d, 32'hD47A_0000 | 32'(i));
+      post(d, F_SDB, 32'h0);
+      $display("[%0t] sata_device: drive %0d sends a Data FIS of %0d dwords that no command asked for", $time, d, stray_data_dwords[d]);
+      stray_data_dwords[d] = 0;
+      stray_data_sent[d]++;
+      return 1'b1;
+    end
     return 1'b0;
   endfunction
 
