@@ -764,6 +764,7 @@ module hfbs_tb;
 
     data_router_alternation();
     router_behind_held_data();
+    grant_round_robin();
   endtask
 
   // Data FISes and router FISes both waiting
@@ -991,6 +992,126 @@ module hfbs_tb;
     end
   endtask
 
+  // Grant order over several drives
+  // Drives 0 to 3 each write 24 blocks, host Data FISes of 2048 and 1024
+  // dwords, and the device wins every X_RDY collision, so each DMA Activate
+  // follows the drive's first Data FIS at once. The engine takes a grant only
+  // once the Data FIS before it has entered the transmit queue, and a Data
+  // FIS longer than the queue cannot all be in it before it starts, so the
+  // grant for Data FIS i is picked while Data FIS i-2 is on the wire. A
+  // drive whose grant opened before that FIS ended was therefore ready at
+  // the pick, and none of them may lie between the drives of Data FISes i-1
+  // and i in cyclic order.
+  task automatic grant_round_robin();
+    localparam int QUEUE_DWORDS = 512;
+    int drives = 4;
+    int blocks = 24;
+    host_command writes[$];
+    int opened_drive[$];
+    realtime opened_at[$];
+    int fis_drive[$];
+    realtime fis_end[$];
+    int fis_length[$];
+    bit was_open[DRIVES];
+    int ended;
+    int contested = 0;
+    int out_of_turn = 0;
+    realtime limit;
+
+    note("grant order over several drives");
+    void'($value$plusargs("grant_drives=%d", drives));
+    void'($value$plusargs("grant_blocks=%d", blocks));
+    sata_dev_pkg::collide_percent = 100;
+    for (int d = 0; d < drives; d++)
+      sata_dev_pkg::command_delay[d] = 300;
+    u_sata.host_log_port.delete();
+    u_sata.host_log_type.delete();
+    u_sata.host_log_time.delete();
+    u_sata.host_log_length.delete();
+    u_sata.host_log_on = 1'b1;
+    foreach (was_open[d])
+      was_open[d] = u_sata.grant_open[d];
+    for (int d = drives - 1; d >= 0; d--) begin
+      host_command write = u_host.make_write(d, new_tag(), 38000, blocks, 180 + d);
+      issue(write);
+      writes.push_back(write);
+    end
+
+    // grant openings at the drives
+    limit = $realtime + 800us;
+    do begin
+      for (int d = 0; d < DRIVES; d++) begin
+        if (u_sata.grant_open[d] && !was_open[d]) begin
+          opened_drive.push_back(d);
+          opened_at.push_back($realtime);
+        end
+        was_open[d] = u_sata.grant_open[d];
+      end
+      ended = 0;
+      foreach (writes[i])
+        ended += writes[i].done || writes[i].dropped;
+      @(posedge usb_clk);
+    end while (ended < writes.size() && $realtime < limit);
+    u_sata.host_log_on = 1'b0;
+    sata_dev_pkg::collide_percent = 25;
+    for (int d = 0; d < drives; d++)
+      sata_dev_pkg::command_delay[d] = 12;
+    if (ended < writes.size())
+      fail($sformatf("grant order: %0d of %0d writes ended within 800 us", ended, writes.size()));
+
+    foreach (u_sata.host_log_type[i])
+      if (u_sata.host_log_type[i] == 8'h46) begin
+        fis_drive.push_back(u_sata.host_log_port[i]);
+        fis_end.push_back(u_sata.host_log_time[i]);
+        fis_length.push_back(u_sata.host_log_length[i]);
+      end
+    $display("grant order: host Data FISes to drives %p", fis_drive);
+
+    for (int i = 2; i < fis_drive.size(); i++) begin
+      int last = fis_drive[i - 1];
+      int next = fis_drive[i];
+      int ready = 0;
+      if (fis_length[i - 2] <= QUEUE_DWORDS)
+        continue;
+      for (int m = 0; m < DRIVES; m++) begin
+        bit waiting = 1'b0;
+        if (m == last || m == next)
+          continue;
+
+        // still waiting at the pick
+        foreach (opened_drive[n])
+          if (opened_drive[n] == m && opened_at[n] < fis_end[i - 2]) begin
+            realtime closed = 0;
+            for (int f = 0; f < fis_drive.size() && closed == 0; f++)
+              if (fis_drive[f] == m && fis_end[f] > opened_at[n])
+                closed = fis_end[f];
+            if (closed == 0 || closed > fis_end[i])
+              waiting = 1'b1;
+          end
+        if (!waiting)
+          continue;
+        ready++;
+        if ((m - last + DRIVES) % DRIVES < (next - last + DRIVES) % DRIVES) begin
+          out_of_turn++;
+          if (out_of_turn <= 3)
+            fail($sformatf("grant order: host Data FIS %0d went to drive %0d after drive %0d, while drive %0d waited with its grant open and ready",
+                           i, next, last, m));
+        end
+      end
+      if (ready != 0)
+        contested++;
+    end
+    $display("grant order: %0d picks with another drive waiting", contested);
+    if (out_of_turn > 3)
+      fail($sformatf("grant order: %0d grants out of round-robin turn in all", out_of_turn));
+    if (fis_drive.size() != drives * ((blocks * 128 + 2047) / 2048))
+      fail($sformatf("grant order: %0d host Data FISes, expected %0d; case not reached", fis_drive.size(), drives * ((blocks * 128 + 2047) / 2048)));
+    else if (contested == 0)
+      fail("grant order: no grant was picked while another drive waited; case not reached");
+    foreach (writes[i])
+      check_media(writes[i].lun, 38000, blocks, writes[i].name);
+  endtask
+
   // ==========================================================================
   // Run: enumeration and configuration
   // ==========================================================================
@@ -1159,6 +1280,7 @@ module hfbs_tb;
     clock_stop_in_setup();
     cut_against_align();
     frame_after_data_faults();
+    stray_data_fis();
   endtask
 
   // SATA clock stopped inside a write DMA Setup
@@ -1347,6 +1469,59 @@ module hfbs_tb;
     recover_link();
   endtask
 
+  // Data FIS that no transfer asked for
+  // Drive 2 ends a read, then takes one-block reads into every live context
+  // and releases them without serving them. It then sends a Data FIS of 128
+  // dwords with no DMA Setup before it, and serves the reads after that. The
+  // bridge expects neither read nor PIO data from the drive at that point,
+  // so the FIS must be dropped and each read must get exactly its own data.
+  task automatic stray_data_fis();
+    host_command held[$];
+    int unsigned sent = sata_dev_pkg::stray_data_sent[2];
+    realtime limit;
+
+    note("Data FIS that no transfer asked for");
+    run(u_host.make_read(2, new_tag(), 44000, 4));
+    sata_dev_pkg::command_delay[2] = 1000000;
+    for (int i = 0; i < 4; i++) begin
+      host_command read = u_host.make_read(2, new_tag(), 44100 + 8 * i, 1);
+      read.extra.push_back(u_ref.retry());
+      issue(read);
+      held.push_back(read);
+    end
+    wait_sent(held[held.size() - 1], 50.0);
+    limit = $realtime + 50us;
+    while ($countones(sata_dev_pkg::drive_sactive[2]) < held.size() && $realtime < limit)
+      @(posedge usb_clk);
+    #(2us);
+    if ($countones(sata_dev_pkg::drive_sactive[2]) != held.size())
+      fail($sformatf("stray Data FIS: drive 2 holds %0d commands, expected %0d; case not reached",
+                     $countones(sata_dev_pkg::drive_sactive[2]), held.size()));
+
+    sata_dev_pkg::stray_data_dwords[2] = 128;
+    limit = $realtime + 20us;
+    while (sata_dev_pkg::stray_data_sent[2] == sent && $realtime < limit)
+      @(posedge usb_clk);
+    if (sata_dev_pkg::stray_data_sent[2] == sent) begin
+      sata_dev_pkg::stray_data_dwords[2] = 0;
+      fail("stray Data FIS: drive 2 sent none; case not reached");
+    end
+    #(3us);
+
+    sata_dev_pkg::command_delay[2] = 12;
+    if (u_sata.service_timer[2] > 1)
+      u_sata.service_timer[2] = 1;
+    foreach (held[i])
+      wait_done(held[i], 100.0);
+    foreach (held[i])
+      for (int n = 0; n + 3 < held[i].data_in.size(); n += 4)
+        if ({held[i].data_in[n + 3], held[i].data_in[n + 2]} == 16'hD47A) begin
+          fail($sformatf("stray Data FIS: %s took its dwords as read data", held[i].name));
+          break;
+        end
+    run(u_host.make_read(2, new_tag(), 44000, 4));
+  endtask
+
   // ==========================================================================
   // Run: contexts and tags exhausted
   // ==========================================================================
@@ -1407,6 +1582,7 @@ module hfbs_tb;
       run(u_host.make_read(2, new_tag(), 9100 + 8 * i, 8));
 
     allocation_against_request();
+    generation_against_request();
   endtask
 
   // Allocation against a data-out request
@@ -1491,6 +1667,57 @@ module hfbs_tb;
     wait_idle(400.0);
     foreach (writes[i])
       check_media(writes[i].lun, writes[i].lba, 1, writes[i].name);
+  endtask
+
+  // Generation against an outstanding data-out request
+  // A one-block write to drive 1 waits at the drive with its data-out
+  // requested, the host holding every burst, and ABORT TASK frees its
+  // context. Three reads, one at a time, and a four-block write then take
+  // the drive's contexts, so the fourth allocation of the first write's slot
+  // is the second write's. The host then answers the held requests in
+  // order, the first write's with its own stream and data. Those bursts must
+  // be dropped, and the second write must reach the drive exact.
+  task automatic generation_against_request();
+    host_command first = u_host.make_write(1, new_tag(), 46000, 1, 200);
+    host_command second;
+    host_command abort;
+    int unsigned requests = u_host.dout_requests;
+    realtime limit;
+
+    note("generation against an outstanding data-out request");
+    sata_dev_pkg::command_delay[1] = 1000000;
+    u_host.dout_hold = 1'b1;
+    u_host.dout_release = 0;
+    issue(first);
+    limit = $realtime + 20us;
+    while (u_host.dout_requests == requests && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(50);
+    if (u_host.dout_requests == requests)
+      fail("first write: no data-out request with the host holding data-out; case not reached");
+
+    abort = u_host.make_tmf(1, new_tag(), 8'h01, first.tag);
+    run(abort, 200.0);
+    sata_dev_pkg::command_delay[1] = 12;
+    for (int i = 0; i < 3; i++)
+      run(u_host.make_read(1, new_tag(), 46100 + 8 * i, 1), 100.0);
+
+    second = u_host.make_write(1, new_tag(), 46200, 4, 201);
+    requests = u_host.dout_requests;
+    issue(second);
+    limit = $realtime + 20us;
+    while (u_host.dout_requests == requests && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(50);
+    if (u_host.dout_requests == requests)
+      fail("second write: no data-out request with the host holding data-out; case not reached");
+
+    // The first write stays known to the host until its bursts have gone,
+    // so they carry its data.
+    u_host.dout_hold = 1'b0;
+    wait_done(second, 200.0);
+    forget(first);
+    check_media(1, 46200, 4, second.name);
   endtask
 
   // ==========================================================================
@@ -1777,6 +2004,7 @@ module hfbs_tb;
     run(u_host.make_test_unit_ready(2, new_tag()));
 
     usb_reset_in_task_function();
+    usb_reset_with_requests();
   endtask
 
   // Status words on one stream while the watch is on
@@ -1844,6 +2072,61 @@ module hfbs_tb;
     end
     if (reached == 0)
       fail("no USB reset came while the ABORT TASK SET was open; case not reached");
+  endtask
+
+  // USB reset with data-out requests open
+  // Six writes wait at drives 0, 1, 3 and 4 while the host holds data-out,
+  // so four requests are outstanding and more are sized behind them. No
+  // request may follow the reset for any of them, and six new writes that
+  // reuse their UAS tags must get exactly their own data.
+  task automatic usb_reset_with_requests();
+    int lun[6] = '{0, 1, 3, 4, 0, 1};
+    host_command writes[$];
+    int unsigned requests = u_host.dout_requests;
+    realtime limit;
+
+    note("USB reset with data-out requests open");
+    foreach (lun[i])
+      sata_dev_pkg::command_delay[lun[i]] = 1000000;
+    u_host.dout_hold = 1'b1;
+    u_host.dout_release = 0;
+    foreach (lun[i]) begin
+      host_command write = u_host.make_write(lun[i], new_tag(), 48000 + 8 * i, 2, 220 + i);
+      issue(write);
+      writes.push_back(write);
+    end
+    wait_sent(writes[writes.size() - 1], 100.0);
+    limit = $realtime + 20us;
+    while (u_host.dout_requests < requests + 4 && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(100);
+    if (u_host.dout_requests != requests + 4)
+      fail($sformatf("%0d data-out requests with the host holding data-out, expected 4; case not reached", u_host.dout_requests - requests));
+
+    usb_reset_pulse(1.0);
+    u_host.dout_hold = 1'b0;
+    foreach (lun[i])
+      sata_dev_pkg::command_delay[lun[i]] = 12;
+
+    // no request before cmd_ready
+    requests = u_host.dout_requests;
+    limit = $realtime + 300us;
+    while (!cmd_ready_in && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(20);
+    if (!cmd_ready_in)
+      fail("cmd_ready still low 300 us after the USB reset");
+    if (u_host.dout_requests != requests)
+      fail($sformatf("%0d data-out requests after the USB reset for writes that it ended", u_host.dout_requests - requests));
+
+    foreach (writes[i]) begin
+      host_command write = u_host.make_write(lun[i], writes[i].tag, 48100 + 8 * i, 2, 230 + i);
+      issue(write);
+      writes[i] = write;
+    end
+    wait_idle(300.0);
+    foreach (writes[i])
+      check_media(lun[i], writes[i].lba, 2, writes[i].name);
   endtask
 
   // ==========================================================================
@@ -2438,6 +2721,7 @@ module hfbs_tb;
     read_each_drive(29500, 4);
 
     data_after_error_sdb();
+    setup_before_release();
   endtask
 
   // Error SDB right after a DMA Activate
@@ -2476,6 +2760,43 @@ module hfbs_tb;
       link_case_fail($sformatf("%s: %s after an error SDB with ABRT, expected retry", write.name,
                                write.done ? u_ref.describe(write.status) : "no status"));
     write_and_check(3, 47000, 17, 201);
+  endtask
+
+  // DMA Setup ahead of the release
+  // Drive 1 sends the DMA Setup of a queued read, then of a queued write,
+  // before the register FIS that releases it. Each must reset the drive and
+  // end with the retry code, and the drive must serve a read after it.
+  task automatic setup_before_release();
+    for (int kind = 0; kind < 2; kind++) begin
+      host_command command;
+      int unsigned setups = sata_dev_pkg::early_setups_sent[1];
+      int unsigned resets = sata_dev_pkg::soft_resets[1];
+      realtime limit;
+
+      if (kind == 0)
+        command = u_host.make_read(1, new_tag(), 45000, 4);
+      else
+        command = u_host.make_write(1, new_tag(), 45100, 4, 190);
+      note($sformatf("DMA Setup ahead of the release, %s", command.name));
+      command.forced.push_back(u_ref.retry());
+      sata_dev_pkg::setup_before_release[1] = 1'b1;
+      issue(command);
+
+      limit = $realtime + 20us;
+      while (sata_dev_pkg::early_setups_sent[1] == setups && $realtime < limit)
+        @(posedge usb_clk);
+      if (sata_dev_pkg::early_setups_sent[1] == setups) begin
+        sata_dev_pkg::setup_before_release[1] = 1'b0;
+        fail($sformatf("%s: drive 1 sent no DMA Setup ahead of the release; case not reached", command.name));
+      end
+      limit = $realtime + 30us;
+      while (sata_dev_pkg::soft_resets[1] == resets && $realtime < limit)
+        @(posedge usb_clk);
+      if (sata_dev_pkg::soft_resets[1] == resets)
+        fail($sformatf("%s: no SRST to drive 1 within 30 us of a DMA Setup ahead of the release", command.name));
+      wait_done(command, 100.0);
+      run(u_host.make_read(1, new_tag(), 45000, 4), 100.0);
+    end
   endtask
 
   // ==========================================================================

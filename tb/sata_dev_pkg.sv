@@ -229,6 +229,16 @@ package sata_dev_pkg;
   bit          error_after_activate[DRIVES] = '{default: 1'b0};
   int unsigned error_after_release[DRIVES] = '{default: 0};
 
+  // protocol faults, each sent once
+  // With setup_before_release a drive sends the DMA Setup of its next NCQ
+  // command ahead of the release. With stray_data_dwords it sends, once it
+  // is idle, a Data FIS of that many dwords that no command asked for. Each
+  // knob then clears itself.
+  bit          setup_before_release[DRIVES] = '{default: 1'b0};
+  int unsigned stray_data_dwords[DRIVES] = '{default: 0};
+  int unsigned early_setups_sent[DRIVES] = '{default: 0};
+  int unsigned stray_data_sent[DRIVES] = '{default: 0};
+
   localparam longint DEFAULT_CAPACITY[DRIVES] = '{
     64'd1953525168, 64'd3907029168, 64'd7814037168, 64'd976773168, 64'd11721045168
   };
@@ -284,6 +294,10 @@ package sata_dev_pkg;
     for (int d = 0; d < DRIVES; d++) begin
       error_after_activate[d] = 1'b0;
       error_after_release[d] = 0;
+    end
+    for (int d = 0; d < DRIVES; d++) begin
+      setup_before_release[d] = 1'b0;
+      stray_data_dwords[d] = 0;
     end
   endfunction
 
