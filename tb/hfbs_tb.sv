@@ -1324,6 +1324,7 @@ module hfbs_tb;
       run(u_host.make_read(2, new_tag(), 9100 + 8 * i, 8));
 
     allocation_against_request();
+    generation_against_request();
   endtask
 
   // Allocation against a data-out request
@@ -1408,6 +1409,64 @@ module hfbs_tb;
     wait_idle(400.0);
     foreach (writes[i])
       check_media(writes[i].lun, writes[i].lba, 1, writes[i].name);
+  endtask
+
+  // Generation against an outstanding data-out request
+  // A one-block write to drive 1 waits at the drive with its data-out
+  // requested, the host holding every burst, and ABORT TASK frees its
+  // context. Three reads, one at a time, and a four-block write then take
+  // the drive's contexts, so the fourth allocation of the first write's slot
+  // is the second write's. The host then answers the held requests in
+  // order, the first write's with its own stream and data. Those bursts must
+  // be dropped, and the second write must reach the drive exact.
+  task automatic generation_against_request();
+    host_command first = u_host.make_write(1, new_tag(), 46000, 1, 200);
+    host_command second;
+    host_command abort;
+    int unsigned requests = u_host.dout_requests;
+    int held;
+    realtime limit;
+
+    note("generation against an outstanding data-out request");
+    sata_dev_pkg::command_delay[1] = 1000000;
+    u_host.dout_hold = 1'b1;
+    u_host.dout_release = 0;
+    issue(first);
+    limit = $realtime + 20us;
+    while (u_host.dout_requests == requests && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(50);
+    if (u_host.dout_requests == requests)
+      fail("first write: no data-out request with the host holding data-out; case not reached");
+
+    abort = u_host.make_tmf(1, new_tag(), 8'h01, first.tag);
+    run(abort, 200.0);
+    sata_dev_pkg::command_delay[1] = 12;
+    for (int i = 0; i < 3; i++)
+      run(u_host.make_read(1, new_tag(), 46100 + 8 * i, 1), 100.0);
+
+    second = u_host.make_write(1, new_tag(), 46200, 4, 201);
+    requests = u_host.dout_requests;
+    issue(second);
+    limit = $realtime + 20us;
+    while (u_host.dout_requests == requests && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(50);
+    if (u_host.dout_requests == requests)
+      fail("second write: no data-out request with the host holding data-out; case not reached");
+
+    held = 0;
+    foreach (u_host.bursts[i])
+      held += u_host.bursts[i].stream == first.tag;
+    if (held == 0)
+      fail("first write: no data-out burst held for it when the second write was requested; case not reached");
+
+    // The first write stays known to the host until its bursts have gone,
+    // so they carry its data.
+    u_host.dout_hold = 1'b0;
+    wait_done(second, 200.0);
+    forget(first);
+    check_media(1, 46200, 4, second.name);
   endtask
 
   // ==========================================================================
