@@ -1654,6 +1654,63 @@ module hfbs_tb;
     read_each_drive(16000, 4);
     run(u_host.make_report_luns(0, new_tag(), 64));
     run(u_host.make_test_unit_ready(2, new_tag()));
+
+    usb_reset_with_requests();
+  endtask
+
+  // USB reset with data-out requests open
+  // Six writes wait at drives 0, 1, 3 and 4 while the host holds data-out,
+  // so four requests are outstanding and more are sized behind them. No
+  // request may follow the reset for any of them, and six new writes that
+  // reuse their UAS tags must get exactly their own data.
+  task automatic usb_reset_with_requests();
+    int lun[6] = '{0, 1, 3, 4, 0, 1};
+    host_command writes[$];
+    int unsigned requests = u_host.dout_requests;
+    realtime limit;
+
+    note("USB reset with data-out requests open");
+    foreach (lun[i])
+      sata_dev_pkg::command_delay[lun[i]] = 1000000;
+    u_host.dout_hold = 1'b1;
+    u_host.dout_release = 0;
+    foreach (lun[i]) begin
+      host_command write = u_host.make_write(lun[i], new_tag(), 48000 + 8 * i, 2, 220 + i);
+      issue(write);
+      writes.push_back(write);
+    end
+    wait_sent(writes[writes.size() - 1], 100.0);
+    limit = $realtime + 20us;
+    while (u_host.dout_requests < requests + 4 && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(100);
+    if (u_host.dout_requests != requests + 4)
+      fail($sformatf("%0d data-out requests with the host holding data-out, expected 4; case not reached", u_host.dout_requests - requests));
+
+    usb_reset_pulse(1.0);
+    u_host.dout_hold = 1'b0;
+    foreach (lun[i])
+      sata_dev_pkg::command_delay[lun[i]] = 12;
+
+    // no request before cmd_ready
+    requests = u_host.dout_requests;
+    limit = $realtime + 300us;
+    while (!cmd_ready_in && $realtime < limit)
+      @(posedge usb_clk);
+    usb_cycles(20);
+    if (!cmd_ready_in)
+      fail("cmd_ready still low 300 us after the USB reset");
+    if (u_host.dout_requests != requests)
+      fail($sformatf("%0d data-out requests after the USB reset for writes that it ended", u_host.dout_requests - requests));
+
+    foreach (writes[i]) begin
+      host_command write = u_host.make_write(lun[i], writes[i].tag, 48100 + 8 * i, 2, 230 + i);
+      issue(write);
+      writes[i] = write;
+    end
+    wait_idle(300.0);
+    foreach (writes[i])
+      check_media(lun[i], writes[i].lba, 2, writes[i].name);
   endtask
 
   // ==========================================================================
