@@ -516,6 +516,14 @@ module hfbs_tb;
       check_media(lun, lba, blocks, write.name);
   endtask
 
+  // First failure of a case
+  // Its own BENCH FAIL line comes ahead of the run's verdict, so the first
+  // such line of a run names what failed.
+  function automatic void case_verdict(int unsigned failures_before);
+    if (failures > failures_before)
+      $display("BENCH FAIL %s: %s", test_name, failure_text[failures_before]);
+  endfunction
+
   // ==========================================================================
   // Run: workload
   // ==========================================================================
@@ -883,6 +891,7 @@ module hfbs_tb;
   // and i in cyclic order.
   task automatic grant_round_robin();
     localparam int QUEUE_DWORDS = 512;
+    int unsigned failures_before = failures;
     int drives = 4;
     int blocks = 24;
     host_command writes[$];
@@ -989,6 +998,7 @@ module hfbs_tb;
       fail("grant order: no grant was picked while another drive waited; case not reached");
     foreach (writes[i])
       check_media(writes[i].lun, 38000, blocks, writes[i].name);
+    case_verdict(failures_before);
   endtask
 
   // ==========================================================================
@@ -1218,6 +1228,7 @@ module hfbs_tb;
   // bridge expects neither read nor PIO data from the drive at that point,
   // so the FIS must be dropped and each read must get exactly its own data.
   task automatic stray_data_fis();
+    int unsigned failures_before = failures;
     host_command held[$];
     int unsigned sent = sata_dev_pkg::stray_data_sent[2];
     realtime limit;
@@ -1262,6 +1273,7 @@ module hfbs_tb;
           break;
         end
     run(u_host.make_read(2, new_tag(), 44000, 4));
+    case_verdict(failures_before);
   endtask
 
   // ==========================================================================
@@ -1420,6 +1432,7 @@ module hfbs_tb;
   // order, the first write's with its own stream and data. Those bursts must
   // be dropped, and the second write must reach the drive exact.
   task automatic generation_against_request();
+    int unsigned failures_before = failures;
     host_command first = u_host.make_write(1, new_tag(), 46000, 1, 200);
     host_command second;
     host_command abort;
@@ -1467,6 +1480,7 @@ module hfbs_tb;
     wait_done(second, 200.0);
     forget(first);
     check_media(1, 46200, 4, second.name);
+    case_verdict(failures_before);
   endtask
 
   // ==========================================================================
@@ -1664,6 +1678,7 @@ module hfbs_tb;
   // request may follow the reset for any of them, and six new writes that
   // reuse their UAS tags must get exactly their own data.
   task automatic usb_reset_with_requests();
+    int unsigned failures_before = failures;
     int lun[6] = '{0, 1, 3, 4, 0, 1};
     host_command writes[$];
     int unsigned requests = u_host.dout_requests;
@@ -1711,6 +1726,7 @@ module hfbs_tb;
     wait_idle(300.0);
     foreach (writes[i])
       check_media(lun[i], writes[i].lba, 2, writes[i].name);
+    case_verdict(failures_before);
   endtask
 
   // ==========================================================================
@@ -2071,6 +2087,7 @@ module hfbs_tb;
   // before the register FIS that releases it. Each must reset the drive and
   // end with the retry code, and the drive must serve a read after it.
   task automatic setup_before_release();
+    int unsigned failures_before = failures;
     for (int kind = 0; kind < 2; kind++) begin
       host_command command;
       int unsigned setups = sata_dev_pkg::early_setups_sent[1];
@@ -2101,6 +2118,7 @@ module hfbs_tb;
       wait_done(command, 100.0);
       run(u_host.make_read(1, new_tag(), 45000, 4), 100.0);
     end
+    case_verdict(failures_before);
   endtask
 
   // ==========================================================================

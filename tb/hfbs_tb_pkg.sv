@@ -184,9 +184,11 @@ package hfbs_tb_pkg;
   // ==========================================================================
 
   int unsigned failures = 0;
+  string       failure_text[$];
 
   function automatic void fail(string message);
     failures++;
+    failure_text.push_back(message);
     $display("[%0t] CHECK FAILED: %s", $time, message);
   endfunction
 
