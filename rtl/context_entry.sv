@@ -35,7 +35,6 @@ module context_entry
   input  logic                    setup_auto,
   output logic                    setup_match,
   input  logic                    act_hit,
-  input  logic                    error_hit,
   input  logic                    answer_hit,
   input  logic                    sdb_hit,
   input  logic                    fail_hit,
@@ -124,9 +123,7 @@ module context_entry
         sdb_seen <= 1'b1;
       end
 
-      // An error SDB disarms the drive's writes, because the drive sends no
-      // DMA Activate in its error state and the recovery fails them later.
-      if (fail_now || pick_hit || error_hit) begin
+      if (fail_now || pick_hit) begin
         armed <= 1'b0;
       end else if (setup_arm || (act_hit && live && write && !ended)) begin
         armed <= 1'b1;

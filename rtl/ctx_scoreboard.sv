@@ -51,7 +51,6 @@ module ctx_scoreboard
   input  logic [2:0]                  sb_ctx_fail_code,
 
   input  logic [DRIVES-1:0]           sb_discard,
-  input  logic [DRIVES-1:0]           sb_error,
 
   output logic                        sb_cpl_valid,
   output logic [DRIVE_BITS-1:0]       sb_cpl_drive,
@@ -170,7 +169,6 @@ module ctx_scoreboard
   logic [CONTEXTS-1:0]                    alloc_hit;
   logic [CONTEXTS-1:0]                    release_hit;
   logic [CONTEXTS-1:0]                    act_hit;
-  logic [CONTEXTS-1:0]                    error_hit;
   logic [CONTEXTS-1:0]                    answer_hit;
   logic [CONTEXTS-1:0]                    sdb_hit;
   logic [CONTEXTS-1:0]                    fail_hit;
@@ -213,7 +211,6 @@ module ctx_scoreboard
       .setup_auto        (sb_setup_auto),
       .setup_match       (setup_match[c]),
       .act_hit           (act_hit[c]),
-      .error_hit         (error_hit[c]),
       .answer_hit        (answer_hit[c]),
       .sdb_hit           (sdb_hit[c]),
       .fail_hit          (fail_hit[c]),
@@ -365,7 +362,6 @@ module ctx_scoreboard
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       act_hit[c]      = sb_act_valid && (sb_act_drive == DRIVE_BITS'(c / LIVE_CONTEXTS)) && current_write[c];
-      error_hit[c]    = sb_error[c / LIVE_CONTEXTS];
       answer_hit[c]   = sb_answer_valid && (sb_answer_drive == DRIVE_BITS'(c / LIVE_CONTEXTS));
       ctx_fail_hit[c] = sb_ctx_fail_valid && (sb_ctx_fail_ctx == CTX_BITS'(c));
       dout_hit[c]     = mv_dout_word_valid && (mv_dout_word_ctx == CTX_BITS'(c));

@@ -81,7 +81,6 @@ module fis_router
   output logic [CTX_BITS-1:0]             sb_ctx_fail_ctx,
   output logic [2:0]                      sb_ctx_fail_code,
   output logic [DRIVES-1:0]               sb_discard,
-  output logic [DRIVES-1:0]               sb_error,
   input  logic [CONTEXTS-1:0]             ctx_drop,
   input  logic                            sb_cpl_valid,
   input  logic [DRIVE_BITS-1:0]           sb_cpl_drive,
@@ -477,8 +476,6 @@ module fis_router
 
   logic [DRIVES-1:0] reset_set;
   logic [DRIVES-1:0] error_set;
-
-  assign sb_error = error_set;
   logic [DRIVES-1:0] reset_pending;
   logic [DRIVES-1:0] job_active;
   logic [DRIVES-1:0] tmf_reset_set;

@@ -695,7 +695,6 @@ module hfbs_core
   logic [2:0]            sb_ctx_fail_code;
 
   logic [DRIVES-1:0]     sb_discard;
-  logic [DRIVES-1:0]     sb_error;
   logic [CONTEXTS-1:0]   ctx_drop;
 
   logic                  sb_cpl_valid;
@@ -800,7 +799,6 @@ module hfbs_core
     .sb_ctx_fail_ctx   (sb_ctx_fail_ctx),
     .sb_ctx_fail_code  (sb_ctx_fail_code),
     .sb_discard        (sb_discard),
-    .sb_error          (sb_error),
     .ctx_drop          (ctx_drop),
     .sb_cpl_valid      (sb_cpl_valid),
     .sb_cpl_drive      (sb_cpl_drive),
@@ -934,7 +932,6 @@ module hfbs_core
     .sb_ctx_fail_ctx   (sb_ctx_fail_ctx),
     .sb_ctx_fail_code  (sb_ctx_fail_code),
     .sb_discard        (sb_discard),
-    .sb_error          (sb_error),
     .sb_cpl_valid      (sb_cpl_valid),
     .sb_cpl_drive      (sb_cpl_drive),
     .sb_cpl_ncq        (sb_cpl_ncq),
