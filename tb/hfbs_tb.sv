@@ -941,50 +941,73 @@ module hfbs_tb;
   // for drive 1's write, or drive 2's own: drive 2 serves its last read
   // first, holds that read's SDB behind the first read and serves the write
   // next.
+  // Drives 0 and 1 hold their commands until both are in, because the
+  // write's command FIS can reach drive 1 only after drive 0's Data FIS.
+  // Drive 1 then starts a number of SATA cycles after drive 0, and an
+  // attempt that misses the Data FIS is made again with the next spacing.
   task automatic latency_after_data(inout int worst);
+    localparam int ATTEMPTS = 4;
+    int spacing[ATTEMPTS] = '{300, 200, 400, 120};
     bit [31:0] value;
     int latency;
     realtime limit;
 
     note("DMA Setup directly after a device Data FIS");
+    void'($value$plusargs("latency_spacing=%d", spacing[0]));
     for (int step = 0; step < 4; step++) begin
       bit own = step % 2 == 1;
       int drive = own ? 2 : 1;
-      int unsigned cases = own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive];
-      host_command write = u_host.make_write(drive, new_tag(), 44000 + 64 * step, 4, 180 + step);
+      bit reached = 1'b0;
 
       sata_stretch_ns = sata_period_ns * (step / 2 + 1) / 3;
-      usb_cycles(4);
-      write_register(REG_DMA_LATENCY, 32'h0);
-      if (own) begin
-        host_command first = u_host.make_read(drive, new_tag(), 44000 + 64 * step + 8, 4);
-        host_command last = u_host.make_read(drive, new_tag(), 44000 + 64 * step + 16, 1);
-        sata_dev_pkg::highest_tag_first[drive] = 1'b1;
-        sata_dev_pkg::sdb_merge_percent = 100;
-        sata_dev_pkg::command_delay[drive] = 1500;
-        issue(first);
-        issue(write);
-        issue(last);
-        limit = $realtime + 50us;
-        while (!($countones(u_sata.queued[drive]) == 3 && write.dout_bytes >= 512) && $realtime < limit)
-          @(posedge usb_clk);
-        sata_dev_pkg::command_delay[drive] = 12;
-        if (u_sata.service_timer[drive] > 1)
-          u_sata.service_timer[drive] = 1;
-      end else begin
-        sata_dev_pkg::command_delay[drive] = 300;
-        issue(u_host.make_read(0, new_tag(), 44000 + 64 * step, 4));
-        issue(write);
-      end
-      wait_idle(300.0);
-      sata_dev_pkg::highest_tag_first[drive] = 1'b0;
-      sata_dev_pkg::sdb_merge_percent = 25;
-      sata_dev_pkg::command_delay[drive] = 12;
-      check_media(drive, write.lba, 4, write.name);
+      for (int attempt = 0; attempt < ATTEMPTS && !reached; attempt++) begin
+        int unsigned cases = own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive];
+        longint lba = 44000 + 64 * step + 256 * attempt;
+        host_command write = u_host.make_write(drive, new_tag(), lba, 4, 180 + step);
 
-      if ((own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive]) == cases) begin
-        link_case_fail($sformatf("DMA Setup of drive %0d did not directly follow a Data FIS of %s; case not reached",
-                                 drive, own ? "its own" : "drive 0"));
+        usb_cycles(4);
+        write_register(REG_DMA_LATENCY, 32'h0);
+        if (own) begin
+          host_command first = u_host.make_read(drive, new_tag(), lba + 8, 4);
+          host_command last = u_host.make_read(drive, new_tag(), lba + 16, 1);
+          sata_dev_pkg::highest_tag_first[drive] = 1'b1;
+          sata_dev_pkg::sdb_merge_percent = 100;
+          sata_dev_pkg::command_delay[drive] = 1500;
+          issue(first);
+          issue(write);
+          issue(last);
+          limit = $realtime + 50us;
+          while (!($countones(u_sata.queued[drive]) == 3 && write.dout_bytes >= 512) && $realtime < limit)
+            @(posedge usb_clk);
+          sata_dev_pkg::command_delay[drive] = 12;
+          if (u_sata.service_timer[drive] > 1)
+            u_sata.service_timer[drive] = 1;
+        end else begin
+          sata_dev_pkg::command_delay[0] = 1000000;
+          sata_dev_pkg::command_delay[drive] = 1000000;
+          issue(u_host.make_read(0, new_tag(), lba, 4));
+          issue(write);
+          limit = $realtime + 50us;
+          while (!(u_sata.queued[0] != 0 && u_sata.queued[drive] != 0) && $realtime < limit)
+            @(posedge usb_clk);
+          sata_dev_pkg::command_delay[0] = 12;
+          sata_dev_pkg::command_delay[drive] = 12;
+          u_sata.service_timer[0] = 1;
+          u_sata.service_timer[drive] = spacing[attempt];
+        end
+        wait_idle(300.0);
+        sata_dev_pkg::highest_tag_first[drive] = 1'b0;
+        sata_dev_pkg::sdb_merge_percent = 25;
+        check_media(drive, write.lba, 4, write.name);
+
+        reached = (own ? sata_dev_pkg::grant_after_own_data[drive] : sata_dev_pkg::grant_after_other_data[drive]) != cases;
+        if (!reached)
+          note($sformatf("DMA Setup of drive %0d missed the Data FIS in attempt %0d", drive, attempt));
+      end
+
+      if (!reached) begin
+        link_case_fail($sformatf("DMA Setup of drive %0d did not directly follow a Data FIS of %s in %0d attempts; case not reached",
+                                 drive, own ? "its own" : "drive 0", ATTEMPTS));
         continue;
       end
       read_register(REG_DMA_LATENCY, value, 1'b0);
