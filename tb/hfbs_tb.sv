@@ -1824,6 +1824,7 @@ module hfbs_tb;
 
     grant_waiting_at_link_loss();
     readiness_during_drain();
+    readiness_inside_take();
     leds_in_sata_reset();
   endtask
 
@@ -1888,6 +1889,83 @@ module hfbs_tb;
     sata_dev_pkg::features_delay[0] = 10;
     if (sata_dev_pkg::soft_resets[0] != soft_before)
       fail($sformatf("drive 0 got %0d SRST in a step without any cause for a drive reset", sata_dev_pkg::soft_resets[0] - soft_before));
+  endtask
+
+  // Readiness returning inside one take
+  // The drain of the step before is repeated with the status stall ending
+  // 3 USB cycles later in each of four rounds. A take of the drain lasts
+  // about 10 USB cycles, so in one round the drive gets ready while a take
+  // made for the not-ready drive is still reading the tag table. Each held
+  // read must end, with the retry code or GOOD, retries ahead of GOODs in
+  // arrival order, and the drive must not be reset.
+  task automatic readiness_inside_take();
+    int unsigned failures_before = failures;
+    int unsigned soft_before = sata_dev_pkg::soft_resets[0];
+    realtime limit;
+
+    note("readiness returning inside one take");
+    write_register(REG_CONTROL, 32'h0000_1E01);
+    sata_dev_pkg::features_delay[0] = 120;
+    for (int round = 0; round < 4 && failures == failures_before; round++) begin
+      host_command held[$];
+      int retried = 0;
+      int good = 0;
+
+      // reads held behind one context
+      sata_dev_pkg::command_delay[0] = 1000000;
+      for (int i = 0; i < 10; i++) begin
+        host_command read = u_host.make_read(0, new_tag(), 53000 + 64 * round + 4 * i, 1);
+        issue(read);
+        held.push_back(read);
+      end
+      wait_sent(held[held.size() - 1], 100.0);
+      #(5us);
+
+      // link loss with the status pipe stalled
+      u_host.sts_stall_percent = 100;
+      allow_reset_outcomes();
+      expect_down();
+      sata_dev_pkg::link_enable = 1'b0;
+      #(3us);
+      sata_dev_pkg::link_enable = 1'b1;
+      sata_dev_pkg::command_delay[0] = 12;
+
+      // stall ends after SET FEATURES
+      limit = $realtime + 200us;
+      while (sata_dev_pkg::aa_enabled[0] && $realtime < limit)
+        @(posedge usb_clk);
+      while (!sata_dev_pkg::aa_enabled[0] && $realtime < limit)
+        @(posedge usb_clk);
+      if (!sata_dev_pkg::aa_enabled[0])
+        fail($sformatf("round %0d: drive 0 got no SET FEATURES within 200 us", round));
+      usb_cycles(206 + 3 * round);
+      u_host.sts_stall_percent = 0;
+      wait_idle(100.0);
+      wait_bring_up(5'h01);
+
+      // outcome of each held read
+      foreach (held[i]) begin
+        if (!held[i].done) begin
+          fail($sformatf("round %0d: %s ended without status", round, held[i].name));
+        end else if (held[i].status.status == STATUS_GOOD) begin
+          good++;
+        end else if (ended_with_retry(held[i])) begin
+          retried++;
+          if (good != 0)
+            fail($sformatf("round %0d: %s ended with retry after a later read ended GOOD", round, held[i].name));
+        end else begin
+          fail($sformatf("round %0d: %s ended with neither GOOD nor the retry code", round, held[i].name));
+        end
+      end
+      $display("round %0d: %0d held reads retried, %0d ended GOOD", round, retried, good);
+      if (retried == 0 || good == 0)
+        fail($sformatf("round %0d: the held reads did not drain across the return of readiness; case not reached", round));
+      if (sata_dev_pkg::soft_resets[0] != soft_before)
+        fail($sformatf("round %0d: drive 0 got %0d SRST in a step without any cause for a drive reset", round,
+                       sata_dev_pkg::soft_resets[0] - soft_before));
+    end
+    sata_dev_pkg::features_delay[0] = 10;
+    case_verdict(failures_before);
   endtask
 
   // LEDs in a SATA reset
