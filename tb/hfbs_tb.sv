@@ -248,6 +248,28 @@ module hfbs_tb;
     repeat (count) @(posedge usb_clk);
   endtask
 
+  // USB edge at a fixed core_clk phase
+  // The USB edges slip against core_clk by the period difference in every
+  // cycle, so the first edge whose phase falls below the level lies within
+  // one slip of it.
+  realtime core_rise = 0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  task automatic usb_edge_at_core_phase(realtime level = 4ns);
+    realtime phase;
+    realtime last = 0;
+
+    forever begin
+      @(posedge usb_clk);
+      phase = $realtime - core_rise;
+      if (phase < level && last >= level)
+        break;
+      last = phase;
+    end
+  endtask
+
   task automatic wait_done(host_command command, real limit_us);
     realtime limit = $realtime + limit_us * 1us;
     while (!command.done && !command.dropped && $realtime < limit)
@@ -1626,12 +1648,14 @@ module hfbs_tb;
   // next waits. Each burst the host lets through admits one more request,
   // and a one-block read to drive 4 follows the burst one USB cycle later in
   // each round, so the read's allocation sweeps across the cycle in which
-  // the scoreboard writes that request's count. An instrumented build saw
-  // the two meet when the request left 152 to 160 ns after the read's IU,
-  // so the rounds must pass through that window.
+  // the scoreboard writes the next request's count. The two meet within
+  // one core cycle, when the request leaves about 176 ns after the read's
+  // IU. Every burst is let through at the same core_clk phase, because the
+  // free-running phase can step the offset by two core cycles between
+  // rounds and miss that cycle.
   task automatic allocation_against_request();
-    int rounds = 8;
-    int lead = 47;
+    int rounds = 10;
+    int lead = 46;
     realtime first_gap = 0;
     realtime last_gap = 0;
     int writes_total;
@@ -1667,6 +1691,7 @@ module hfbs_tb;
       int unsigned requests = u_host.dout_requests;
       realtime sent_at;
 
+      usb_edge_at_core_phase();
       u_host.dout_release = 1;
       usb_cycles(lead + round);
       issue(read);
