@@ -89,3 +89,10 @@ on the floorplan and tree databases of the changed RTL, which keep the same
 15,709 flops (the run record of the rtl check, section 5). The mutant draw
 over all modules catches 26 of 30 and that in control logic 16 of 20, as
 with the bench before the changes. No routed layout holds them yet.
+
+5. Mends against the specification
+==================================
+
+Fifteen further changes mend rules of the specification and the interface
+specification that the RTL broke. Each has a failing bench case as its
+reason, and ``runs/rtl-defects.rst`` gives them with their commits.

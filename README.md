@@ -13,6 +13,16 @@ the transmit queue's commit, which `make txq-commit` showed moving inside a FIS,
 that the sign-off rtl check asked for, a constant address bit of the data-out requests and the
 BIST data bit of the SRAM requests. The verdict run below is the first routed layout that holds them.
 
+Fifteen mends of rules of the specification followed, each with a bench case (or, for the flop
+FIFO, the unit test `make fifo-reset`) that fails on the RTL before it and passes after it
+(`runs/rtl-defects.rst`). Among them are read data after a faulted frame, the round robin of write
+grants, the link's SYNC after a cut frame, ABORT TASK against a completing command, and no host
+Data FIS after an error SDB. The layout and sign-off figures below are of the verdict run of 331d2f1,
+whose RTL predates these mends, and they do not yet hold for the RTL of this commit. That RTL has
+been taken through the flow to global route so far (run flow-mends, `runs/runs.rst`); its detailed
+route and whole sign-off are still to run. The rows "Read throughput", "DMA Setup", "Bench",
+"Mutants" and "Coverage" come from the sign-off command's function group on this RTL.
+
 The die is now 3520 um. The first outline of 3660 um was sized from a placed area that counted the
 72 bond pads as cells, and on it the L reached only 48.1%. The new outline reads 53.0% over the L on
 its placed database (`runs/flow-die3520.rst`).
@@ -82,12 +92,12 @@ layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`). "flow-die3520" row
 | SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | 9 pins over 0.8 ns, up to 0.960 ns (`u_tt_lo` `A_CLK`); `g_buf[4]` `A_CLK` and `A_BIST_CLK` 0.340 and 0.342 ns ahead, under 0.6 ns; all ahead at fast (missed) | verdict run of 331d2f1 (`make flow-sram-clocks` on its tree) |
 | Supply current density | under 70% of the LEF's DC limits | 59.69% on a VDD Metal1 rail | verdict run of 331d2f1 (`check_current_density.py` on the sign-off IR run) |
 | Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist`, verdict run of 331d2f1 |
-| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 284 MB/s | `+test=workload`, sign-off bench |
-| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6 | `+test=write`, sign-off bench |
-| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (57 s of runs under the sign-off command, noted) | sign-off bench, verdict run of 331d2f1 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (86.7%) and 16 of 20 (80.0%); pass | sign-off mutants, verdict run of 331d2f1 |
+| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 283 MB/s | `+test=workload`, sign-off bench, function group of fbad829 |
+| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6, also directly after a device Data FIS of the same drive or another (20 to 21 before the mends) | `+test=write`, sign-off bench, function group of fbad829 |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (71 s of runs under the sign-off command, noted) | sign-off bench, function group of fbad829 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 (76.7%) and 16 of 20 (80.0%) on the draw of the mended RTL (missed); later cases catch mutants 3 and 18, and four of the other five change nothing at the pins (pending, `runs/rtl-defects.rst`, section 3) | sign-off mutants, function group of fbad829 |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 79,503 cells | sign-off size, verdict run of 331d2f1 |
-| Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.4% of lines, 94.1% of branches) | sign-off coverage, verdict run of 331d2f1 |
+| Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.8% of lines, 94.5% of branches) | sign-off coverage, function group of fbad829 |
 | DRC | clean | kit main deck clean; density misses in the 800 um window from (2400, 1200) to (3200, 2000), 56.6% of it the empty USB PHY black box (AFil.g2, M1Fil.h to M4Fil.h, free part filled to 50.7 to 55.4% against the 57.6% needed), and the Activ maximum (AFil.g3, 76.83% against 65%) in the window below it (missed); the extra rule decks are left out, as at a release of this size | sign-off, verdict run of 331d2f1 |
 | Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, verdict run of 331d2f1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; rtl and parasitics fail only on their pending rows (removed); routing (minimum cut markers, pending as `tool:`) and antenna fail; drc, slack, clocks and electrical open | whole sign-off, verdict run of 331d2f1 (`runs/verdict.rst`, `runs/signoff.csv`) |
@@ -107,7 +117,8 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan check and `signoff run --early`, and the four-state reset check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan check and `signoff run --early`, the four-state reset check, and the flop FIFO unit test |
+| `make fifo-reset` | unit test of the flop FIFO in Icarus against a far reset that one pointer bit's synchronizer takes one edge ahead of the request's, at 8 and 16 entries |
 | `make model` | builds and runs the two Murphi protocol models and their counterexample variants |
 | `make xcheck` | four-state reset check in Icarus |
 | `make txq-commit` | the write run with the transmit queue's commit watched from inside the core (`RUNS` for other runs) |
