@@ -207,10 +207,7 @@ The weak points below were found while the cases were written and run.
   ``led_drive`` only while ``phy_ready`` is low, 1 us after it falls.
 * Section 15: the unit test forces one synchronizer input by its name inside
   ``async_fifo``, so a rename fails its build.
-* Timing: the mends of sections 6, 7, 8 and 13 add logic near the
-  scoreboard, whose grant logic set the worst setup path of the verdict
-  run. Their timing is known only from the layout run of this RTL
-  (flow-mends in ``runs/runs.rst``), which has not yet been routed.
+* Timing: the mend of section 7 misses setup at global route (section 6).
 
 Not run on this RTL: the gate-level runs, the layout to the GDS and the
 whole sign-off.
@@ -219,3 +216,26 @@ whole sign-off.
 ====================================
 
 FINAL_CI
+
+6. Timing at global route
+=========================
+
+``make signoff`` of 7db51df (the RTL of the mends) ran to global route at
+twelve threads and was stopped as detailed routing began (run flow-mends in
+``runs/runs.rst``). Global route has no overflow, but setup after the last
+repair reads -0.661 ns at slow (TNS -24.0 ns), where the verdict run had
++0.034 ns. Hold is +0.127 ns. The worst paths, read by
+``scripts/report_paths.tcl`` on the global route database, all end in the
+tag mapper's ``count`` and ``queued`` registers and start at the data
+mover's request queue pointer::
+
+  u_core.u_mover.req_read_ptr[1]/Q        4.458
+  ... 41 cells ...
+  u_core.u_tag.count[5]/D                12.391   required 11.729   slack -0.661
+
+The path runs through ``mv_dout_pending``, which the mend of section 7
+forms from the request queue's pointers and count without a register, and
+then through the scoreboard's allocation and context limit into the issue
+engine. Registering ``mv_dout_pending`` in the mover, with the request
+being pushed in the same cycle counted in, would cut it. That change is not
+yet made, and no detailed route of this RTL was started.

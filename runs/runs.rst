@@ -113,6 +113,13 @@ eco-verdict        ECO stage on the verdict   -0.055      -0.055     -0.011    n
                                                                                                       SIGNOFF FAIL, 24 pass,
                                                                                                       routing fails on min. area
                                                                                                       markers new to this layout
+flow-mends         global route (make         -0.661      -24.0      +0.127    0          not run     RTL of the mends (7db51df);
+                   signoff of 7db51df,        (GR, after                                              placement 13 min, tree
+                   stopped at the start of    final                                                   23.6 min, global route
+                   detailed route)            repair)                                                 62.6 min at twelve
+                                                                                                      threads; 10.42 m of
+                                                                                                      global wire; worst
+                                                                                                      endpoint u_tag.count[5]
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
