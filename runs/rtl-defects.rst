@@ -215,7 +215,18 @@ whole sign-off.
 5. Function group with the new cases
 ====================================
 
-FINAL_CI
+The function group of 5ceb0dd, with the cases for mutants 3 and 18, in
+``.ci/run`` on a new clone with an empty home folder::
+
+  PASS  bench        15 of 15 items passed  (the runs took 86 s in all)
+  PASS  coverage     3 of 3 items passed  (lines 96.789%, branches 94.536%)
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+        control: 80 % (at least 70), 16 of 20 caught
+  figures: bench_read_mbps=283 bench_dma_setup_cycles=6
+
+The survivors over all modules are 2, 7, 11, 17 and 24, as section 3
+gives. The bar stays missed by one mutant and open on its pending row.
 
 6. Timing at global route
 =========================

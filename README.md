@@ -96,8 +96,8 @@ layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`). "flow-die3520" row
 | Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist`, verdict run of 331d2f1 |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 283 MB/s | `+test=workload`, sign-off bench, function group of fbad829 |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6, also directly after a device Data FIS of the same drive or another (20 to 21 before the mends) | `+test=write`, sign-off bench, function group of fbad829 |
-| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (71 s of runs under the sign-off command, noted) | sign-off bench, function group of fbad829 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 23 of 30 (76.7%) and 16 of 20 (80.0%) on the draw of the mended RTL (missed); later cases catch mutants 3 and 18, and four of the other five change nothing at the pins (pending, `runs/rtl-defects.rst`, section 3) | sign-off mutants, function group of fbad829 |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (71 to 86 s of runs under the sign-off command, noted) | sign-off bench, function group of fbad829 and 5ceb0dd |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (83.3%) and 16 of 20 (80.0%) on the draw of the mended RTL (missed by one); four of the five survivors change nothing at the pins, and the fifth halves the LED hold, which needs about a million core cycles to show (pending, `runs/rtl-defects.rst`, sections 3 and 5) | sign-off mutants, function group of 5ceb0dd (`.ci/run`) |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 79,503 cells | sign-off size, verdict run of 331d2f1 |
 | Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.8% of lines, 94.5% of branches) | sign-off coverage, function group of fbad829 |
 | DRC | clean | kit main deck clean; density misses in the 800 um window from (2400, 1200) to (3200, 2000), 56.6% of it the empty USB PHY black box (AFil.g2, M1Fil.h to M4Fil.h, free part filled to 50.7 to 55.4% against the 57.6% needed), and the Activ maximum (AFil.g3, 76.83% against 65%) in the window below it (missed); the extra rule decks are left out, as at a release of this size | sign-off, verdict run of 331d2f1 |
