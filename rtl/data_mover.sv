@@ -550,12 +550,29 @@ module data_mover
 
   assign do_active = do_match && (do_state != DO_IDLE || dowf_any);
 
+  // The flags are registered, so that the scoreboard's occupancy, its
+  // allocation and the issue engine's context check start at a flop. A
+  // request taken this cycle is ORed in, so a context is marked from the
+  // cycle after its request is taken, as the queue itself shows it; a flag
+  // falls one cycle after the request is answered or dropped, which keeps a
+  // freed context in use one cycle longer and never shorter.
+  logic [CONTEXTS-1:0] dout_pending_next;
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      mv_dout_pending[c] = do_active && (do_ctx == CTX_BITS'(c));
+      dout_pending_next[c] = (do_active && (do_ctx == CTX_BITS'(c))) ||
+                             (req_push && (dq_ctx == CTX_BITS'(c)));
       for (int r = 0; r < REQ_DEPTH; r++) begin
-        mv_dout_pending[c] = mv_dout_pending[c] || (req_queued[r] && req_ctx[r] == CTX_BITS'(c));
+        dout_pending_next[c] = dout_pending_next[c] || (req_queued[r] && req_ctx[r] == CTX_BITS'(c));
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mv_dout_pending <= '0;
+    end else begin
+      mv_dout_pending <= dout_pending_next;
     end
   end
 
