@@ -64,11 +64,35 @@ GDS_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_ed
 STAMP = FLOW_HOME=$(FLOW_HOME) scripts/flow_stamp.sh
 STAMP_ARGS = $(CURDIR) $(FLOW_CORES) $(FLOW_VARIANT) $(FLOW_WORK)
 
+# Detailed routing is split in two stages, each stamped: the first route
+# (droute), with the flow's own antenna loop turned off, and the antenna
+# rounds (antenna, flow/antenna_rounds.tcl), so that a run stopped in the
+# rounds resumes after the first route. At 7db51df's predecessor the first
+# route took 2 h and the five rounds 3 h 35 min (runs/verdict.rst).
 flow-final: flow-views
 	$(STAMP) resume $(STAMP_ARGS)
-	for stage in synth floorplan place cts grt route; do \
+	for stage in synth floorplan place cts grt; do \
 	  $(ORFS) $$stage && $(STAMP) mark $(STAMP_ARGS) $$stage || exit 1; \
 	done
+	if $(STAMP) current $(STAMP_ARGS) droute; then \
+	  echo "flow.mk: the first detailed route is stamped for these inputs, not run again"; \
+	else \
+	  rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb && \
+	  $(ORFS) do-5_2_route SKIP_ANTENNA_REPAIR_POST_DRT=1 && \
+	  test -s $(FLOW_RESULTS)/5_2_route.odb && \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_first.odb && \
+	  $(STAMP) mark $(STAMP_ARGS) droute || exit 1; \
+	fi
+	if $(STAMP) current $(STAMP_ARGS) antenna; then \
+	  echo "flow.mk: the antenna rounds are stamped for these inputs, not run again"; \
+	else \
+	  rm -f $(FLOW_RESULTS)/5_2_route_antenna.odb && \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/antenna_rounds.tcl RUN_LOG_NAME_STEM=5_2_antenna run && \
+	  test -s $(FLOW_RESULTS)/5_2_route_antenna.odb && \
+	  cp $(FLOW_RESULTS)/5_2_route_antenna.odb $(FLOW_RESULTS)/5_2_route.odb && \
+	  $(STAMP) mark $(STAMP_ARGS) antenna || exit 1; \
+	fi
+	$(ORFS) route && $(STAMP) mark $(STAMP_ARGS) route
 	$(ORFS) finish GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
 	$(STAMP) mark $(STAMP_ARGS) finish
 

@@ -36,7 +36,7 @@
 
 set -euo pipefail
 
-STAGES=(synth floorplan place cts grt route finish fill)
+STAGES=(synth floorplan place cts grt droute antenna route finish fill)
 
 usage() { sed -n '8,11p' "$0" >&2; exit 2; }
 [ $# -ge 4 ] || usage
@@ -50,6 +50,8 @@ stage_results() {
     place)     echo results/3_place.odb results/3_place.sdc ;;
     cts)       echo results/4_cts.odb results/4_cts.sdc ;;
     grt)       echo results/5_1_grt.odb ;;
+    droute)    echo results/5_2_route_first.odb ;;
+    antenna)   echo results/5_2_route_antenna.odb ;;
     route)     echo results/5_route.odb results/5_route.sdc ;;
     finish)    echo logs/6_report.log results/6_final.odb results/6_final.v results/6_final.sdc results/6_final.gds ;;
     fill)      echo results/7_filled.gds ;;
@@ -57,16 +59,21 @@ stage_results() {
   esac
 }
 
-# inputs_hash [STAGE]: the seal and fill scripts count for the fill stage
-# only, so that a change of the fill leaves the stamps of the flow's stages.
+# inputs_hash [STAGE]: the antenna rounds' script counts from the antenna
+# stage on, and the seal and fill scripts for the fill stage only, so that a
+# change of either leaves the stamps of the stages before.
 inputs_hash() {
   local extra=""
-  [ "${1:-}" = fill ] && extra="scripts/finish_gds.sh scripts/fill_metal.py scripts/fill_activ.py"
+  case "${1:-}" in
+    antenna|route|finish) extra="flow/antenna_rounds.tcl" ;;
+    fill) extra="flow/antenna_rounds.tcl scripts/finish_gds.sh scripts/fill_metal.py scripts/fill_activ.py" ;;
+  esac
   (
     cd "$project"
     echo "cores $cores variant $variant"
-    git ls-files -z rtl constraints flow views $extra |
-      tr '\0' '\n' | grep -v -e '^flow/flow\.mk$' -e '^flow/eco\.tcl$' | sort |
+    { git ls-files rtl constraints flow views |
+        grep -v -e '^flow/flow\.mk$' -e '^flow/eco\.tcl$' -e '^flow/antenna_rounds\.tcl$'
+      for f in $extra; do echo "$f"; done; } | sort |
       while read -r f; do sha256sum "$f"; done
     openroad -version 2>&1 | head -1
     yosys -V 2>&1 | head -1
@@ -123,12 +130,10 @@ case $cmd in
     ;;
   resume)
     now=$(inputs_hash)
-    fill_now=$(inputs_hash fill)
     echo "$now" > "$stamps/inputs"
     last=""
     for stage in "${STAGES[@]}"; do
-      want=$now
-      [ "$stage" = fill ] && want=$fill_now
+      want=$(inputs_hash "$stage")
       if [ "$(cat "$stamps/$stage" 2>/dev/null)" = "$want" ] && have_results "$stage"; then
         last=$stage
       else
@@ -141,7 +146,7 @@ case $cmd in
       [ $drop = 1 ] && rm -f "$stamps/$stage"
       [ "$stage" = "$last" ] && drop=1
     done
-    [ -n "$last" ] || { rm -f "$stamps"/{synth,floorplan,place,cts,grt,route,finish,fill}; echo "flow_stamp.sh: no finished stage of these inputs, the flow starts from synthesis"; exit 0; }
+    [ -n "$last" ] || { rm -f "$stamps"/{synth,floorplan,place,cts,grt,droute,antenna,route,finish,fill}; echo "flow_stamp.sh: no finished stage of these inputs, the flow starts from synthesis"; exit 0; }
     limit=$(find "$stamps/$last" -printf '%T@\n')
     count=0
     while read -r _ f; do
