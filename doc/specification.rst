@@ -337,6 +337,10 @@ Each context has a 2-bit generation, advanced at allocation. Ring segments and
 data-out requests carry it, so data of a context that was freed early is
 dropped instead of being given to the next command in that slot. A freed slot
 is not allocated again while a data-out request that it made is outstanding.
+The data mover holds a registered flag for each context from the cycle after
+the request is taken; the flag falls one cycle after the request's burst ends
+or the request is dropped, so the slot is free again one cycle later than the
+request queue shows.
 
 NCQ and FBS rules
 ==============================================================================

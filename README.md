@@ -133,7 +133,7 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make flow-eco` | setup, hold (the scan inputs under the shift mode's input delay too), slew and capacitance repair on the routed database with its own extraction and a route of the changed nets alone, as variant `eco`; its antenna round runs only with `HFBS_ECO_ANTENNA=1`, since on the verdict layout it stopped in the detailed router (`runs/eco-verdict.rst`, `runs/eco-make-signoff.rst`) |
 | `make flow-eco-if-missed` | the same ECO only when the routed chip misses setup, hold, slew or capacitance; writes `base` or `eco` to `build/flow/signoff_variant` |
 | `make flow-sram-clocks`, `make current-density` | SRAM clock arrival after the tree; supply current density from the IR run |
-| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages; `flow-final` (and so `make signoff`) runs the stages one after another and stamps each with a hash of its inputs (`scripts/flow_stamp.sh`), so that a run stopped between stages resumes after its last stamped stage on the same build folder, also from a new checkout of the same inputs and thread count, and `flow-gds` skips the seal and fill when `7_filled.gds` is stamped |
+| `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages; `flow-final` (and so `make signoff`) runs the stages one after another and stamps each with a hash of its inputs (`scripts/flow_stamp.sh`); detailed routing is two stamped stages, the first route and the antenna rounds (`flow/antenna_rounds.tcl`: a diode beside every gate of each net over the ratio, then the router again, at most five rounds), so that a run stopped between stages resumes after its last stamped stage on the same build folder, also from a new checkout of the same inputs and thread count, and `flow-gds` skips the seal and fill when `7_filled.gds` is stamped |
 
 ## Layout of the repository
 
