@@ -207,7 +207,8 @@ The weak points below were found while the cases were written and run.
   ``led_drive`` only while ``phy_ready`` is low, 1 us after it falls.
 * Section 15: the unit test forces one synchronizer input by its name inside
   ``async_fifo``, so a rename fails its build.
-* Timing: the mend of section 7 misses setup at global route (section 6).
+* Timing: the mend of section 7 missed setup at global route (section 6);
+  its flags are now registered (section 7).
 
 Not run on this RTL: the gate-level runs, the layout to the GDS and the
 whole sign-off.
@@ -248,5 +249,49 @@ The path runs through ``mv_dout_pending``, which the mend of section 7
 forms from the request queue's pointers and count without a register, and
 then through the scoreboard's allocation and context limit into the issue
 engine. Registering ``mv_dout_pending`` in the mover, with the request
-being pushed in the same cycle counted in, would cut it. That change is not
-yet made, and no detailed route of this RTL was started.
+being pushed in the same cycle counted in, would cut it. That change was
+made in 00d67b3 (section 7); no detailed route of 7db51df was started.
+
+7. Registered outstanding-request flags
+=======================================
+
+Commit 00d67b3 registers ``mv_dout_pending`` in the data mover. The next
+value is the old term (the request in its burst, and every queued request)
+ORed with the request taken in the same cycle, so a context is marked from
+the cycle after its request is taken, as the queue itself shows it. A flag
+falls one cycle after its request's burst ends or the request is dropped,
+so a freed slot is held one cycle longer than before and never shorter.
+The specification's section on the data-out slices says so.
+
+The function group of 00d67b3, run by the sign-off command at ``-j 3``
+beside the flow (37 min)::
+
+  PASS  bench        15 of 15 items passed  (the runs took 98 s in all)
+  PASS  coverage     3 of 3 items passed  (lines 96.793%, branches 94.542%)
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+        control: 80 %, 16 of 20 caught
+  figures: bench_read_mbps=283 bench_dma_setup_cycles=6
+
+The draw and its survivors (2, 7, 11, 17 and 24 over all modules) are
+those of 5ceb0dd, so the pending row stands as it was. The cases
+``generation_against_request`` and ``allocation_against_request`` of the
+contexts run, which meet a slot's release with a request in flight, pass
+with the registered flags. No case checks the extra cycle of hold itself.
+
+The chip was taken through the flow again at twelve threads from a new
+clone of 00d67b3 (run flow-reg in ``runs/runs.rst``): placement 22 min,
+clock tree 11 min, global route 43 min 41 s. The global route has no
+overflow (10.43 m of wire, Metal2 at 32.17% of its resources). After the
+hook's last repair, setup reads +0.029 ns at slow with TNS 0 and hold
++0.126 ns, against -0.661 ns and -24.0 ns for 7db51df. Read by
+``scripts/report_paths.tcl`` on the global route database, no endpoint
+misses and none of the 60 worst lies in the tag mapper; the worst path now
+runs from the data-in engine's state register to the scoreboard's report
+count::
+
+  u_core.u_mover.u_din.state[2]/Q          4.591
+  u_core.u_sb.report_left[5]/D            11.094   slack +0.029
+
+The CI run of a66da0f on a new clone with an empty home folder passed in
+29 min 7 s.

@@ -92,7 +92,7 @@ eco-stage          ECO as a flow stage on     +0.072      0          +0.050    n
                    antenna round stopped      estimate)              est.)                nets)       round and timing after the
                                                                                                       route not reached
 verdict-331d2f1    make signoff of 331d2f1    -0.332      -1.26      -0.077    0          0 router;   SIGNOFF FAIL: 22 checks
-                   on a new clone, sign-off   (signoff,   (signoff)  (signoff,            signoff     pass; rtl and parasitics
+                   on a new clone, sign-off   (signoff,   (signoff)  (signoff             signoff     pass; rtl and parasitics
                    resumed in a second        slow;                  slow,                routing 4   fail on their rows alone;
                    session from 0c2fce2       global                 shift;               (minimum    routing (minimum cut on the
                    (verdict.rst)              routes                 fast                 cut),       analog straps), antenna (2
@@ -103,7 +103,7 @@ verdict-331d2f1    make signoff of 331d2f1    -0.332      -1.26      -0.077    0
                                                                                                       min), sign-off 1 h 41 min
                                                                                                       at -j 10
 eco-verdict        ECO stage on the verdict   -0.055      -0.055     -0.011    n/a        0 router;   route of 329 nets clean in
-                   layout (try 6 of 6;        (signoff,   (signoff)  (signoff,            signoff     27.6 min at twelve
+                   layout (try 6 of 6;        (signoff,   (signoff)  (signoff             signoff     27.6 min at twelve
                    eco-verdict.rst)           slow)                  shift,               antenna 3   threads; 45 cells added, 27
                                                                      fast)                nets        resized; antenna round off
                                                                                                       (stopped the router on
@@ -120,6 +120,15 @@ flow-mends         global route (make         -0.661      -24.0      +0.127    0
                                                                                                       threads; 10.42 m of
                                                                                                       global wire; worst
                                                                                                       endpoint u_tag.count[5]
+flow-reg           global route (flow-final   +0.029      0          +0.126    0          not run     registered request flags
+                   of 00d67b3 at twelve       (GR, after                                              (00d67b3; rtl-defects.rst,
+                   threads; detailed route    final                                                   section 7); placement
+                   in its two stages after    repair)                                                 22.5 min beside the
+                   it)                                                                                function group, tree 11.2
+                                                                                                      min, global route 43.7
+                                                                                                      min; 10.43 m of global
+                                                                                                      wire; worst endpoint
+                                                                                                      u_sb.report_left[5]
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
 Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``

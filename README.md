@@ -19,10 +19,11 @@ FIFO, the unit test `make fifo-reset`) that fails on the RTL before it and passe
 grants, the link's SYNC after a cut frame, ABORT TASK against a completing command, and no host
 Data FIS after an error SDB. The layout and sign-off figures below are of the verdict run of 331d2f1,
 whose RTL predates these mends, and they do not yet hold for the RTL of this commit. That RTL has
-been taken through the flow to global route so far (run flow-mends, `runs/runs.rst`). There it has
-no overflow but misses setup by 0.661 ns, on paths from the data mover's request queue through the
-unregistered outstanding-request flags of one mend into the tag mapper (`runs/rtl-defects.rst`,
-section 6). Its detailed route and whole sign-off are still to run. The rows "Read throughput", "DMA Setup", "Bench",
+been taken through the flow to global route so far. The RTL of the mends first missed setup there by
+0.661 ns, on paths through the unregistered outstanding-request flags of one mend (run flow-mends,
+`runs/runs.rst`); with those flags registered (00d67b3) the global route has no overflow, setup
++0.029 ns and hold +0.126 ns at slow (run flow-reg; `runs/rtl-defects.rst`, section 7). Its
+detailed route and whole sign-off are still to run. The rows "Read throughput", "DMA Setup", "Bench",
 "Mutants" and "Coverage" come from the sign-off command's function group on this RTL.
 
 The die is now 3520 um. The first outline of 3660 um was sized from a placed area that counted the
