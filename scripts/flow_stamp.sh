@@ -26,10 +26,14 @@
 # resume  finds the longest chain of stages, from synthesis on, whose stamps
 #         equal the hash now and whose results exist, gives every file of
 #         those stages (results, logs, reports, objects; each no newer than
-#         the chain's last stamp) a new date in the order of their old dates,
-#         so that the flow's makefile finds them up to date and newer than
-#         the checkout, and deletes the stamps after the chain. Files of a
-#         later, unfinished stage keep their old dates and are made again.
+#         the chain's last stamp) a new date, its old date moved by the time
+#         from that stamp to now, so that the flow's makefile finds them up
+#         to date and newer than the checkout, and deletes the stamps after
+#         the chain. Files of a later, unfinished stage keep their old dates
+#         and are made again. The shift keeps equal dates equal: a file dated
+#         anew with "now" could fall one clock tick before a prerequisite of
+#         the same old date, and the flow's makefile then ran synthesis again
+#         on a finished flow.
 # current exits 0 if STAGE's stamp equals the hash now (for the fill stage,
 #         which is not the flow makefile's).
 # Exit status 2 on a usage error or a missing stage result.
@@ -148,13 +152,14 @@ case $cmd in
     done
     [ -n "$last" ] || { rm -f "$stamps"/{synth,floorplan,place,cts,grt,droute,antenna,route,finish,fill}; echo "flow_stamp.sh: no finished stage of these inputs, the flow starts from synthesis"; exit 0; }
     limit=$(find "$stamps/$last" -printf '%T@\n')
+    now=$(date +%s.%N)
     count=0
-    while read -r _ f; do
-      touch -c "$f"
+    while read -r new f; do
+      touch -c -d "@$new" "$f"
       count=$((count + 1))
     done < <(for d in results logs reports objects; do
                [ -d "$work/$d/$sub" ] && find "$work/$d/$sub" -type f ! -path "$stamps/*" -printf '%T@ %p\n'
-             done | awk -v limit="$limit" '$1 <= limit' | sort -n)
+             done | awk -v limit="$limit" -v now="$now" '$1 <= limit { printf "%.6f %s\n", $1 + (now - limit), $2 }')
     touch "$stamps"/*
     echo "flow_stamp.sh: stages up to $last are finished for these inputs; $count files dated anew, the flow resumes after $last"
     ;;
