@@ -120,18 +120,19 @@ flow-mends         global route (make         -0.661      -24.0      +0.127    0
                                                                                                       threads; 10.42 m of
                                                                                                       global wire; worst
                                                                                                       endpoint u_tag.count[5]
-flow-reg           global route (flow-final   +0.029      0          +0.126    0          not run     registered request flags
-                   of 00d67b3 at twelve       (GR, after                                              (00d67b3; rtl-defects.rst,
-                   threads; detailed route    final                                                   section 7); placement
-                   in its two stages after    repair)                                                 22.5 min beside the
-                   it)                                                                                function group, tree 11.2
+flow-reg           filled GDS of 00d67b3 at   -0.127      -2.318     +0.005    0          0 router;   registered request flags
+                   twelve threads (flow-reg.  (signoff,   (signoff)  (signoff             signoff     (00d67b3; rtl-defects.rst,
+                   rst); sign-off in part     slow; GR               fast,                antenna 0   section 7); placement
+                                              +0.029)                shift)               nets        22.5 min beside the
+                                                                                                      function group, tree 11.2
                                                                                                       min, global route 43.7
-                                                                                                      min; 10.43 m of global
-                                                                                                      wire; worst endpoint
-                                                                                                      u_sb.report_left[5]
+                                                                                                      min, first route 1 h 31
+                                                                                                      min, two antenna rounds
+                                                                                                      85 min (66, then 2 nets)
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
-Run records: ``model-protocol.rst`` (protocol models), ``sizing.rst``
+Run records: ``flow-reg.rst`` (the chip of 00d67b3 to the filled GDS, a
+partial sign-off), ``model-protocol.rst`` (protocol models), ``sizing.rst``
 (cell count and LIVE_CONTEXTS), ``flow-base.rst`` (first placement),
 ``eco-verdict.rst`` (the ECO stage on the verdict layout),
 ``flow-die3660.rst`` (placements on the 3660 um die, flow-die3660 and

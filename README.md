@@ -19,11 +19,15 @@ FIFO, the unit test `make fifo-reset`) that fails on the RTL before it and passe
 grants, the link's SYNC after a cut frame, ABORT TASK against a completing command, and no host
 Data FIS after an error SDB. The layout and sign-off figures below are of the verdict run of 331d2f1,
 whose RTL predates these mends, and they do not yet hold for the RTL of this commit. That RTL has
-been taken through the flow to global route so far. The RTL of the mends first missed setup there by
-0.661 ns, on paths through the unregistered outstanding-request flags of one mend (run flow-mends,
-`runs/runs.rst`); with those flags registered (00d67b3) the global route has no overflow, setup
-+0.029 ns and hold +0.126 ns at slow (run flow-reg; `runs/rtl-defects.rst`, section 7). Its
-detailed route and whole sign-off are still to run. The rows "Read throughput", "DMA Setup", "Bench",
+been taken through the flow to the sealed and filled GDS (run flow-reg, `runs/flow-reg.rst`). The
+RTL of the mends first missed setup at global route by 0.661 ns, on paths through the unregistered
+outstanding-request flags of one mend (run flow-mends, `runs/runs.rst`); with those flags registered
+(00d67b3) the global route has no overflow, setup +0.029 ns and hold +0.126 ns at slow
+(`runs/rtl-defects.rst`, section 7). Detailed routing, now a first route and antenna rounds that
+give a diode to every gate of a net over the ratio, took about 2 h 56 min and left no net over the
+ratio. The whole sign-off of that layout is still to run; parts of it, run with `--only`, give
+setup -0.127 ns at slow on 36 endpoints, hold met everywhere, no antenna net, and the clock pin and
+SRAM input slew misses still open (`runs/flow-reg.rst`, section 4). The rows "Read throughput", "DMA Setup", "Bench",
 "Mutants" and "Coverage" come from the sign-off command's function group on this RTL.
 
 The die is now 3520 um. The first outline of 3660 um was sized from a placed area that counted the
@@ -73,18 +77,20 @@ layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`). "flow-die3520" row
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Setup, `func` and `bist`, slow corner (flow-reg) | >= 0 | -0.127 ns on 36 of 33,600 endpoints, TNS -2.318 ns, in the scoreboard (`u_sb.report_dwords[1]` to `g_entry[11].u_entry.left_big`) (missed); hold met in every mode and corner, worst +0.005 ns at fast in `shift` | sign-off slack with `--only`, flow-reg, 00d67b3 |
 | Setup, `func` and `bist`, slow corner | >= 0 | -0.332 ns on 11 of 33,426 endpoints, TNS -1.26 ns, in the scoreboard's grant logic (`u_sb.discard_q[4]` to `u_grant.grant_left[8]`); +0.034 ns on the final global routes (missed; 2050071: +0.072 ns) | sign-off, verdict run of 331d2f1 |
 | Hold, `func` and `bist` | >= 0 | -0.024 ns at fast on 1 of 33,198 endpoints, the `g_buf[4]` SRAM input `A_DIN[3]` from its own input register; +0.035 ns at typical, +0.154 ns at slow (missed; 2050071: -0.028 ns on 9) | sign-off, verdict run of 331d2f1 |
 | Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.606 ns; hold -0.077 ns at slow from `scan_in[3]` to `g_buf[1]` `din_q[0]` (`SCD`), which the flow's constraints do not hold-check, and -0.024 ns at fast on 2 endpoints at the `g_buf[4]` SRAM (missed) | sign-off, verdict run of 331d2f1 |
-| Clock pin slew at typical | <= 150 ps | 206.4 ps on 8 of 15,709 register pins (worst `u_tag.hold_addr[3]`) in each mode (missed; 2050071: 351.72 ps on 12) | sign-off, verdict run of 331d2f1 |
+| Clock pin slew at typical | <= 150 ps | flow-reg (00d67b3, sign-off clocks with `--only`): 226.33 ps on the same 8 of 15,794 register pins (missed); verdict run: 206.4 ps on 8 of 15,709 register pins (worst `u_tag.hold_addr[3]`) in each mode (missed; 2050071: 351.72 ps on 12) | sign-off, verdict run of 331d2f1 |
 | Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner (port skew 0.342 ns) | sign-off, verdict run of 331d2f1 |
-| Slew and capacitance | Liberty and SDC limits | 15 slew misses at slow, 8 at typical, 7 at fast, all inputs of the `g_buf[4]` SRAM at the end of long wires (worst `A_DIN[48]`, 0.807 ns against 0.595 ns); 4 capacitance misses at slow on the USB data-in queue's SRAM output registers (316 fF against 300 fF); none on `test_mode_q` or the SRAM clock pins (missed; 2050071: 21 slew misses) | sign-off, verdict run of 331d2f1 |
+| Slew and capacitance | Liberty and SDC limits | flow-reg (00d67b3, sign-off electrical with `--only`): 8 slew misses at slow, 7 at typical, 6 at fast, all inputs of the `g_buf[4]` SRAM (worst `A_DIN[62]`, 0.787 ns), no capacitance miss (missed); verdict run: 15 slew misses at slow, 8 at typical, 7 at fast, all inputs of the `g_buf[4]` SRAM at the end of long wires (worst `A_DIN[48]`, 0.807 ns against 0.595 ns); 4 capacitance misses at slow on the USB data-in queue's SRAM output registers (316 fF against 300 fF); none on `test_mode_q` or the SRAM clock pins (missed; 2050071: 21 slew misses) | sign-off, verdict run of 331d2f1 |
 | Crossings of clocks | per the limits | pass, 13 of 13 | sign-off, verdict run of 331d2f1 |
 | Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off, verdict run of 331d2f1 |
 | Final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 items with the RTL of e6294b2 (the check fails only on its pending row, now removed; 2050071: 4 of 6) | sign-off, verdict run of 331d2f1 |
 | Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.557% on VDD (6.68 mV), 0.529% on VSS (static, estimate for the PHY macros) | sign-off, verdict run of 331d2f1 |
+| Detailed routing and antennas (flow-reg) | no violation | 0 router violations; first route 1 h 31 min, then two antenna rounds (66 nets, 208 diodes; 2 nets, 11 diodes); sign-off antenna: no net over the ratio | flow-reg, 00d67b3 (route log; sign-off antenna with `--only`) |
 | Detailed routing and antennas | no violation | 0 router violations after five antenna rounds (99, 24, 6, 1 and 1 diodes); sign-off antenna: 2 nets over the ratio of 200 (302.51 and 273.58), the two the router's check left (missed); sign-off routing: opens, shorts and layers pass, minimum cut markers inside the multi-cut via arrays of the PHY analog straps (pending, `tool:`; the strap check stands in) | verdict run of 331d2f1 (route log; sign-off antenna and routing) |
-| Global route | no overflow | 0 overflows, setup +0.034 ns and hold +0.084 ns on the final global routes, 10.25 m | verdict run of 331d2f1 |
+| Global route | no overflow | 0 overflows, setup +0.029 ns and hold +0.126 ns on the final global routes, 10.43 m (verdict run: 0 overflows, +0.034 ns, +0.084 ns, 10.25 m) | flow-reg, 00d67b3; verdict run of 331d2f1 |
 | Utilization over the L | 53% +/- 3 | 53.0% (1.664 mm2 of cells, 1.431 mm2 of SRAM, L of 5.837 mm2, die 3520 um) with the pad ring left out; sign-off's own figure for the routed chip, which counts the whole core rectangle and the PHY macros, 53.35% | flow-die3520 (floorplan check on its placed database); sign-off, verdict run of 331d2f1 |
 | Die area | at most 12,400,000 um2 (goal) | 12,390,400 um2 (3520 x 3520 um) | floorplan of flow-die3520 |
 | Placed cells | about 101,600 (first estimate 31,000) | 101,571 in the routed chip (1.00 times the plan). The first estimate of 31,000 was low because it assumed about 9,000 scan flops against the chip's 15,707 and left out the 33,019 cells, mostly tie cells and buffers, that the flow adds after synthesis. | verdict run of 331d2f1 (`check_final.tcl` with the corrected plan) |
@@ -97,8 +103,8 @@ layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`). "flow-die3520" row
 | Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist`, verdict run of 331d2f1 |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 283 MB/s | `+test=workload`, sign-off bench, function group of fbad829 |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6, also directly after a device Data FIS of the same drive or another (20 to 21 before the mends) | `+test=write`, sign-off bench, function group of fbad829 |
-| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (71 to 86 s of runs under the sign-off command, noted) | sign-off bench, function group of fbad829 and 5ceb0dd |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (83.3%) and 16 of 20 (80.0%) on the draw of the mended RTL (missed by one); four of the five survivors change nothing at the pins, and the fifth halves the LED hold, which needs about a million core cycles to show (pending, `runs/rtl-defects.rst`, sections 3 and 5) | sign-off mutants, function group of 5ceb0dd (`.ci/run`) |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (71 to 98 s of runs under the sign-off command, noted) | sign-off bench, function groups of fbad829, 5ceb0dd and 00d67b3 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (83.3%) and 16 of 20 (80.0%) on the draw of the mended RTL (missed by one); four of the five survivors change nothing at the pins, and the fifth halves the LED hold, which needs about a million core cycles to show (pending, `runs/rtl-defects.rst`, sections 3 and 5) | sign-off mutants, function groups of 5ceb0dd (`.ci/run`) and 00d67b3, the same draw |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 79,503 cells | sign-off size, verdict run of 331d2f1 |
 | Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.8% of lines, 94.5% of branches) | sign-off coverage, function group of fbad829 |
 | DRC | clean | kit main deck clean; density misses in the 800 um window from (2400, 1200) to (3200, 2000), 56.6% of it the empty USB PHY black box (AFil.g2, M1Fil.h to M4Fil.h, free part filled to 50.7 to 55.4% against the 57.6% needed), and the Activ maximum (AFil.g3, 76.83% against 65%) in the window below it (missed); the extra rule decks are left out, as at a release of this size | sign-off, verdict run of 331d2f1 |
