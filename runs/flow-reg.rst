@@ -137,7 +137,9 @@ endpoints (-0.127 ns on 36, TNS -2.318 ns, against -0.332 ns on 11, TNS
 passes everywhere (-0.024 ns at fast there), the SRAM input slew misses
 fell from 15 to 8 at slow and the capacitance misses from 4 to none, and
 the clock pin slew of the 8 gated registers rose from 206.4 to 226.33 ps.
-The routing, IR and LVS checks were started and had not ended when the
-session's work was committed; the drc, rtl, equivalence, gate-level and
-other checks were not run on this layout. Setup at slow is the first item
+The routing, IR and LVS checks were started in the same runs and stopped
+unfinished, to free the machine for a CI run of the commit; the routing
+check had been working through its tiles for 28 min. The drc, rtl,
+equivalence, gate-level and other checks were not run on this layout, and
+the ``tool:`` row of the routing check could not be tried again on it. Setup at slow is the first item
 for the ECO stage (``make flow-eco``) on this layout.
