@@ -387,8 +387,10 @@ error    an SDB with ERR received from the drive, a      the first sequencer FIS
          drive answered with R_ERR                                                                       host Data FISes
 =======  ==============================================  ==============================================  ========================
 
-Both flags of a drive are clear while the link is down, and its grant flag
-while ``tx_abort`` is high. FISes to the control port are never held. The link
+Both flags of a drive are clear while the link is down. While the drive's
+``tx_abort`` is high, its grant flag is clear and the issue engine's FISes to
+it are held as under the error flag, so that only the sequencer's FISes (SRST)
+reach the drive. FISes to the control port are never held. The link
 checks a FIS when it takes the FIS's record and in every cycle after that
 until R_RDY lets the frame start. A held FIS is drained from the transmit
 queue unsent, and its status carries TX_HELD. A held host Data FIS is not

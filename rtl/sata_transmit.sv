@@ -88,8 +88,9 @@ module sata_transmit
   // (also a host Data FIS answered with R_ERR) lets only the sequencer's FISes
   // through (owner bit 4 clear) until the first of them is delivered. A host
   // Data FIS not yet started is drained the same way, and the recovery ends
-  // its context. tx_abort clears only the grant, so that a held command FIS
-  // is still held when the sequencer withdraws it.
+  // its context. tx_abort clears the grant so that the sequencer's SRST goes
+  // out, and holds the issue engine's FISes in its place until the engine
+  // withdraws them.
   logic [DRIVES-1:0] granted;
   logic [DRIVES-1:0] failed;
   logic [7:0]        granted_any;
@@ -107,7 +108,8 @@ module sata_transmit
       return failed_any[data_drive];
     end
     return !fis_owner[3]
-           && (granted_any[fis_owner[2:0]] || (fis_owner[4] && failed_any[fis_owner[2:0]]));
+           && (granted_any[fis_owner[2:0]]
+               || (fis_owner[4] && (failed_any[fis_owner[2:0]] || abort_any[fis_owner[2:0]])));
   endfunction
 
   assign head_held    = held_back(txr_data.owner, head_drive);
