@@ -453,7 +453,7 @@ Address  Name             Access  Reset       Fields
 00h      ID               RO      48464253h   ``HFBS``
 04h      CONTROL          RW      00000000h   3:0 context limit per drive (0 or above ``LIVE_CONTEXTS`` (4)
                                               means ``LIVE_CONTEXTS``), where a lower limit stops issue to a
-                                              drive until it holds fewer live contexts; 12:8 port disable,
+                                              drive until it holds fewer used context slots; 12:8 port disable,
                                               bit 8 + n for bay n, read when port 15 answers its reset
 08h      SIG_TIMEOUT      RW      000003E8h   15:0 timeout of each bring-up and reset step, in units of
                                               1024 core cycles (0 counts as 1). A step's wait keeps the
@@ -667,7 +667,8 @@ CONFIG WRITE then CONFIG READ of one register       IUs execute one at a time in
 CONFIG WRITE of CONTROL against bring-up            the port disables are read when port 15 answers its reset, and a
                                                     write before then applies to the running bring-up
 write to DMA_LATENCY against a measurement          cleared; a measurement open at the write sets it when it ends,
-                                                    with its whole count (FFh if it saturates)
+                                                    with its whole count. A count that reaches FFh ends its
+                                                    measurement, so a write after that leaves 0
 QUERY TASK or ABORT TASK against completion         if the command completes before the scan acts on it, QUERY TASK
                                                     gives 00h and ABORT TASK gives 00h at once; the command keeps
                                                     its own status

@@ -472,9 +472,10 @@ has an issue FIFO in arrival order, and the issue view moves round robin over
 the drives, so a busy drive never blocks the others.
 
 The router takes the head of a drive's issue order when the drive is ready,
-not held and not waiting for a register FIS, holds fewer live contexts than
-``cfg_ctx_limit`` (0 or above ``LIVE_CONTEXTS`` means ``LIVE_CONTEXTS``), and
-holds fewer commands than its queue depth. It then allocates the context (bytes
+not held and not waiting for a register FIS, holds fewer used context slots
+than ``cfg_ctx_limit`` (live, or freed with a data-out request outstanding; 0
+or above ``LIVE_CONTEXTS`` means ``LIVE_CONTEXTS``), and holds fewer commands
+than its queue depth. It then allocates the context (bytes
 = blocks x 512) and sends READ FPDMA QUEUED or WRITE FPDMA QUEUED. A command
 whose drive is not ready ends with the retry code.
 
@@ -1000,15 +1001,17 @@ The BIST run is simulated at speed with all three clocks on the final netlist.
 Verification figures
 ==============================================================================
 
-The chip measures the latency figure itself and the testbench reads it in-band,
-so the testbench never reaches inside the design. The router counts core
+The chip measures the latency figure itself and the testbench reads it
+in-band, so the testbench never reaches inside the design. The router counts core
 cycles from the first cycle in which a DMA Setup (write, auto-activate set) or
 a DMA Activate is readable at the receive queue to the ``first_read`` of the
 context granted for it. It keeps the largest count in register 14h
-(DMA_LATENCY, 8 bits, saturating). Only one measurement is open at a time, a
-FIS that arrives while one is open is not measured, and a measurement is
-dropped on a setup miss, an offset fault or a link loss. The timer starts only
-when the router's receive reader is idle, so a contended latency reads short.
+(DMA_LATENCY, 8 bits, saturating). A count that reaches FFh ends its
+measurement, so a write to the register after that leaves 0. Only one
+measurement is open at a time, a FIS that arrives while one is open is not
+measured, and a measurement is dropped on a setup miss, an offset fault or a
+link loss. The timer starts only when the router's receive reader is idle, so
+a contended latency reads short.
 
 The targets and the figures measured under ``signoff run --only
 lock,design,bench`` are given below.
