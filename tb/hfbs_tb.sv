@@ -601,6 +601,41 @@ module hfbs_tb;
     sata_dev_pkg::frame_log_time.delete();
   endfunction
 
+  // Frames to a drive from a point in time until its first Device Control
+  // FIS, from the frame log, with the first of them
+  function automatic int frames_ahead_of_srst(int drive, realtime from, output bit [31:0] first_word,
+                                              output realtime first_time, output bit srst_seen);
+    int count = 0;
+    first_word = '0;
+    first_time = 0;
+    srst_seen = 1'b0;
+    foreach (sata_dev_pkg::frame_log_word[i]) begin
+      bit [31:0] word = sata_dev_pkg::frame_log_word[i];
+      if (sata_dev_pkg::frame_log_time[i] < from || word[11:8] != 4'(drive))
+        continue;
+      if (word[7:0] == 8'h27 && !word[15]) begin
+        srst_seen = 1'b1;
+        break;
+      end
+      if (count == 0) begin
+        first_word = word;
+        first_time = sata_dev_pkg::frame_log_time[i];
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic string host_fis_name(bit [31:0] word);
+    if (word[7:0] != 8'h27)
+      return $sformatf("FIS type %02hh", word[7:0]);
+    case (word[23:16])
+      8'h60:   return "READ FPDMA QUEUED";
+      8'h61:   return "WRITE FPDMA QUEUED";
+      default: return $sformatf("command %02hh", word[23:16]);
+    endcase
+  endfunction
+
   // ==========================================================================
   // Run: workload
   // ==========================================================================
@@ -2152,6 +2187,7 @@ module hfbs_tb;
 
     usb_reset_in_task_function();
     usb_reset_with_requests();
+    command_held_at_usb_reset();
   endtask
 
   // Status words on one stream while the watch is on
@@ -2276,6 +2312,119 @@ module hfbs_tb;
     foreach (writes[i])
       check_media(lun[i], writes[i].lba, 2, writes[i].name);
     case_verdict(failures_before);
+  endtask
+
+  // Held command FIS at a USB reset
+  // Drive 3 takes a write and opens its grant with a DMA Setup with A set,
+  // while the host holds data-out, so the slice stays empty. Before that the
+  // host stalls data-in, and an 8-block read fills drive 0's read ring and
+  // leaves the rest of its Data FIS in the receive queue, so the DMA Setup
+  // waits behind it and the core does not learn of the grant. A read or
+  // write for LUN 3 taken then is held by the link's grant flag and built
+  // again after each TX_HELD, about every 36 core cycles. The USB reset comes
+  // at eight offsets 5 core cycles apart, and drives 0 to 2 are reset ahead
+  // of drive 3. Only an offset that finds the FIS on its way to the link
+  // tests the hold, because one not yet built is withdrawn at once. From its
+  // grant until its SRST, drive 3 must get no FIS.
+  task automatic command_held_at_usb_reset();
+    int rounds = 8;
+    int step = 5;
+    int fill_blocks = 8;
+
+    note("held command FIS at a USB reset");
+    void'($value$plusargs("held_usb_rounds=%d", rounds));
+    void'($value$plusargs("held_usb_step=%d", step));
+    void'($value$plusargs("held_usb_fill=%d", fill_blocks));
+    for (int round = 0; round < rounds; round++) begin
+      int offset = step * round;
+      longint lba = 57000 + 64 * round;
+      int unsigned resets = sata_dev_pkg::soft_resets[3];
+      int unsigned fis_before = sata_dev_pkg::device_data_fis_count[0];
+      host_command write;
+      host_command fill;
+      host_command held;
+      realtime limit;
+      realtime opened;
+      realtime reset_at;
+      realtime first_time;
+      bit [31:0] first_word;
+      bit srst_seen;
+      bit reached;
+      int late;
+
+      clear_frame_log();
+      sata_dev_pkg::frame_log_on = 1'b1;
+      u_host.dout_hold = 1'b1;
+      u_host.dout_release = 0;
+      for (int d = 1; d <= 3; d++)
+        sata_dev_pkg::command_delay[d] = 1000000;
+
+      // drives 1 and 2 hold a read, drive 3 a write
+      for (int d = 1; d <= 2; d++)
+        issue(u_host.make_read(d, new_tag(), lba, 1));
+      write = u_host.make_write(3, new_tag(), lba, 8, 240 + round);
+      issue(write);
+      limit = $realtime + 50us;
+      while (u_sata.queued[3] == 0 && $realtime < limit)
+        @(posedge usb_clk);
+      #(2us);
+
+      // data-in stalled behind drive 0's read
+      u_host.din_stall_percent = 100;
+      fill = u_host.make_read(0, new_tag(), lba, fill_blocks);
+      issue(fill);
+      limit = $realtime + 50us;
+      while (sata_dev_pkg::device_data_fis_count[0] == fis_before && $realtime < limit)
+        @(posedge usb_clk);
+
+      // grant on an empty slice, then a command for LUN 3
+      sata_dev_pkg::command_delay[3] = 12;
+      u_sata.service_timer[3] = 1;
+      limit = $realtime + 20us;
+      while (!u_sata.grant_open[3] && $realtime < limit)
+        @(posedge usb_clk);
+      opened = $realtime;
+      if (round % 2 == 0)
+        held = u_host.make_read(3, new_tag(), lba + 16, 1);
+      else
+        held = u_host.make_write(3, new_tag(), lba + 16, 1, 250 + round);
+      issue(held);
+      wait_sent(held, 20.0);
+      #(2us);
+      repeat (offset) @(posedge core_clk);
+
+      reached = u_sata.grant_open[3] && fill.data_in.size() < 512 * fill_blocks;
+
+      // Data-in runs again just ahead of the reset, because the host model
+      // counts a word on offer that the reset withdraws as a fault. Drive
+      // 0's data takes microseconds to drain, and the DMA Setup waits behind
+      // it all that time.
+      u_host.din_stall_percent = 0;
+      usb_cycles(2);
+      reset_at = $realtime;
+      usb_reset_pulse(1.0);
+      u_host.dout_hold = 1'b0;
+      for (int d = 1; d <= 3; d++)
+        sata_dev_pkg::command_delay[d] = 12;
+
+      // drive 3 serves again
+      run(u_host.make_read(3, new_tag(), lba + 32, 4), 400.0);
+      sata_dev_pkg::frame_log_on = 1'b0;
+
+      late = frames_ahead_of_srst(3, opened, first_word, first_time, srst_seen);
+      $display("offset %0d: USB reset with %s held, %0d FIS to drive 3 between its grant and its SRST",
+               offset, held.name, late);
+      if (!reached) begin
+        link_case_fail($sformatf("offset %0d: drive 3 had no open grant, or data-in was not backed up, at the USB reset; case not reached",
+                                 offset));
+      end else if (late != 0) begin
+        link_case_fail($sformatf("offset %0d: %s reached drive 3 at %0.3f us, %0.0f ns after the USB reset, while it waited for the Data FIS of its DMA Setup and before its SRST",
+                                 offset, host_fis_name(first_word), first_time / 1us, (first_time - reset_at) / 1ns));
+      end
+      if (!srst_seen || sata_dev_pkg::soft_resets[3] == resets)
+        link_case_fail($sformatf("offset %0d: drive 3 got no SRST after the USB reset", offset));
+    end
+    write_and_check(3, 57600, 8, 260);
   endtask
 
   // ==========================================================================
@@ -2575,6 +2724,7 @@ module hfbs_tb;
     abort_against_completion();
     abort_behind_flush();
     command_held_at_lun_reset();
+    grant_under_nexus_reset();
   endtask
 
   // ABORT TASK against the completion of its command
@@ -2785,6 +2935,108 @@ module hfbs_tb;
     run(u_host.make_read(4, new_tag(), 48500, 4));
   endtask
 
+  // Grant opened under I_T NEXUS RESET
+  // Drive 2 takes a write and holds it, while the host holds data-out. A
+  // second write for LUN 2 is taken while drive 4 sends the one 8 KiB Data
+  // FIS of a read, so its command FIS waits for the line. I_T NEXUS RESET
+  // follows after a delay swept over four steps, and drive 2 then serves the
+  // first write with a DMA Setup with A set. The device wins every X_RDY
+  // collision, so that FIS goes first once drive 4's Data FIS has ended.
+  // Drives 0 and 1 are reset first, so drive 2 opens its grant before its
+  // turn. From the function until its SRST, drive 2 must get no FIS.
+  task automatic grant_under_nexus_reset();
+    int rounds = 4;
+    int spacing_ns = 3000;
+
+    note("grant opened under I_T NEXUS RESET");
+    void'($value$plusargs("nexus_rounds=%d", rounds));
+    void'($value$plusargs("nexus_spacing=%d", spacing_ns));
+    for (int round = 0; round < rounds; round++) begin
+      int delay_ns = 1000 + spacing_ns * round;
+      longint lba = 58000 + 64 * round;
+      int unsigned resets = sata_dev_pkg::soft_resets[2];
+      host_command first;
+      host_command second;
+      host_command long_read;
+      host_command nexus;
+      realtime limit;
+      realtime begun = $realtime;
+      realtime sent_at;
+      realtime first_time;
+      bit [31:0] first_word;
+      bit srst_seen;
+      bit line_busy;
+      bit turn_waiting;
+      int delivered;
+      int late;
+
+      clear_frame_log();
+      sata_dev_pkg::frame_log_on = 1'b1;
+      sata_dev_pkg::collide_percent = 100;
+      u_host.dout_hold = 1'b1;
+      u_host.dout_release = 0;
+      sata_dev_pkg::command_delay[2] = 1000000;
+
+      // first write held by drive 2
+      first = u_host.make_write(2, new_tag(), lba, 4, 270 + round);
+      issue(first);
+      limit = $realtime + 50us;
+      while (u_sata.queued[2] == 0 && $realtime < limit)
+        @(posedge usb_clk);
+      #(2us);
+
+      // second write behind drive 4's Data FIS
+      long_read = u_host.make_read(4, new_tag(), lba, 16);
+      issue(long_read);
+      wait_data(long_read, 512, 100.0);
+      second = u_host.make_write(2, new_tag(), lba + 8, 4, 280 + round);
+      issue(second);
+      wait_sent(second, 20.0);
+      #(delay_ns * 1ns);
+
+      nexus = u_host.make_tmf(0, new_tag(), 8'h10, 16'h0);
+      issue(nexus);
+      wait_sent(nexus, 20.0);
+      sent_at = $realtime;
+      line_busy = long_read.data_in.size() < 16 * 512;
+      delivered = frames_ahead_of_srst(2, begun, first_word, first_time, srst_seen);
+      #(1us);
+      sata_dev_pkg::command_delay[2] = 12;
+      u_sata.service_timer[2] = 1;
+      limit = $realtime + 30us;
+      while (!u_sata.grant_open[2] && $realtime < limit)
+        @(posedge usb_clk);
+      turn_waiting = u_sata.grant_open[2] && sata_dev_pkg::soft_resets[2] == resets;
+
+      wait_done(nexus, 600.0);
+      if (nexus.done)
+        for (int d = 0; d < DRIVES; d++)
+          forget_lun(d);
+      u_host.dout_hold = 1'b0;
+      sata_dev_pkg::collide_percent = 25;
+      sata_dev_pkg::command_delay[2] = 12;
+      usb_cycles(200);
+      run(u_host.make_read(2, new_tag(), lba + 16, 4));
+      sata_dev_pkg::frame_log_on = 1'b0;
+
+      late = frames_ahead_of_srst(2, sent_at, first_word, first_time, srst_seen);
+      $display("step %0d: I_T NEXUS RESET %0d ns after the second write's IU, %0d FIS to drive 2 between the function and its SRST",
+               round, delay_ns, late);
+      if (!line_busy || delivered != 1) begin
+        link_case_fail($sformatf("step %0d: the second write's command FIS was not waiting for the line at the I_T NEXUS RESET; case not reached",
+                                 round));
+      end else if (!turn_waiting) begin
+        link_case_fail($sformatf("step %0d: drive 2 opened no write grant between the I_T NEXUS RESET and its turn; case not reached", round));
+      end else if (late != 0) begin
+        link_case_fail($sformatf("step %0d: %s reached drive 2 at %0.3f us, %0.0f ns after the I_T NEXUS RESET IU, with its grant opened under the function and before its SRST",
+                                 round, host_fis_name(first_word), first_time / 1us, (first_time - sent_at) / 1ns));
+      end
+      if (!srst_seen || sata_dev_pkg::soft_resets[2] == resets)
+        link_case_fail($sformatf("step %0d: drive 2 got no SRST from the I_T NEXUS RESET", round));
+    end
+    write_and_check(2, 58600, 8, 290);
+  endtask
+
   // ==========================================================================
   // Run: protocol model counterexamples
   // ==========================================================================
@@ -2960,9 +3212,9 @@ module hfbs_tb;
     case (name)
       "bist":       return 2500;
       "reset_sata": return 2500;
-      "reset_usb":  return 2500;
+      "reset_usb":  return 3500;
       "media":      return 2500;
-      "abort":      return 2500;
+      "abort":      return 3500;
       default:      return 2000;
     endcase
   endfunction
