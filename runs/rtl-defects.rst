@@ -5,7 +5,7 @@ Run record: RTL mends against the specification
 1. Changes
 ==========
 
-Fifteen causes in the RTL broke rules of the specification and the
+Sixteen causes in the RTL broke rules of the specification and the
 interface specification. Each was mended at its cause, and each has a case
 in the project's bench (or, for the flop FIFO, a unit test) that fails on
 the RTL before the mend and passes after it. The mends went in together, so
@@ -56,6 +56,10 @@ No.   Rule broken and cause                           Mend        Case (run: tas
       in the BIST hold                                5a33368
 15    No stale entry of a flop FIFO at a far reset.   8207bd1     ``make fifo-reset``
       One more register on each pointer view
+16    No FIS but SRST to a drive with an open write   1880606     reset_usb: ``command_held_at_usb_reset``;
+      grant when its reset begins. ``tx_abort``                   abort: ``grant_under_nexus_reset``
+      cleared the grant flag, and nothing then held
+      the issue engine's FIS (section 8)
 ====  ==============================================  ==========  ====================================
 
 The mends for sections 6, 7, 8 and 13 add ports inside the core
@@ -295,3 +299,83 @@ count::
 
 The CI run of a66da0f on a new clone with an empty home folder passed in
 29 min 7 s.
+
+
+8. Issue engine FISes under ``tx_abort``
+========================================
+
+The mend of section 12 kept the error flag through ``tx_abort``, but the
+grant flag is still cleared while ``tx_abort`` is high, so that the
+sequencer's SRST can pass. A command FIS that the grant had held, and
+that the transmit queue still carried when the drive's reset began, then
+went to the drive, which was still waiting for the Data FIS of its DMA
+Setup. A grant that a drive opened while its ``tx_abort`` was already
+high (under I_T NEXUS RESET, whose drive resets run one at a time) was
+never set, and the next command FIS went out behind it. Commit 1880606
+holds every issue engine FIS (owner bit 4) to a drive while its
+``tx_abort`` is high, as the error flag does. The FIS comes back with
+TX_HELD and the issue engine withdraws it, and the sequencer's SRST still
+goes out. The specification's section on held FISes says so.
+
+Two cases test it (b478b40). In ``reset_usb``,
+``command_held_at_usb_reset`` opens drive 3's grant on an empty slice while
+the receive queue is backed up behind an 8-block read of drive 0, so that
+the core does not learn of the grant, and a read or write for LUN 3 is
+then held and resent about every 36 core cycles. A USB reset comes at eight
+offsets, 0 to 35 core cycles in steps of 5. In ``abort``,
+``grant_under_nexus_reset`` lets drive 2, whose reset turn has not come,
+open a grant under I_T NEXUS RESET at four delays (1 to 10 us after the
+second write's IU). Each round checks that its case was reached, that the
+drive gets no FIS between its grant (or the function) and its SRST, and
+that a later read ends GOOD.
+
+The bench built with the ``sata_transmit.sv`` of d3e7179 and the cases of
+b478b40 fails both runs::
+
+  BENCH FAIL reset_usb: offset 0: READ FPDMA QUEUED reached drive 3 at 608.738 us,
+    230 ns after the USB reset, while it waited for the Data FIS of its DMA Setup
+    and before its SRST
+  step 0: WRITE FPDMA QUEUED reached drive 2 at 749.288 us, 22860 ns after the
+    I_T NEXUS RESET IU, with its grant opened under the function and before its SRST
+
+The USB reset case fails at offsets 0, 20, 25 and 30 and passes at 5, 10,
+15 and 35, where the FIS was not on its way to the link. The nexus case
+fails at all four delays. With the mend both runs pass, every round with
+0 FIS before the SRST, and all 12 runs of ``make sim`` pass (reset_usb
+11.7 s and abort 12.5 s of wall time, against 6.8 and 7.2 s before the
+cases).
+
+The function group of b478b40, run by the sign-off command at ``-j 4``
+beside the flow and an ECO run (39 min)::
+
+  PASS  bench        15 of 15 items passed  (the runs took 76 s in all)
+  PASS  coverage     3 of 3 items passed  (lines 96.793%, branches 94.542%)
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+        control: 80 %, 16 of 20 caught
+  figures: bench_read_mbps=283 bench_dma_setup_cycles=6
+
+The draw and its survivors are those of 5ceb0dd and 00d67b3, so the
+pending row stands as it was.
+
+Weak points of the cases:
+
+* The USB reset case reaches its situation only while the 8-block read
+  backs up the receive queue: 7 to 9 blocks did, 6 did not (the core saw
+  the grant and never resent the command) and 10 stalled the line before
+  the DMA Setup got through. Its "case not reached" check sees the open
+  grant and the backed-up data-in, not whether the core missed the grant,
+  so a change of ring or queue sizes could leave it testing nothing.
+* Only offsets that find the FIS on its way to the link test the hold (4
+  of 8 on the old RTL). The sweep rests on the resend period of about 36
+  core cycles (``+held_usb_step``, ``+held_usb_rounds`` and
+  ``+held_usb_fill`` set it).
+* Data-in runs again 2 USB cycles before the reset, because the host
+  model counts a data-in word that the reset withdraws as a fault.
+* The nexus case needs the device to win every X_RDY collision and drive
+  4's 8 KiB Data FIS to keep the line busy; both are checked as "case not
+  reached".
+* By reading of the RTL, a FIS that no flag holds and that the link
+  starts while ``tx_abort`` crosses its synchronizer into the SATA clock
+  (two cycles) still goes out. No case sweeps that window.
+
