@@ -1,12 +1,12 @@
 # ============================================================================
 # eco.tcl
-# Slew, setup, hold and antenna repair on the routed chip
+# Slew, clock pin, setup and hold repair on the routed chip
 # ============================================================================
 
 # Run through the flow's make 'run' target in the variant that receives the
-# result. ECO_ODB and ECO_SDC name the routed database and its constraints.
-# The result is written as 6_1_fill.odb of this variant, so that the flow's
-# final report and GDS steps can follow.
+# result. ECO_ODB and ECO_SDC name the routed database before fill
+# (5_2_route.odb) and its constraints. The result is written as 6_1_fill.odb
+# of this variant, so that the flow's final report and GDS steps can follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set ::eco_start [clock seconds]
+set ::eco_script [file normalize [info script]]
 
 proc ::hfbs_eco_minutes {} {
   return [format "%.1f min" [expr {([clock seconds] - $::eco_start) / 60.0}]]
@@ -26,13 +27,20 @@ proc ::hfbs_eco_minutes {} {
 # The kit's OpenRCX rules with the cut resistances that sign-off uses. The
 # slow and fast corners take the nominal extraction with capacitance scaled
 # by 1.12 and 0.88, as sign-off's own parasitics do (runs/layer-rc.rst).
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 nominal
-
-proc ::hfbs_eco_extract {tag} {
+#
+# Extraction orders every wire of the database again, and the detailed
+# router then stopped on the reordered wires (DRT-1010, non-orthogonal
+# wires on hundreds of nets that the stage had not touched). It therefore
+# runs in a session of its own on a written database, which writes the
+# SPEF files that this session reads. That session is this script again,
+# with ECO_EXTRACT_TAG set.
+if {[info exists ::env(ECO_EXTRACT_TAG)]} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  set tag $::env(ECO_EXTRACT_TAG)
   set nominal [file join $::env(RESULTS_DIR) 6_eco_${tag}_nominal.spef]
   write_spef $nominal
   set source [open $nominal r]
@@ -49,6 +57,23 @@ proc ::hfbs_eco_extract {tag} {
     set target [open $spef w]
     puts -nonewline $target [string replace $text {*}$span "*C_UNIT [expr {$value * $scale}] $unit"]
     close $target
+  }
+  exit
+}
+
+proc ::hfbs_eco_extract {tag odb} {
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set ::env(ECO_EXTRACT_TAG) $tag
+  set source_odb $::env(ECO_ODB)
+  set ::env(ECO_ODB) $odb
+  exec $openroad -no_init -exit -threads 1 $::eco_script >@ stdout 2>@ stderr
+  set ::env(ECO_ODB) $source_odb
+  unset ::env(ECO_EXTRACT_TAG)
+  foreach corner {slow fast} {
+    set spef [file join $::env(RESULTS_DIR) 6_eco_${tag}_$corner.spef]
+    if {![file exists $spef]} {
+      utl::error FLW 976 "eco.tcl: the extraction session wrote no $spef"
+    }
     read_spef -corner $corner $spef
   }
 }
@@ -77,16 +102,42 @@ proc ::hfbs_eco_misses {tag} {
   return $misses
 }
 
-::hfbs_eco_extract before
+::hfbs_eco_extract before $::env(ECO_ODB)
 ::hfbs_eco_report before
 set misses [::hfbs_eco_misses before]
+
+# The tree builder can hang a group of registers on a leaf buffer hundreds
+# of microns away, which the tree stage's estimate passes and the routed
+# wire does not: on the layout of 00d67b3 five u_tag.hold_addr registers
+# sat 800 um from their sg13g2_buf_16, with 1,353 um of wire and 226 ps of
+# clock slew at typical against 150 ps. Register clock pins over the limit
+# at slow get a buffer at their centre, on the same leaf net. The limit
+# (0.17 ns at slow) stands for 150 ps at typical, since the pins over it
+# read 1.22 times their typical slew.
+set clock_slew 0.17
+if {[info exists ::env(HFBS_ECO_CLOCK_SLEW)]} {
+  set clock_slew $::env(HFBS_ECO_CLOCK_SLEW)
+}
+array set clock_groups {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_slew} continue
+  lappend clock_groups([[$iterm getNet] getName]) $pin
+}
+set clock_misses 0
+foreach name [array names clock_groups] {
+  incr clock_misses [llength $clock_groups($name)]
+}
+utl::info FLW 977 "eco.tcl: $clock_misses register clock pins over $clock_slew ns"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
 
 # With ECO_IF_MISSED set, a chip that meets timing is left as it is
 if {[info exists ::env(ECO_IF_MISSED)] && $::env(ECO_IF_MISSED)
-    && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $misses == 0} {
-  utl::info FLW 986 "eco.tcl: no setup, hold, slew or capacitance miss on the routed chip, nothing repaired"
+    && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $misses == 0 && $clock_misses == 0} {
+  utl::info FLW 986 "eco.tcl: no setup, hold, slew, capacitance or clock pin miss on the routed chip, nothing repaired"
   set stamp [open [file join $::env(RESULTS_DIR) 6_eco_clean] w]
   close $stamp
   exit
@@ -106,15 +157,6 @@ proc ::hfbs_eco_state {inst} {
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [::hfbs_eco_state $inst]
-}
-
-# The routed database already holds the fillers. Only the plain fillers come
-# out: the decap cells stay where they were before routing, since decap
-# placed next to routed pins breaks Metal1 spacing.
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
 }
 
 # Every cell of the routed chip keeps its place. Only new and resized cells
@@ -150,10 +192,17 @@ global_route -start_incremental
 # Its case analysis is lifted for the repair only.
 set test_mode_out [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" u_core.u_io.test_mode_q*] \
   -filter "direction == output"]
-unset_case_analysis $test_mode_out
-repair_design -slew_margin $::env(HFBS_ECO_SLEW_MARGIN) -cap_margin $::env(HFBS_ECO_SLEW_MARGIN) -verbose
-set_case_analysis 0 $test_mode_out
-::hfbs_eco_report after_repair_design
+# The repair sizes the nets that it creates or splits by the wire load
+# model, since the session holds extracted parasitics and no estimate. On
+# the verdict layout it left a size-1 wire buffer before an SRAM input at
+# 2.506 ns and its own fanout buffers over the capacitance limit
+# (runs/eco-verdict.rst), so it runs only with HFBS_ECO_REPAIR_DESIGN at 1.
+if {[info exists ::env(HFBS_ECO_REPAIR_DESIGN)] && $::env(HFBS_ECO_REPAIR_DESIGN) == 1} {
+  unset_case_analysis $test_mode_out
+  repair_design -slew_margin $::env(HFBS_ECO_SLEW_MARGIN) -cap_margin $::env(HFBS_ECO_SLEW_MARGIN) -verbose
+  set_case_analysis 0 $test_mode_out
+  ::hfbs_eco_report after_repair_design
+}
 
 # An SRAM input at the end of a long wire keeps its slew miss, since the
 # repair estimates the wire from the pins' places. Each such pin gets a
@@ -205,6 +254,64 @@ foreach pin_name {u_core.u_txq.g_sram_512.u_sram.u_macro/A_CLK} {
   utl::info FLW 995 "eco.tcl: [get_full_name $cell] resized from $master to [lindex $sizes [expr {$step + 1}]] for $pin_name"
 }
 
+# ---------------------------------------------------------------- clock pins
+foreach name [lsort [array names clock_groups]] {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $clock_groups($name) {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $clock_groups($name)]
+  set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
+  set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $clock_groups($name) -location [list $x $y] \
+    -buffer_name eco_clock_buffer -net_name eco_clock_net
+  utl::info FLW 978 "eco.tcl: clock buffer at ($x, $y) for $count register pins of $name"
+}
+::hfbs_eco_report after_clock_pins
+
+# The verdict layout's ECO read +0.045 ns on its estimate and -0.055 ns
+# once routed, so the margin covers that gap twice over.
+set setup_margin 0.2
+if {[info exists ::env(HFBS_ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(HFBS_ECO_SETUP_MARGIN)
+}
+
+# ---------------------------------------------------------------- weak drivers
+# Some gates come in one size only (sg13g2_nand3b_1, nand3_1, nand4_1), and
+# the setup repair neither sizes them nor buffered their nets on the routed
+# chip. On the layout of 00d67b3 the worst setup paths ran through a
+# sg13g2_nand3b_1 into 571 um of wire (145 fF, 1.97 ns of slew and 1.69 ns
+# of delay at slow). Each driver on a path within the setup margin whose
+# output slew is over 1 ns at slow gets a buffer beside it for all its loads.
+set weak_slew 1.0
+set weak_pins {}
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max [expr {$setup_margin * 1e-9}]] {
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [$pin is_top_level_port]} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $weak_slew} continue
+    if {[lsearch -exact $fixed_nets [get_nets -of_objects $pin]] >= 0} continue
+    lappend weak_pins [get_full_name $pin]
+  }
+}
+
+# The paths are read in full before the first buffer changes the netlist
+foreach name [lsort -unique $weak_pins] {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set slew [get_property $pin slew_max]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_weak_buffer -net_name eco_weak_net
+  utl::info FLW 974 "eco.tcl: buffer beside $name ([get_property [get_cells -of_objects $pin] ref_name], [format %.3f $slew] ns) for [llength $loads] loads"
+}
+::hfbs_eco_report after_weak_drivers
+
 # ---------------------------------------------------------------- setup
 # Setup reads worse on the routed chip than on the final global routes where
 # the router detours round crowded Metal2 and Metal3: the verdict run of
@@ -213,10 +320,6 @@ foreach pin_name {u_core.u_txq.g_sram_512.u_sram.u_macro/A_CLK} {
 # of small drivers with long loads (runs/verdict.rst). Sizing and buffering
 # repair it to a margin of its own; buffers of the routed chip stay, since
 # removing them would route many kept nets again, and no gate is cloned.
-set setup_margin 0.1
-if {[info exists ::env(HFBS_ECO_SETUP_MARGIN)]} {
-  set setup_margin $::env(HFBS_ECO_SETUP_MARGIN)
-}
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
 ::hfbs_eco_report after_repair_setup
 
@@ -356,6 +459,22 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Decap goes back into the gaps left round the moved cells before the
+# route, as the flow places it before its own, and the plain fillers that
+# close the remainders come out until the fill step.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+set refilled 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    odb::dbInst_destroy $inst
+  } elseif {[string match sg13g2_decap_* $master] && ![info exists before([$inst getName])]} {
+    incr refilled
+  }
+}
+global_connect
+utl::info FLW 975 "eco.tcl: $refilled decap cells placed in the gaps round the moved cells"
+
 # ---------------------------------------------------------------- nets to route
 # Every net of a new, resized or moved cell is routed again, and of a cell
 # that only had pins moved to other nets, the old and new nets of those pins.
@@ -386,313 +505,55 @@ foreach net $touched {
 
 global_route -end_incremental -allow_congestion
 
-# A kept wire on Metal1 within a micron of a new or moved cell, or on Metal2
-# over it, would meet its pins, so that net is routed again too.
-proc ::hfbs_eco_near {insts} {
-  global near bin
-  array unset near
-  array set near {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    for {set i [expr {($x0 - 1000) / $bin}]} {$i <= ($x1 + 1000) / $bin} {incr i} {
-      for {set j [expr {($y0 - 1000) / $bin}]} {$j <= ($y1 + 1000) / $bin} {incr j} {
-        lappend near($i,$j) [list $x0 $y0 $x1 $y1]
-      }
-    }
-  }
-}
-::hfbs_eco_near $movable
-proc ::hfbs_eco_blocks {layer x0 y0 x1 y1} {
-  global near bin
-  set reach [dict get {Metal1 1000 Metal2 0} $layer]
-  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-      if {![info exists near($i,$j)]} continue
-      foreach box $near($i,$j) {
-        lassign $box bx0 by0 bx1 by1
-        if {$x1 > $bx0 - $reach && $x0 < $bx1 + $reach && $y1 > $by0 - $reach && $y0 < $by1 + $reach} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 # ---------------------------------------------------------------- route
-# The detailed router reads every routed net back from its stored wire, and
-# it misreads paths next to a point with an extension (DRT-1010). Reading
-# the whole chip also costs it a full pass over every tile. Each kept net is
-# therefore handed to it as a special net, its wire detached and its shapes
-# given as special boxes, so that the router sees fixed shapes and routes
-# only the nets without wires. The wires are attached again afterwards.
-#
-# Only the shapes within two bins (40 um) of the guides of the nets to route
-# are given, which keeps the router's passes over the rest of the chip
-# short. The new wires are then checked to stay within one bin of those
-# guides, where every kept shape near them was seen.
-proc ::hfbs_eco_bins {x0 y0 x1 y1 reach} {
-  global bin
-  set bins {}
-  for {set i [expr {$x0 / $bin - $reach}]} {$i <= $x1 / $bin + $reach} {incr i} {
-    for {set j [expr {$y0 / $bin - $reach}]} {$j <= $y1 / $bin + $reach} {incr j} {
-      lappend bins $i,$j
-    }
-  }
-  return $bins
-}
-
-proc ::hfbs_eco_route {tag} {
-  global block
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-
-  # Shapes of every kept net, and the nets whose wires meet a moved cell
-  set kept {}
-  set blocking 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set boxes {}
-    set hit 0
-    $path_iterator begin $wire
-    while {!$hit && [$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          if {[[$via getBottomLayer] getName] eq "Metal1" && [::hfbs_eco_blocks Metal1 {*}$box]} {
-            set hit 1
-            break
-          }
-          lappend boxes [list via $via {*}[$shape getViaXY] $box]
-        } else {
-          set layer [$shape getTechLayer]
-          if {[$layer getName] in {Metal1 Metal2} && [::hfbs_eco_blocks [$layer getName] {*}$box]} {
-            set hit 1
-            break
-          }
-          lappend boxes [list box $layer {*}$box $box]
-        }
-      }
-    }
-    if {$hit} {
-      odb::dbWire_destroy $wire
-      incr blocking
-      continue
-    }
-    lappend kept [list $net $boxes]
-  }
-
-  # Bins seen by the router and bins that its new wires may use
-  array set seen {}
-  array set inside {}
-  set open {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    lappend open $net
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      foreach key [::hfbs_eco_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax] 2] { set seen($key) 1 }
-      foreach key [::hfbs_eco_bins [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1] { set inside($key) 1 }
-    }
-  }
-
-  # Boxes of type STRIPE keep their ends as drawn, where the router would
-  # extend the ends of a plain special box by half its width. It refuses a
-  # box that is odd in both directions (DRT-0102), so such a box loses a
-  # nanometre. The router also reads the guides of special nets and stops on
-  # them (DRT-0218), so they are taken off and put back with the wire.
-  set held {}
-  set given 0
-  foreach item $kept {
-    lassign $item net boxes
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes {
-      set near 0
-      foreach key [::hfbs_eco_bins {*}[lindex $box end] 0] {
-        if {[info exists seen($key)]} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} continue
-      incr given
-      if {[lindex $box 0] eq "via"} {
-        odb::dbSBox_create $swire [lindex $box 1] [lindex $box 2] [lindex $box 3] STRIPE
-      } else {
-        lassign $box kind layer x0 y0 x1 y1
-        if {$x1 == $x0 || $y1 == $y0} continue
-        if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} { incr x1 -1 }
-        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
-      }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    set wire [$net getWire]
-    odb::dbWire_detach $wire
-    $net setSpecial
-    lappend held [list $net $wire $swire $guides]
-  }
-  unset kept
-
-  # The router's pin access for special nets keeps the access points read
-  # from the database, which its own new access points then replace, and it
-  # crashed writing them back (dbITerm::setAccessPoint, signal 11). Every
-  # stored preferred access point is cleared, so that all are its own.
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  utl::info FLW 988 "eco.tcl: $tag: [llength $open] nets routed, $blocking of them kept wires beside new or moved cells, [llength $held] nets held with $given of their shapes near the nets routed ([::hfbs_eco_minutes])"
-
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) 6_eco_${tag}_drc.rpt] -droute_end_iter 64 -verbose 1
-
-  foreach item $held {
-    lassign $item net wire swire guides
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $guide setIsConnectedToTerm $term
-      $guide setIsJumper $jumper
-    }
-  }
-
-  # A new wire outside the bins seen could meet a kept shape unseen
-  set outside 0
-  set unrouted 0
-  foreach net $open {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      incr unrouted
-      continue
-    }
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        foreach key [::hfbs_eco_bins [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0] {
-          if {![info exists inside($key)]} {
-            incr outside
-            break
-          }
-        }
-      }
-    }
-  }
-  utl::info FLW 989 "eco.tcl: $tag: [llength $held] nets given back their wires, $unrouted routed nets without a wire, $outside new shapes outside the bins seen ([::hfbs_eco_minutes])"
-  if {$outside || $unrouted} {
-    utl::error FLW 983 "eco.tcl: $tag: the route cannot be trusted"
+# The detailed router takes the routed database as the flow's antenna
+# rounds do: it keeps every stored wire and routes the nets without one.
+# The stage starts from the routed database before fill (5_2_route.odb),
+# since on the final database the router misread thousands of stored wires
+# (DRT-1010) and did not converge.
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 6_eco_drc.rpt] -verbose 1]
+foreach {var flag} {
+  dbProcessNode                -db_process_node
+  OR_SEED                      -or_seed
+  OR_K                         -or_k
+  VIA_IN_PIN_MIN_LAYER         -via_in_pin_bottom_layer
+  VIA_IN_PIN_MAX_LAYER         -via_in_pin_top_layer
+  DETAILED_ROUTE_END_ITERATION -droute_end_iter
+} {
+  if {[info exists ::env($var)] && $::env($var) ne ""} {
+    lappend route_args $flag $::env($var)
   }
 }
-::hfbs_eco_route route
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 983 "eco.tcl: the design has unrouted nets after the route"
+}
+utl::info FLW 988 "eco.tcl: [llength $touched] nets routed again ([::hfbs_eco_minutes])"
 
-# Antenna repair: diodes join the nets that break the rule, new nets and
-# nets left so by the flow's route alike, whose wires then go and are routed
-# again. The repair sits inside an incremental global route, so that those
-# nets get guides that reach the diodes: with the guides of the flow's global
-# route the detailed router stopped on such a net (DRT-0218, net425, whose
-# macro pin its old guides did not cover).
-#
-# The round is off unless HFBS_ECO_ANTENNA is 1. On the verdict layout it
-# stopped twice in the detailed router (runs/eco-verdict.rst, tries 2 and
-# 5), on net425, one of the two nets that the flow's route left over the
-# ratio: 'DRT-0215 Pin u_core.g_buf[0].u_buf.u_macro/A_BM[28] not covered
-# by guide', then 'DRT-0218 Guide is not connected to design', with and
-# without the incremental global route. Without the round the antenna nets
-# of the routed chip stay as they are, and the sign-off antenna check
-# judges them.
+# New nets are short, beside the pins that they serve, so no antenna round
+# follows; the sign-off antenna check judges them.
 set antenna_report [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
-set antenna_round [expr {[info exists ::env(HFBS_ECO_ANTENNA)] && $::env(HFBS_ECO_ANTENNA) == 1}]
-if {[check_antennas -report_file $antenna_report] && !$antenna_round} {
-  utl::warn FLW 979 "eco.tcl: antenna nets left as they are (HFBS_ECO_ANTENNA is not 1); see $antenna_report"
-} elseif {$antenna_round && [check_antennas -report_file $antenna_report]} {
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [::hfbs_eco_state $inst]
-  }
-  global_route -start_incremental
-  repair_antennas
-  set diode_nets {}
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])]} continue
-    lappend diodes $inst
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} { lappend diode_nets $net }
-    }
-  }
-
-  # Decap covers every free site, so the decap cells under and beside each
-  # diode go, and only the diodes are legalized.
-  set removed 0
-  foreach diode $diodes {
-    set box [$diode getBBox]
-    set x0 [expr {[$box xMin] - $reach_x}]
-    set x1 [expr {[$box xMax] + $reach_x}]
-    set y0 [expr {[$box yMin] - $reach_y}]
-    set y1 [expr {[$box yMax] + $reach_y}]
-    foreach inst [$block getInsts] {
-      if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
-      set area [$inst getBBox]
-      if {[$area xMax] > $x0 && [$area xMin] < $x1 && [$area yMax] > $y0 && [$area yMin] < $y1} {
-        odb::dbInst_destroy $inst
-        incr removed
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  utl::info FLW 982 "eco.tcl: [llength $diodes] diodes placed, $removed decap cells removed beside them"
-
-  foreach net [lsort -unique $diode_nets] {
-    set wire [$net getWire]
-    if {$wire != "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental -allow_congestion
-  utl::info FLW 999 "eco.tcl: [llength [lsort -unique $diode_nets]] nets with new diodes routed again"
-
-  # Kept wires are now judged against the diodes alone, since the nets of
-  # the first route lie beside the moved cells by design.
-  ::hfbs_eco_near $diodes
-  ::hfbs_eco_route antenna
-  check_antennas -report_file $antenna_report
+set antenna_nets [check_antennas -report_file $antenna_report]
+if {$antenna_nets} {
+  utl::warn FLW 979 "eco.tcl: $antenna_nets antenna violations after the route; see $antenna_report"
 }
-
-# ---------------------------------------------------------------- timing after
-::hfbs_eco_extract after
-::hfbs_eco_report after_route
-utl::info FLW 984 "eco.tcl: after_route: [::hfbs_eco_misses after] slew and capacitance misses besides the output pads"
-report_check_types -max_slew -max_capacitance -violators -digits 3
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
 
 # ---------------------------------------------------------------- fill, save
+# The routed database is written where the flow's fill stage reads it, and
+# that stage's hook follows: the analog straps as routed wiring, then the
+# split nets in order, found in a session of their own on that file.
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PRE_FILLCELL_TCL)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 990 "eco.tcl: written ([::hfbs_eco_minutes])"
+
+# ---------------------------------------------------------------- timing after
+::hfbs_eco_extract after $::env(RESULTS_DIR)/6_1_fill.odb
+::hfbs_eco_report after_route
+utl::info FLW 984 "eco.tcl: after_route: [::hfbs_eco_misses after] slew and capacitance misses besides the output pads"
+report_check_types -max_slew -max_capacitance -violators -digits 3
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3

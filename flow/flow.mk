@@ -136,31 +136,48 @@ ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
        FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-define eco_run
-mkdir -p $(ECO_RESULTS)
-rm -f $(ECO_RESULTS)/6_eco_clean $(ECO_RESULTS)/6_1_fill.odb
-cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_IF_MISSED=$(1) \
-  ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc \
-  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules run
-test -f $(ECO_RESULTS)/6_1_fill.odb -o -f $(ECO_RESULTS)/6_eco_clean
-test -f $(ECO_RESULTS)/6_eco_clean || $(ORFS_ECO) do-6_final.sdc do-6_report do-gds GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
-test -f $(ECO_RESULTS)/6_eco_clean || \
-  FILL_THREADS=$(FILL_THREADS) scripts/finish_gds.sh $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/7_filled.gds
-endef
+# The ECO variant is stamped with a hash of the stage's script, the source's
+# fill stamp, the thread count and the choice of ECO_IF_MISSED, so that a new
+# checkout of the same content on the same build folder does not run it again.
+ECO_STAMP = $(ECO_RESULTS)/stamps/eco
+eco_hash  = { sha256sum flow/eco.tcl; cat $(ECO_SOURCE)/stamps/fill; echo $(FLOW_CORES) $(1); } | sha256sum | cut -d' ' -f1
+eco_current = test -s $(ECO_SOURCE)/stamps/fill && test -s $(ECO_STAMP) && \
+  test "$$(cat $(ECO_STAMP))" = "$$($(call eco_hash,$(1)))" && \
+  { test -s $(ECO_RESULTS)/7_filled.gds || test -f $(ECO_RESULTS)/6_eco_clean; }
 
-flow-eco: $(ECO_RESULTS)/7_filled.gds
+.PHONY: eco-run
 
-# The ECO starts from the finished database of the source variant, with its
-# fill, so the source's final report and GDS come first.
+eco-run:
+	mkdir -p $(ECO_RESULTS)/stamps
+	rm -f $(ECO_STAMP) $(ECO_RESULTS)/6_eco_clean $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/7_filled.gds
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_IF_MISSED=$(ECO_IF_MISSED) \
+	  ECO_ODB=$(ECO_SOURCE)/5_2_route.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc \
+	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules run
+	test -f $(ECO_RESULTS)/6_1_fill.odb -o -f $(ECO_RESULTS)/6_eco_clean
+	test -f $(ECO_RESULTS)/6_eco_clean || $(ORFS_ECO) do-6_final.sdc do-6_report do-gds GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
+	test -f $(ECO_RESULTS)/6_eco_clean || \
+	  FILL_THREADS=$(FILL_THREADS) scripts/finish_gds.sh $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/7_filled.gds
+	$(call eco_hash,$(ECO_IF_MISSED)) > $(ECO_STAMP)
+
+# The ECO starts from the routed database of the source variant, whose final
+# report, GDS and fill come first.
 $(ECO_SOURCE)/6_final.odb:
 	$(MAKE) --no-print-directory flow-gds FLOW_VARIANT=$(ECO_FROM)
 
-$(ECO_RESULTS)/7_filled.gds: $(ECO_SOURCE)/6_final.odb flow/eco.tcl
-	$(call eco_run,0)
+flow-eco: $(ECO_SOURCE)/6_final.odb
+	if $(call eco_current,0); then \
+	  echo "flow.mk: variant $(ECO_VARIANT) is stamped for these inputs, the ECO is not run again"; \
+	else \
+	  $(MAKE) --no-print-directory eco-run ECO_IF_MISSED=0; \
+	fi
 
 flow-eco-if-missed: flow-gds
-	$(call eco_run,1)
+	if $(call eco_current,1); then \
+	  echo "flow.mk: variant $(ECO_VARIANT) is stamped for these inputs, the ECO is not run again"; \
+	else \
+	  $(MAKE) --no-print-directory eco-run ECO_IF_MISSED=1; \
+	fi
 	if test -f $(ECO_RESULTS)/6_eco_clean; then echo $(ECO_FROM); else echo $(ECO_VARIANT); fi > $(ECO_CHOICE)
 	@echo "flow.mk: sign-off judges variant $$(cat $(ECO_CHOICE))"
 
