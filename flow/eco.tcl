@@ -204,6 +204,27 @@ if {[info exists ::env(HFBS_ECO_REPAIR_DESIGN)] && $::env(HFBS_ECO_REPAIR_DESIGN
   ::hfbs_eco_report after_repair_design
 }
 
+# A buffer set at the far end of a long wire has only its own small gate
+# on that wire. On the layout of 00d67b3, 3 of the 4 nets that the stage's
+# route left over the antenna ratio were SRAM-side buffer inputs. Each such
+# buffer gets a diode beside it, which legalizes with it, so that no antenna
+# round has to route again.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes_added 0
+proc ::hfbs_eco_input_diode {load_pin} {
+  set sink [sta::sta_to_db_pin $load_pin]
+  set buffer ""
+  foreach iterm [[$sink getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  set wire_net [[$buffer findITerm A] getNet]
+  set diode [odb::dbInst_create $::block $::diode_master "eco_diode_$::diodes_added"]
+  incr ::diodes_added
+  [$diode findITerm A] connect $wire_net
+  $diode setLocation {*}[$buffer getLocation]
+  $diode setPlacementStatus PLACED
+}
+
 # An SRAM input at the end of a long wire keeps its slew miss, since the
 # repair estimates the wire from the pins' places. Each such pin gets a
 # buffer of its own just outside the macro's edge.
@@ -234,6 +255,7 @@ foreach pin_name [lsort -unique $sram_pins] {
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_sram_buffer -net_name eco_sram_net
+  ::hfbs_eco_input_diode $pin
   utl::info FLW 997 "eco.tcl: buffer beside $pin_name"
 }
 
@@ -268,6 +290,7 @@ foreach name [lsort [array names clock_groups]] {
   set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $clock_groups($name) -location [list $x $y] \
     -buffer_name eco_clock_buffer -net_name eco_clock_net
+  ::hfbs_eco_input_diode [lindex $clock_groups($name) 0]
   utl::info FLW 978 "eco.tcl: clock buffer at ($x, $y) for $count register pins of $name"
 }
 ::hfbs_eco_report after_clock_pins
