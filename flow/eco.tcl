@@ -5,8 +5,10 @@
 
 # Run through the flow's make 'run' target in the variant that receives the
 # result. ECO_ODB and ECO_SDC name the routed database before fill
-# (5_2_route.odb) and its constraints. The result is written as 6_1_fill.odb
-# of this variant, so that the flow's final report and GDS steps can follow.
+# (5_2_route.odb) and its constraints. The routed result is written as
+# 5_2_route_first.odb of this variant for the flow's antenna rounds, and with
+# ECO_FINISH set the rounds' result goes on to 6_1_fill.odb, so that the
+# flow's final report and GDS steps can follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -100,6 +102,30 @@ proc ::hfbs_eco_misses {tag} {
   }
   close $stream
   return $misses
+}
+
+# ---------------------------------------------------------------- fill, save
+# With ECO_FINISH set, this session reads the antenna rounds' result. It is
+# written where the flow's fill stage reads it, and that stage's hook
+# follows: the analog straps as routed wiring, then the split nets in order,
+# found in a session of their own on that file.
+if {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH) == 1} {
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  source $::env(PRE_FILLCELL_TCL)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  utl::info FLW 990 "eco.tcl: written ([::hfbs_eco_minutes])"
+
+  ::hfbs_eco_extract after $::env(RESULTS_DIR)/6_1_fill.odb
+  ::hfbs_eco_report after_route
+  utl::info FLW 984 "eco.tcl: after_route: [::hfbs_eco_misses after] slew and capacitance misses besides the output pads"
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+  exit
 }
 
 ::hfbs_eco_extract before $::env(ECO_ODB)
@@ -561,22 +587,11 @@ if {$antenna_nets} {
   utl::warn FLW 979 "eco.tcl: $antenna_nets antenna violations after the route; see $antenna_report"
 }
 
-# ---------------------------------------------------------------- fill, save
-# The routed database is written where the flow's fill stage reads it, and
-# that stage's hook follows: the analog straps as routed wiring, then the
-# split nets in order, found in a session of their own on that file.
-write_db $::env(RESULTS_DIR)/5_2_route.odb
-source $::env(PRE_FILLCELL_TCL)
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 990 "eco.tcl: written ([::hfbs_eco_minutes])"
-
-# ---------------------------------------------------------------- timing after
-::hfbs_eco_extract after $::env(RESULTS_DIR)/6_1_fill.odb
-::hfbs_eco_report after_route
-utl::info FLW 984 "eco.tcl: after_route: [::hfbs_eco_misses after] slew and capacitance misses besides the output pads"
-report_check_types -max_slew -max_capacitance -violators -digits 3
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+# ---------------------------------------------------------------- save
+# The flow's antenna rounds (antenna_rounds.tcl) follow in a run of their
+# own on this database: the router reroutes any net near the changes, and on
+# the layout of 00d67b3 it left the untouched core clock root net over the
+# ratio besides the new nets. The stage then runs again with ECO_FINISH set
+# on the rounds' result.
+write_db $::env(RESULTS_DIR)/5_2_route_first.odb
+utl::info FLW 990 "eco.tcl: routed database written ([::hfbs_eco_minutes])"

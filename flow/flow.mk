@@ -124,7 +124,9 @@ flow-fix:
 
 # ---------------------------------------------------------------- ECO
 # Timing repair on the routed chip with its own extraction, in a variant of
-# its own; the flow's final report, GDS, seal ring and fill follow. flow-eco
+# its own (flow/eco.tcl), then the flow's antenna rounds on its route, the
+# fill stage's hook and fillers (eco.tcl with ECO_FINISH), and the flow's
+# final report, GDS, seal ring and fill. flow-eco
 # always repairs and routes. flow-eco-if-missed leaves a chip that meets
 # timing alone and writes the variant to judge, base or eco, to ECO_CHOICE.
 ECO_FROM     ?= base
@@ -140,7 +142,7 @@ ORFS_ECO = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # fill stamp, the thread count and the choice of ECO_IF_MISSED, so that a new
 # checkout of the same content on the same build folder does not run it again.
 ECO_STAMP = $(ECO_RESULTS)/stamps/eco
-eco_hash  = { sha256sum flow/eco.tcl; cat $(ECO_SOURCE)/stamps/fill; echo $(FLOW_CORES) $(1); } | sha256sum | cut -d' ' -f1
+eco_hash  = { sha256sum flow/eco.tcl flow/antenna_rounds.tcl; cat $(ECO_SOURCE)/stamps/fill; echo $(FLOW_CORES) $(1); } | sha256sum | cut -d' ' -f1
 eco_current = test -s $(ECO_SOURCE)/stamps/fill && test -s $(ECO_STAMP) && \
   test "$$(cat $(ECO_STAMP))" = "$$($(call eco_hash,$(1)))" && \
   { test -s $(ECO_RESULTS)/7_filled.gds || test -f $(ECO_RESULTS)/6_eco_clean; }
@@ -149,12 +151,19 @@ eco_current = test -s $(ECO_SOURCE)/stamps/fill && test -s $(ECO_STAMP) && \
 
 eco-run:
 	mkdir -p $(ECO_RESULTS)/stamps
-	rm -f $(ECO_STAMP) $(ECO_RESULTS)/6_eco_clean $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/7_filled.gds
+	rm -f $(ECO_STAMP) $(ECO_RESULTS)/6_eco_clean $(ECO_RESULTS)/5_2_route_first.odb $(ECO_RESULTS)/5_2_route_antenna.odb \
+	  $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/7_filled.gds
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_IF_MISSED=$(ECO_IF_MISSED) \
 	  ECO_ODB=$(ECO_SOURCE)/5_2_route.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc \
 	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules run
-	test -f $(ECO_RESULTS)/6_1_fill.odb -o -f $(ECO_RESULTS)/6_eco_clean
+	test -f $(ECO_RESULTS)/5_2_route_first.odb -o -f $(ECO_RESULTS)/6_eco_clean
+	test -f $(ECO_RESULTS)/6_eco_clean || { cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
+	  $(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/antenna_rounds.tcl RUN_LOG_NAME_STEM=6_eco_antenna run && \
+	  $(ORFS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_finish ECO_FINISH=1 \
+	    ECO_ODB=$(ECO_RESULTS)/5_2_route_antenna.odb ECO_SDC=$(ECO_SOURCE)/6_final.sdc \
+	    ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules run && \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb; }
 	test -f $(ECO_RESULTS)/6_eco_clean || $(ORFS_ECO) do-6_final.sdc do-6_report do-gds GDS_ALLOW_EMPTY='$(GDS_EMPTY)'
 	test -f $(ECO_RESULTS)/6_eco_clean || \
 	  FILL_THREADS=$(FILL_THREADS) scripts/finish_gds.sh $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/7_filled.gds
