@@ -82,8 +82,9 @@ ci:
 # flow-eco-if-missed: a routed chip that still misses timing on its own
 # extraction is repaired and routed again as variant eco, and sign-off judges
 # the variant that it names. base or eco judge that variant as it stands.
-# The default is base, because the ECO's antenna round has not yet been run
-# to its end and the stage adds over an hour (runs/eco-make-signoff.rst).
+# The default is base, because the ECO stage in its present form, with the
+# flow's antenna rounds on its route, has not yet run to its end
+# (runs/eco-reg.rst).
 SIGNOFF_VARIANT ?= base
 SIGNOFF_LAYOUT   = $(if $(filter auto,$(SIGNOFF_VARIANT)),flow-eco-if-missed,$(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),flow-eco,flow-gds))
 SIGNOFF_CHOICE   = $(if $(filter auto,$(SIGNOFF_VARIANT)),$$(cat $(ECO_CHOICE)),$(SIGNOFF_VARIANT))

@@ -129,10 +129,27 @@ flow-reg           filled GDS of 00d67b3 at   -0.127      -2.318     +0.005    0
                                                                                                       min, first route 1 h 31
                                                                                                       min, two antenna rounds
                                                                                                       85 min (66, then 2 nets)
+eco-reg            ECO stage on the flow-reg  -0.267      see        +0.026    n/a        0 router;   route of 125 nets at four
+                   layout (try 2 of 2;        (stage's    record     (stage's             signoff     threads beside the flow,
+                   eco-reg.rst)               extr.,                 extr.)               antenna 4   2 h 28 min in all; 10 cells
+                                              slow)                                       nets        added (8 SRAM-side, 2
+                                                                                                      clock), 25 resized; clock
+                                                                                                      pin misses gone, 1 SRAM
+                                                                                                      input at its limit
+flow-abort         filled GDS of 1880606 at   -0.068      not run     +0.091    0          0 router;   tx_abort hold (1880606;
+                   twelve threads (flow-      (ECO                    (ECO                 checker     rtl-defects.rst, section
+                   abort.rst)                 stage's                 stage's              antenna 0   8); 4 h 7 min: placement
+                                              extr.; GR               extr.)               nets        16 min, tree 9.4 min,
+                                              -0.023)                                                  global route 50 min,
+                                                                                                      first route 1 h 19 min,
+                                                                                                      two antenna rounds 74 min
+                                                                                                      (51, then 1 net)
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
-Run records: ``flow-reg.rst`` (the chip of 00d67b3 to the filled GDS, a
-partial sign-off), ``model-protocol.rst`` (protocol models), ``sizing.rst``
+Run records: ``flow-abort.rst`` (the chip of 1880606 to the filled GDS),
+``eco-reg.rst`` (the reworked ECO stage on the flow-reg layout),
+``flow-reg.rst`` (the chip of 00d67b3 to the filled GDS, a partial
+sign-off), ``model-protocol.rst`` (protocol models), ``sizing.rst``
 (cell count and LIVE_CONTEXTS), ``flow-base.rst`` (first placement),
 ``eco-verdict.rst`` (the ECO stage on the verdict layout),
 ``flow-die3660.rst`` (placements on the 3660 um die, flow-die3660 and

@@ -5,30 +5,41 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Routed chip on the 3520 um die (verdict run of 331d2f1, from the flow's final report)](runs/verdict_routed.png)
+![Routed chip of 1880606 (run flow-abort, from the flow's final report)](runs/flow_abort_routed.png)
 
 The design is not signed off. The RTL was frozen at commit 6fdd8a3. Four later changes each have a
 reason from a report or a failing test (`runs/rtl-freeze.rst`): a crossing fault found at sign-off,
 the transmit queue's commit, which `make txq-commit` showed moving inside a FIS, and two changes
 that the sign-off rtl check asked for, a constant address bit of the data-out requests and the
-BIST data bit of the SRAM requests. The verdict run below is the first routed layout that holds them.
+BIST data bit of the SRAM requests.
 
-Fifteen mends of rules of the specification followed, each with a bench case (or, for the flop
+Sixteen mends of rules of the specification followed, each with a bench case (or, for the flop
 FIFO, the unit test `make fifo-reset`) that fails on the RTL before it and passes after it
 (`runs/rtl-defects.rst`). Among them are read data after a faulted frame, the round robin of write
-grants, the link's SYNC after a cut frame, ABORT TASK against a completing command, and no host
-Data FIS after an error SDB. The layout and sign-off figures below are of the verdict run of 331d2f1,
-whose RTL predates these mends, and they do not yet hold for the RTL of this commit. That RTL has
-been taken through the flow to the sealed and filled GDS (run flow-reg, `runs/flow-reg.rst`). The
-RTL of the mends first missed setup at global route by 0.661 ns, on paths through the unregistered
-outstanding-request flags of one mend (run flow-mends, `runs/runs.rst`); with those flags registered
-(00d67b3) the global route has no overflow, setup +0.029 ns and hold +0.126 ns at slow
-(`runs/rtl-defects.rst`, section 7). Detailed routing, now a first route and antenna rounds that
-give a diode to every gate of a net over the ratio, took about 2 h 56 min and left no net over the
-ratio. The whole sign-off of that layout is still to run; parts of it, run with `--only`, give
-setup -0.127 ns at slow on 36 endpoints, hold met everywhere, no antenna net, and the clock pin and
-SRAM input slew misses still open (`runs/flow-reg.rst`, section 4). The rows "Read throughput", "DMA Setup", "Bench",
-"Mutants" and "Coverage" come from the sign-off command's function group on this RTL.
+grants, the link's SYNC after a cut frame, ABORT TASK against a completing command, no host Data FIS
+after an error SDB, and no command FIS to a drive that waits for write data when its reset begins.
+The rows "Read throughput", "DMA Setup", "Bench", "Mutants" and "Coverage" below come from the
+sign-off command's function group on this RTL.
+
+The RTL of the sixteen mends has been taken through the flow to the sealed and filled GDS at twelve
+threads in 4 h 7 min (run flow-abort, `runs/flow-abort.rst`): no global route overflow, setup -0.023
+ns and hold +0.121 ns at slow on the final global routes, a clean first detailed route, and two
+antenna rounds after which the router's checker finds no net over the ratio. The ECO stage's own
+extraction of that routed chip reads setup -0.068 ns, and the tree builder again hung the gated
+`u_tag.hold_addr` registers on leaf buffers hundreds of microns away. The sign-off command has not
+yet run on this layout, so the sign-off figures below belong to earlier layouts, each named.
+
+The ECO stage (`make flow-eco`, `flow/eco.tcl`) was reworked on the flow-reg layout of 00d67b3
+(`runs/eco-reg.rst`). It now starts from the routed database before fill, routes its changes with the
+flow's detailed router and extracts in a session of its own, because extraction reorders the stored
+wires and the router then stopped on them. It gives register clock pins over 0.17 ns at slow a
+buffer at their centre and SRAM inputs over their limit a buffer beside the pin. On that layout its
+route was clean, and sign-off (run with `--only`) read one SRAM input slew miss against eight before
+(0.5952 ns, at the limit), hold met, and setup -0.267 ns, through a one-size gate that drives 571 um
+of wire, against -0.127 ns before. From that run, the stage now also buffers drivers over 1 ns of slew on
+near-failing paths, gives a diode to each buffer that ends a long wire, and runs the flow's antenna
+rounds on its route, since its route left four nets over the ratio. Those steps have not yet run to
+their end, and the stage's result on flow-abort, with the whole sign-off, is still to come.
 
 The die is now 3520 um. The first outline of 3660 um was sized from a placed area that counted the
 72 bond pads as cells, and on it the L reached only 48.1%. The new outline reads 53.0% over the L on
@@ -54,17 +65,13 @@ open are:
   straps. This row is pending as `tool:`, with the strap check standing in.
 
 The hand-off netlists now keep the bond pads, whose pins the extraction of the analog straps names,
-and `make handoff` passed on that layout. The ECO stage (`make flow-eco`) now also repairs setup and the
-scan inputs' hold in shift, repairs antennas inside an incremental global route, and moves new cells
-that the repair set off the rows. Its antenna round stopped the detailed router twice on one net of
-the SRAM bit mask, so it is off unless asked for. On the verdict layout the stage took setup from
--0.332 ns to -0.055 ns (1 endpoint) and met hold in `func` and `bist`, by sign-off (`runs/eco-verdict.rst`).
-Its design repair, however, sized new nets by the wire load model. That left one SRAM input at
-2.5 ns of slew, 7 capacitance misses and two new antenna nets. The routing check also failed on
-minimum area markers across that layout, which the kit's deck does not report, and on one spacing
-marker. So `make signoff` still judges the flow's layout (`base`). The Activ fill no longer lays its densest pattern in windows near the Activ
-maximum; on the ECO layout the kit's deck found that maximum met. Every miss stands with its figure
-in `signoff/pending`.
+and `make handoff` passed on that layout. The ECO stage's earlier form took the verdict layout's setup
+from -0.332 ns to -0.055 ns (1 endpoint) and met hold in `func` and `bist` by sign-off, but its
+design repair sized new nets by the wire load model, and the routing check failed on minimum area
+markers across that layout, which the kit's deck does not report (`runs/eco-verdict.rst`). So `make
+signoff` still judges the flow's layout (`base`) unless `SIGNOFF_VARIANT` says otherwise. The Activ
+fill no longer lays its densest pattern in windows near the Activ maximum; on that ECO layout the
+kit's deck found that maximum met. Every miss stands with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -88,9 +95,10 @@ layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`). "flow-die3520" row
 | Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off, verdict run of 331d2f1 |
 | Final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 items with the RTL of e6294b2 (the check fails only on its pending row, now removed; 2050071: 4 of 6) | sign-off, verdict run of 331d2f1 |
 | Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.557% on VDD (6.68 mV), 0.529% on VSS (static, estimate for the PHY macros) | sign-off, verdict run of 331d2f1 |
+| Detailed routing and antennas (flow-abort) | no violation | 0 router violations; first route 1 h 19 min, then two antenna rounds (51 nets, 174 diodes; 1 net, 5 diodes), after which the router's checker finds no net over the ratio; sign-off not run | flow-abort, 1880606 (route log) |
 | Detailed routing and antennas (flow-reg) | no violation | 0 router violations; first route 1 h 31 min, then two antenna rounds (66 nets, 208 diodes; 2 nets, 11 diodes); sign-off antenna: no net over the ratio | flow-reg, 00d67b3 (route log; sign-off antenna with `--only`) |
 | Detailed routing and antennas | no violation | 0 router violations after five antenna rounds (99, 24, 6, 1 and 1 diodes); sign-off antenna: 2 nets over the ratio of 200 (302.51 and 273.58), the two the router's check left (missed); sign-off routing: opens, shorts and layers pass, minimum cut markers inside the multi-cut via arrays of the PHY analog straps (pending, `tool:`; the strap check stands in) | verdict run of 331d2f1 (route log; sign-off antenna and routing) |
-| Global route | no overflow | 0 overflows, setup +0.029 ns and hold +0.126 ns on the final global routes, 10.43 m (verdict run: 0 overflows, +0.034 ns, +0.084 ns, 10.25 m) | flow-reg, 00d67b3; verdict run of 331d2f1 |
+| Global route | no overflow | 0 overflows, setup -0.023 ns (after the antenna repair; +0.049 ns after the last timing repair) and hold +0.121 ns on the final global routes, 10.56 m (flow-reg: 0 overflows, +0.029 ns, +0.126 ns, 10.43 m; verdict run: 0 overflows, +0.034 ns, +0.084 ns, 10.25 m) | flow-abort, 1880606; flow-reg, 00d67b3; verdict run of 331d2f1 |
 | Utilization over the L | 53% +/- 3 | 53.0% (1.664 mm2 of cells, 1.431 mm2 of SRAM, L of 5.837 mm2, die 3520 um) with the pad ring left out; sign-off's own figure for the routed chip, which counts the whole core rectangle and the PHY macros, 53.35% | flow-die3520 (floorplan check on its placed database); sign-off, verdict run of 331d2f1 |
 | Die area | at most 12,400,000 um2 (goal) | 12,390,400 um2 (3520 x 3520 um) | floorplan of flow-die3520 |
 | Placed cells | about 101,600 (first estimate 31,000) | 101,571 in the routed chip (1.00 times the plan). The first estimate of 31,000 was low because it assumed about 9,000 scan flops against the chip's 15,707 and left out the 33,019 cells, mostly tie cells and buffers, that the flow adds after synthesis. | verdict run of 331d2f1 (`check_final.tcl` with the corrected plan) |
@@ -101,12 +109,12 @@ layout (`runs/make-signoff.rst`, `runs/signoff-2050071.rst`). "flow-die3520" row
 | SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | 9 pins over 0.8 ns, up to 0.960 ns (`u_tt_lo` `A_CLK`); `g_buf[4]` `A_CLK` and `A_BIST_CLK` 0.340 and 0.342 ns ahead, under 0.6 ns; all ahead at fast (missed) | verdict run of 331d2f1 (`make flow-sram-clocks` on its tree) |
 | Supply current density | under 70% of the LEF's DC limits | 59.69% on a VDD Metal1 rail | verdict run of 331d2f1 (`check_current_density.py` on the sign-off IR run) |
 | Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist`, verdict run of 331d2f1 |
-| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 283 MB/s | `+test=workload`, sign-off bench, function group of fbad829 |
-| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6, also directly after a device Data FIS of the same drive or another (20 to 21 before the mends) | `+test=write`, sign-off bench, function group of fbad829 |
-| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (71 to 98 s of runs under the sign-off command, noted) | sign-off bench, function groups of fbad829, 5ceb0dd and 00d67b3 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (83.3%) and 16 of 20 (80.0%) on the draw of the mended RTL (missed by one); four of the five survivors change nothing at the pins, and the fifth halves the LED hold, which needs about a million core cycles to show (pending, `runs/rtl-defects.rst`, sections 3 and 5) | sign-off mutants, function groups of 5ceb0dd (`.ci/run`) and 00d67b3, the same draw |
+| Read throughput (`bench_read_mbps`) | >= 255 MB/s | 283 MB/s | `+test=workload`, sign-off bench, function groups of fbad829 and b478b40 |
+| DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6, also directly after a device Data FIS of the same drive or another (20 to 21 before the mends) | `+test=write`, sign-off bench, function groups of fbad829 and b478b40 |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items (71 to 98 s of runs under the sign-off command, noted; 76 s at b478b40) | sign-off bench, function groups of fbad829, 5ceb0dd, 00d67b3 and b478b40 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (83.3%) and 16 of 20 (80.0%) on the draw of the mended RTL (missed by one); four of the five survivors change nothing at the pins, and the fifth halves the LED hold, which needs about a million core cycles to show (pending, `runs/rtl-defects.rst`, sections 3 and 5) | sign-off mutants, function groups of 5ceb0dd (`.ci/run`), 00d67b3 and b478b40, the same draw |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 79,503 cells | sign-off size, verdict run of 331d2f1 |
-| Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.8% of lines, 94.5% of branches) | sign-off coverage, function group of fbad829 |
+| Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.8% of lines, 94.5% of branches) | sign-off coverage, function groups of fbad829 and b478b40 |
 | DRC | clean | kit main deck clean; density misses in the 800 um window from (2400, 1200) to (3200, 2000), 56.6% of it the empty USB PHY black box (AFil.g2, M1Fil.h to M4Fil.h, free part filled to 50.7 to 55.4% against the 57.6% needed), and the Activ maximum (AFil.g3, 76.83% against 65%) in the window below it (missed); the extra rule decks are left out, as at a release of this size | sign-off, verdict run of 331d2f1 |
 | Gate-level runs | every run passes on the synthesised and final netlists | 24 of 24 | sign-off, verdict run of 331d2f1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; rtl and parasitics fail only on their pending rows (removed); routing (minimum cut markers, pending as `tool:`) and antenna fail; drc, slack, clocks and electrical open | whole sign-off, verdict run of 331d2f1 (`runs/verdict.rst`, `runs/signoff.csv`) |
@@ -137,8 +145,8 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make own-checks` | the floorplan, final-layout, SRAM clock, scan shift, four-state netlist and analog strap checks on an existing layout |
 | `make handoff` | hand-off views of the final database (GDS, LEF, Liberty at three corners, netlists with and without supplies, sign-off SPEF, SDC of func, shift and bist) in `build/handoff`, each read back; `HANDOFF_FROM` names another results folder |
 | `make flow-fix` | joins the spare cells' supply pins on the routed database, as variant `fix` |
-| `make flow-eco` | setup, hold (the scan inputs under the shift mode's input delay too), slew and capacitance repair on the routed database with its own extraction and a route of the changed nets alone, as variant `eco`; its antenna round runs only with `HFBS_ECO_ANTENNA=1`, since on the verdict layout it stopped in the detailed router (`runs/eco-verdict.rst`, `runs/eco-make-signoff.rst`) |
-| `make flow-eco-if-missed` | the same ECO only when the routed chip misses setup, hold, slew or capacitance; writes `base` or `eco` to `build/flow/signoff_variant` |
+| `make flow-eco` | on the routed database before fill, with its own extraction in a session apart: a buffer for register clock pins over 0.17 ns at slow, for each SRAM input over its slew limit and beside each driver over 1 ns of slew on a path within 0.2 ns of failing; setup and hold repair (the scan inputs under the shift mode's input delay too); a route of the changes with the flow's detailed router, the flow's antenna rounds, the fill stage's hook, then the final report, GDS, seal ring and fill, as variant `eco`; stamped by content, so that it does not run again on the same inputs (`runs/eco-reg.rst`) |
+| `make flow-eco-if-missed` | the same ECO only when the routed chip misses setup, hold, slew, capacitance or a register clock pin; writes `base` or `eco` to `build/flow/signoff_variant` |
 | `make flow-sram-clocks`, `make current-density` | SRAM clock arrival after the tree; supply current density from the IR run |
 | `make flow-synth`, `flow-floorplan`, `flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | flow stages; `flow-final` (and so `make signoff`) runs the stages one after another and stamps each with a hash of its inputs (`scripts/flow_stamp.sh`); detailed routing is two stamped stages, the first route and the antenna rounds (`flow/antenna_rounds.tcl`: a diode beside every gate of each net over the ratio, then the router again, at most five rounds), so that a run stopped between stages resumes after its last stamped stage on the same build folder, also from a new checkout of the same inputs and thread count, and `flow-gds` skips the seal and fill when `7_filled.gds` is stamped |
 
