@@ -303,21 +303,42 @@ foreach pin_name {u_core.u_txq.g_sram_512.u_sram.u_macro/A_CLK} {
 }
 
 # ---------------------------------------------------------------- clock pins
+# The pins of one leaf net can lie in clusters hundreds of microns apart:
+# one buffer at the centre of two clusters 400 um apart took three pins
+# from 162 to 199 ps at typical on the layout of 00d67b3. Each cluster of
+# pins within 60 um therefore gets a buffer of its own.
+set cluster_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 foreach name [lsort [array names clock_groups]] {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $clock_groups($name) {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set pins $clock_groups($name)
+  while {[llength $pins] > 0} {
+    set pins [lassign $pins first]
+    lassign [[sta::sta_to_db_pin $first] getAvgXY] found x0 y0
+    set cluster [list $first]
+    set rest {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {abs($x - $x0) + abs($y - $y0) <= $cluster_reach} {
+        lappend cluster $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    set pins $rest
+    set sum_x 0
+    set sum_y 0
+    foreach pin $cluster {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $cluster]
+    set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $cluster -location [list $x $y] \
+      -buffer_name eco_clock_buffer -net_name eco_clock_net
+    ::hfbs_eco_input_diode $first
+    utl::info FLW 978 "eco.tcl: clock buffer at ($x, $y) for $count register pins of $name"
   }
-  set count [llength $clock_groups($name)]
-  set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
-  set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $clock_groups($name) -location [list $x $y] \
-    -buffer_name eco_clock_buffer -net_name eco_clock_net
-  ::hfbs_eco_input_diode [lindex $clock_groups($name) 0]
-  utl::info FLW 978 "eco.tcl: clock buffer at ($x, $y) for $count register pins of $name"
 }
 ::hfbs_eco_report after_clock_pins
 

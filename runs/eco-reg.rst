@@ -90,8 +90,11 @@ root net ``clknet_0_in_core_clk_regs``.
 From try 2, the stage now gives a ``sg13g2_buf_8`` beside each driver over
 1 ns of slew on a path within its setup margin, before the setup repair,
 a diode beside each SRAM-side and clock buffer that ends a long wire, and
-decap back into the gaps round the moved cells before its route
-(``flow/eco.tcl``). Neither change has run on this layout.
+decap back into the gaps round the moved cells before its route, and runs
+the flow's antenna rounds on its route before the fill stage's hook
+(``flow/eco.tcl``, ``flow/flow.mk``). From its sign-off (section 5), each
+cluster of clock pins within 60 um gets a buffer of its own. None of these
+changes has run on this layout.
 
 5. Sign-off of try 2
 ====================
@@ -121,5 +124,17 @@ its markers. Against flow-reg, the SRAM input slew misses fell from 8 to 1
 in each mode (that pin is over its limit by 4 fs), hold is met in every
 mode and corner, and setup is 0.14 ns worse on the same stage. Setup
 fails in ``func`` and ``bist`` alike, and the slew item at slow in all three
-modes. The clocks and routing checks had not ended when this record was
-written.
+modes. The clocks check ended after 79 min::
+
+  OPEN  clocks       6 of 9 items passed
+        fail slew/func/typ_1p20V_25C: 198.94 ps (at most 150),
+        u_core.u_tag.hold_addr[5]$_DFF_P_/CLK; 3 of 15794 pins over
+
+The buffer of the first leaf net, beside the five ``hold_addr`` registers,
+took them under the limit. That of the second stood at the centre of two
+clusters about 400 um apart (``hold_addr[5]`` to ``[7]`` at y 2560 um,
+three ``hold_lba`` registers at y 2950 to 2980 um), and the three
+``hold_addr`` pins rose from 162 to 199 ps. The stage now gives each
+cluster of pins within 60 um a buffer of its own; that change has not run.
+The routing check had not ended when this record was written.
+

@@ -133,8 +133,8 @@ eco-reg            ECO stage on the flow-reg  -0.267      see        +0.026    n
                    layout (try 2 of 2;        (stage's    record     (stage's             signoff     threads beside the flow,
                    eco-reg.rst)               extr.,                 extr.)               antenna 4   2 h 28 min in all; 10 cells
                                               slow)                                       nets        added (8 SRAM-side, 2
-                                                                                                      clock), 25 resized; clock
-                                                                                                      pin misses gone, 1 SRAM
+                                                                                                      clock), 25 resized; 3 clock
+                                                                                                      pins at 199 ps, 1 SRAM
                                                                                                       input at its limit
 flow-abort         filled GDS of 1880606 at   -0.068      not run     +0.091    0          0 router;   tx_abort hold (1880606;
                    twelve threads (flow-      (ECO                    (ECO                 checker     rtl-defects.rst, section

@@ -35,10 +35,12 @@ flow's detailed router and extracts in a session of its own, because extraction 
 wires and the router then stopped on them. It gives register clock pins over 0.17 ns at slow a
 buffer at their centre and SRAM inputs over their limit a buffer beside the pin. On that layout its
 route was clean, and sign-off (run with `--only`) read one SRAM input slew miss against eight before
-(0.5952 ns, at the limit), hold met, and setup -0.267 ns, through a one-size gate that drives 571 um
-of wire, against -0.127 ns before. From that run, the stage now also buffers drivers over 1 ns of slew on
-near-failing paths, gives a diode to each buffer that ends a long wire, and runs the flow's antenna
-rounds on its route, since its route left four nets over the ratio. Those steps have not yet run to
+(0.5952 ns, at the limit), clock pin slew over the limit on 3 pins against 8 (198.94 ps, where one
+buffer served two clusters of pins 400 um apart), hold met, and setup -0.267 ns, through a one-size
+gate that drives 571 um of wire, against -0.127 ns before. From that run, the stage now also buffers drivers over 1 ns of slew on
+near-failing paths, gives each cluster of clock pins a buffer of its own and a diode to each buffer
+that ends a long wire, and runs the flow's antenna rounds on its route, since its route left four
+nets over the ratio. Those steps have not yet run to
 their end, and the stage's result on flow-abort, with the whole sign-off, is still to come.
 
 The die is now 3520 um. The first outline of 3660 um was sized from a placed area that counted the
