@@ -136,17 +136,27 @@ eco-reg            ECO stage on the flow-reg  -0.267      see        +0.026    n
                                                                                                       clock), 25 resized; 3 clock
                                                                                                       pins at 199 ps, 1 SRAM
                                                                                                       input at its limit
-flow-abort         filled GDS of 1880606 at   -0.068      not run     +0.091    0          0 router;   tx_abort hold (1880606;
-                   twelve threads (flow-      (ECO                    (ECO                 checker     rtl-defects.rst, section
-                   abort.rst)                 stage's                 stage's              antenna 0   8); 4 h 7 min: placement
-                                              extr.; GR               extr.)               nets        16 min, tree 9.4 min,
-                                              -0.023)                                                  global route 50 min,
+flow-abort         filled GDS of 1880606 at   -0.068      not run     +0.091    0          0 router;  tx_abort hold (1880606;
+                   twelve threads (flow-      (ECO                    (ECO                 checker    rtl-defects.rst, section
+                   abort.rst)                 stage's                 stage's              antenna 0  8); 4 h 7 min: placement
+                                              extr.; GR               extr.)               nets       16 min, tree 9.4 min,
+                                              -0.023)                                                 global route 50 min,
                                                                                                       first route 1 h 19 min,
                                                                                                       two antenna rounds 74 min
                                                                                                       (51, then 1 net)
+chip-1b38926       filled GDS of 1b38926 at   -0.068      -0.095     +0.075    0          0 router;   sixteen mends and tx_abort
+                   twelve threads; whole      (signoff,   (signoff)  (signoff             signoff     hold (1b38926); flow 4 h
+                   sign-off of variant base,  slow; GR               fast,                antenna 0   26 min: placement 14.8
+                   SIGNOFF OPEN, 23 pass      -0.023)                shift)               nets; drc   min, tree 7.9 min, global
+                   (chip-1b38926.rst)                                                     5 (density  route 47 min, first route
+                                                                                          window)     1 h 28 min, two antenna
+                                                                                                      rounds 90 min (51, then 1
+                                                                                                      net); sign-off 1 h 41 min
+                                                                                                      at -j 10
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
-Run records: ``flow-abort.rst`` (the chip of 1880606 to the filled GDS),
+Run records: ``chip-1b38926.rst`` (the chip of 1b38926 to the filled GDS
+and its whole sign-off), ``flow-abort.rst`` (the chip of 1880606 to the filled GDS),
 ``eco-reg.rst`` (the reworked ECO stage on the flow-reg layout),
 ``flow-reg.rst`` (the chip of 00d67b3 to the filled GDS, a partial
 sign-off), ``model-protocol.rst`` (protocol models), ``sizing.rst``
