@@ -612,3 +612,87 @@ global_connect
 foreach inst $::hfbs_spare_keep {
   $inst setDoNotTouch 1
 }
+
+# ============================================================================
+# Macro pin diodes
+# ============================================================================
+
+# The router's antenna check does not count a macro's own wire, which takes
+# up to 41% of the kit's ratio at an SRAM input, and the PHY abstracts have
+# no drivers in the merged GDS. Each macro input and each gate on a PHY
+# output therefore gets a diode beside it before legalization, so that any
+# later route joins it on a low layer. A net from a tie cell needs none.
+set diode_master [$db findMaster sg13g2_antennanp]
+set phy_masters  {usb_phy_ctrl sata_phy}
+set pin_offset   [ord::microns_to_dbu 7.0]
+
+proc ::hfbs_tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ::hfbs_add_diode {block master net name x y} {
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set input_diodes 0
+set gate_diodes  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set phy [expr {[$master getName] in $phy_masters}]
+  foreach iterm [$inst getITerms] {
+    set net   [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$mterm getSigType] ne "SIGNAL"
+        || [string match *CLK [$mterm getName]] || [::hfbs_tie_driven $net]} {
+      continue
+    }
+
+    # Macro input: just outside the edge that holds the pin
+    if {[$mterm getIoType] eq "INPUT"} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $pin_offset}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $pin_offset}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $pin_offset}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $pin_offset}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+      set x [expr {min(max($x, [lindex $core_box 0]), [lindex $core_box 2] - [$diode_master getWidth])}]
+      set y [expr {min(max($y, [lindex $core_box 1]), [lindex $core_box 3] - [$diode_master getHeight])}]
+      ::hfbs_add_diode $block $diode_master $net "macro_diode_$input_diodes" $x $y
+      incr input_diodes
+      continue
+    }
+
+    # PHY output: at each gate that it drives
+    if {$phy && [$mterm getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set load_master [$load_inst getMaster]
+        if {![$load isInputSignal] || [$load_master isBlock] || $load_master eq $diode_master} {
+          continue
+        }
+        lassign [$load_inst getLocation] x y
+        ::hfbs_add_diode $block $diode_master $net "gate_diode_$gate_diodes" $x $y
+        incr gate_diodes
+      }
+    }
+  }
+}
+global_connect
+utl::info FLW 966 "after_global_place.tcl: $input_diodes diodes at macro inputs, $gate_diodes at gates on PHY outputs"
