@@ -106,6 +106,122 @@ estimate_parasitics -global_routing
 ::hfbs_count_detours after_final_repair
 ::hfbs_report_slack after_final_repair
 
+# ---------------------------------------------------------------- macro pin diodes
+# Timing repair since placement has split some macro input nets, leaving the
+# placement's diode on the driver's side. A macro input, or a gate on a PHY
+# output, with no diode of its net within reach gets one now, legalized with
+# every other cell locked so that no routed net moves.
+set ::hfbs_diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_master $::hfbs_diode_master
+set phy_masters  {usb_phy_ctrl sata_phy}
+set block        [ord::get_db_block]
+set core         [$block getCoreArea]
+set pin_offset   [ord::microns_to_dbu 7.0]
+set pin_reach    [ord::microns_to_dbu 30.0]
+set gate_reach   [ord::microns_to_dbu 10.0]
+
+proc ::hfbs_centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::hfbs_has_diode {net x y reach} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne $::hfbs_diode_master} {
+      continue
+    }
+    lassign [::hfbs_centre_of $iterm] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ::hfbs_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+global_route -start_incremental
+set late_diodes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set phy [expr {[$master getName] in $phy_masters}]
+  foreach iterm [$inst getITerms] {
+    set net   [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$mterm getSigType] ne "SIGNAL"
+        || [string match *CLK [$mterm getName]] || [::hfbs_tie_net $net]} {
+      continue
+    }
+    set spots {}
+    if {[$mterm getIoType] eq "INPUT"} {
+      lassign [::hfbs_centre_of $iterm] x y
+      if {[::hfbs_has_diode $net $x $y $pin_reach]} {
+        continue
+      }
+      set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $pin_offset}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $pin_offset}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $pin_offset}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $pin_offset}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+      lappend spots [list $x $y]
+    } elseif {$phy && [$mterm getIoType] eq "OUTPUT"} {
+      foreach load [$net getITerms] {
+        set load_master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$load_master isBlock] || $load_master eq $diode_master} {
+          continue
+        }
+        lassign [::hfbs_centre_of $load] x y
+        if {![::hfbs_has_diode $net $x $y $gate_reach]} {
+          lappend spots [list $x $y]
+        }
+      }
+    }
+    foreach spot $spots {
+      lassign $spot x y
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+      set diode [odb::dbInst_create $block $diode_master "late_diode_[llength $late_diodes]"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend late_diodes $diode
+    }
+  }
+}
+
+if {[llength $late_diodes]} {
+  set late {}
+  foreach diode $late_diodes {
+    dict set late [$diode getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $late [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+global_route -end_incremental -allow_congestion
+utl::info FLW 947 "after_global_route.tcl: [llength $late_diodes] diodes added at macro inputs and PHY output gates"
+
 # Nets that the last repair made or changed have had no antenna repair, so
 # all nets are repaired again here. The margin acts on via layers only.
 repair_antennas -iterations 5 -ratio_margin $::env(HFBS_GRT_ANTENNA_MARGIN)
