@@ -69,7 +69,7 @@ ci-function:
 # by side: the mutants take most of the first and global placement most of
 # the second, and one after the other they took 37 to 44 min.
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-function flow-ci xcheck fifo-reset FLOW_CORES=6
+	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-function flow-ci xcheck fifo-reset antenna-probe FLOW_CORES=6
 
 # ---------------------------------------------------------------- full sign-off, outside CI
 # Rebuilds the chip from RTL to the filled GDS, runs the sign-off command and
@@ -126,7 +126,40 @@ own-checks:
 	grep -E '^XCHECK' $(OWN_DIR)/xcheck_netlist.log || echo "netlist four-state check did not finish"; \
 	CHECK_ODB=$(FINAL_DIR)/6_final.odb openroad -no_init -exit scripts/check_analog_straps.tcl > $(OWN_DIR)/analog_straps.log 2>&1 || status=1; \
 	grep -E '^check_analog_straps' $(OWN_DIR)/analog_straps.log || echo "analog strap check did not finish"; \
+	$(MAKE) --no-print-directory antenna-gds || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- gate antenna ratios on the filled GDS
+# Macro wires and gates included, each layer counted only until a driver or
+# diode joins the gate (scripts/check_antenna_gds.sh). It takes about half an
+# hour on the chip, so it runs with the own checks and outside CI; its probe
+# runs in CI.
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-gds antenna-probe
+
+antenna-gds:
+	mkdir -p $(OWN_DIR)
+	scripts/check_antenna_gds.sh $(FINAL_DIR)/7_filled.gds hfbs_chip $(OWN_DIR)/antenna_gds $(ANTENNA_THREADS) \
+	  > $(OWN_DIR)/antenna_gds.log 2>&1; \
+	scripts/check_pending.sh $(OWN_DIR)/antenna_gds.log gds
+
+# The probe holds an inverter over the ratio, one within the 220 that may
+# stand and one far over it but joined to a diode on Metal2; the check must
+# find exactly the first.
+PROBE_DIR = $(BUILD)/antenna_probe
+
+antenna-probe:
+	mkdir -p $(PROBE_DIR)
+	python3 tests/cases/antenna_probe.py $(PDK_ROOT) $(PROBE_DIR)/probe.gds
+	scripts/check_antenna_gds.sh $(PROBE_DIR)/probe.gds antenna_probe $(PROBE_DIR) 2 > $(PROBE_DIR)/check.log 2>&1; \
+	cat $(PROBE_DIR)/check.log; \
+	grep -q '^FAIL: metal ratio over 220 at 2 gates, worst 414.4 on Metal2 at (0.65, ' $(PROBE_DIR)/check.log && \
+	test "$$(grep -c '^  stands: 210.4 on Metal2 at (60.65, ' $(PROBE_DIR)/check.log)" = 2 && \
+	grep -q '^check_gds: 24 markers read, 4 gates over the kit.s metal ratio, 2 over 220, 0 markers of other rules$$' $(PROBE_DIR)/check.log && \
+	! grep -q '(12[0-9]\.' $(PROBE_DIR)/check.log && \
+	echo "antenna probe: the check finds the inverter over the ratio and only that one" || \
+	{ echo "antenna probe: FAIL, the check did not give the probe's expected result"; exit 1; }
 
 # ---------------------------------------------------------------- supply current density, from the sign-off IR run
 FLOW_HOME ?= /opt/orfs/flow
