@@ -3123,6 +3123,7 @@ module hfbs_tb;
 
     data_after_error_sdb();
     setup_before_release();
+    offset_in_dma_setup();
   endtask
 
   // Error SDB right after a DMA Activate
@@ -3198,6 +3199,63 @@ module hfbs_tb;
         fail($sformatf("%s: no SRST to drive 1 within 30 us of a DMA Setup ahead of the release", command.name));
       wait_done(command, 100.0);
       run(u_host.make_read(1, new_tag(), 45000, 4), 100.0);
+    end
+    case_verdict(failures_before);
+  endtask
+
+  // Non-zero DMA buffer offset
+  // Drive 2 sends the DMA Setup of a queued read, then of a queued write,
+  // with a buffer offset of 200h. Each command must end with the protocol
+  // code, the drive must be reset, and drives 2 and 0 must then serve a read.
+  task automatic offset_in_dma_setup();
+    int unsigned failures_before = failures;
+    for (int kind = 0; kind < 2; kind++) begin
+      host_command command;
+      host_command same;
+      host_command other;
+      int unsigned setups = sata_dev_pkg::offset_setups_sent[2];
+      int unsigned resets = sata_dev_pkg::soft_resets[2];
+      realtime limit;
+
+      if (kind == 0)
+        command = u_host.make_read(2, new_tag(), 46000, 4);
+      else
+        command = u_host.make_write(2, new_tag(), 46100, 4, 195);
+      note($sformatf("DMA Setup with a non-zero buffer offset, %s", command.name));
+      command.extra.push_back(u_ref.check_condition(8'h0B, 8'h4B, 8'h00));
+      sata_dev_pkg::setup_offset[2] = 32'h0000_0200;
+      issue(command);
+
+      limit = $realtime + 20us;
+      while (sata_dev_pkg::offset_setups_sent[2] == setups && $realtime < limit)
+        @(posedge usb_clk);
+      if (sata_dev_pkg::offset_setups_sent[2] == setups) begin
+        sata_dev_pkg::setup_offset[2] = 32'h0;
+        fail($sformatf("%s: drive 2 sent no DMA Setup with a buffer offset; case not reached", command.name));
+      end
+      limit = $realtime + 30us;
+      while (sata_dev_pkg::soft_resets[2] == resets && $realtime < limit)
+        @(posedge usb_clk);
+      wait_done(command, 100.0);
+      $display("%s: %s, %0d SRST to drive 2", command.name, command.done ? u_ref.describe(command.status) : "no status",
+               sata_dev_pkg::soft_resets[2] - resets);
+
+      if (!(command.done && !command.status.response && command.status.status == STATUS_CHECK
+            && command.status.sense_key == 8'h0B && command.status.asc == 8'h4B && command.status.ascq == 8'h00))
+        fail($sformatf("%s: %s after a DMA Setup with buffer offset 200h on drive 2, expected CHECK CONDITION 0Bh/4Bh/00h",
+                       command.name, command.done ? u_ref.describe(command.status) : "no status"));
+      if (sata_dev_pkg::soft_resets[2] == resets)
+        fail($sformatf("%s: no SRST to drive 2 within 30 us of a DMA Setup with buffer offset 200h", command.name));
+
+      // both drives serve again
+      same = u_host.make_read(2, new_tag(), 46000, 4);
+      other = u_host.make_read(0, new_tag(), 46000, 4);
+      issue(same);
+      issue(other);
+      wait_done(same, 100.0);
+      wait_done(other, 100.0);
+      check_read_exact(same, "after the offset fault");
+      check_read_exact(other, "after the offset fault");
     end
     case_verdict(failures_before);
   endtask

@@ -232,12 +232,15 @@ package sata_dev_pkg;
   // protocol faults, each sent once
   // With setup_before_release a drive sends the DMA Setup of its next NCQ
   // command ahead of the release. With stray_data_dwords it sends, once it
-  // is idle, a Data FIS of that many dwords that no command asked for. Each
-  // knob then clears itself.
+  // is idle, a Data FIS of that many dwords that no command asked for. With
+  // setup_offset it puts that buffer offset in dword 4 of its next DMA
+  // Setup. Each knob then clears itself.
   bit          setup_before_release[DRIVES] = '{default: 1'b0};
   int unsigned stray_data_dwords[DRIVES] = '{default: 0};
+  bit [31:0]   setup_offset[DRIVES] = '{default: 32'h0};
   int unsigned early_setups_sent[DRIVES] = '{default: 0};
   int unsigned stray_data_sent[DRIVES] = '{default: 0};
+  int unsigned offset_setups_sent[DRIVES] = '{default: 0};
 
   localparam longint DEFAULT_CAPACITY[DRIVES] = '{
     64'd1953525168, 64'd3907029168, 64'd7814037168, 64'd976773168, 64'd11721045168
@@ -298,6 +301,7 @@ package sata_dev_pkg;
     for (int d = 0; d < DRIVES; d++) begin
       setup_before_release[d] = 1'b0;
       stray_data_dwords[d] = 0;
+      setup_offset[d] = 32'h0;
     end
   endfunction
 

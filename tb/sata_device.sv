@@ -250,13 +250,14 @@ module sata_device;
     push(d, bits);
   endfunction
 
-  function automatic void put_dma_setup(int d, int tag, bit to_host, bit auto_act, bit [31:0] bytes);
+  function automatic void put_dma_setup(int d, int tag, bit to_host, bit auto_act, bit [31:0] bytes,
+                                        bit [31:0] offset = 32'h0);
     outbox_len[d] = 0;
     push(d, {16'h0000, auto_act, 1'b0, to_host, 1'b0, 4'(d), FIS_DMA_SETUP});
     push(d, {27'h0, 5'(tag)});
     push(d, 32'h0);
     push(d, 32'h0);
-    push(d, 32'h0);
+    push(d, offset);
     push(d, bytes);
     push(d, 32'h0);
   endfunction
@@ -896,6 +897,7 @@ module sata_device;
     int blocks;
     int total;
     int stop;
+    bit [31:0] offset = 32'h0;
     longint bad = medium_error_lba[d];
 
     for (int t = 0; t < 32; t++)
@@ -930,7 +932,13 @@ module sata_device;
     xfer_total[d] = total;
     xfer_done[d] = 0;
     xfer_stop[d] = stop;
-    put_dma_setup(d, tag, !cmd_write[d][tag], cmd_write[d][tag] && aa_enabled[d], 32'(blocks) * 512);
+    if (setup_offset[d] != 0) begin
+      offset = setup_offset[d];
+      setup_offset[d] = 32'h0;
+      offset_setups_sent[d]++;
+      $display("[%0t] sata_device: drive %0d sends the DMA Setup of tag %0d with buffer offset %0h", $time, d, tag, offset);
+    end
+    put_dma_setup(d, tag, !cmd_write[d][tag], cmd_write[d][tag] && aa_enabled[d], 32'(blocks) * 512, offset);
     post(d, F_DMA_SETUP, {31'h0, cmd_write[d][tag] && aa_enabled[d]});
   endfunction
 
