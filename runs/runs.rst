@@ -155,7 +155,9 @@ chip-1b38926       filled GDS of 1b38926 at   -0.068      -0.095     +0.075    0
                                                                                                       at -j 10
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
-Run records: ``chip-1b38926.rst`` (the chip of 1b38926 to the filled GDS
+Run records: ``chip-51cc54b.rst`` (the chip of 51cc54b, with diodes at
+the macro pins, to the filled GDS, its timing checks and the GDS antenna
+check), ``chip-1b38926.rst`` (the chip of 1b38926 to the filled GDS
 and its whole sign-off), ``flow-abort.rst`` (the chip of 1880606 to the filled GDS),
 ``eco-reg.rst`` (the reworked ECO stage on the flow-reg layout),
 ``flow-reg.rst`` (the chip of 00d67b3 to the filled GDS, a partial

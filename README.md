@@ -22,6 +22,13 @@ figure:
 - the project's own checks: 457 row gaps without decap, where the antenna rounds removed decap beside
   new diodes, and 10 SRAM clock pins outside the 0.6 to 0.8 ns lead of the design review.
 
+A later layout, of 51cc54b (`runs/chip-51cc54b.rst`), adds a diode beside each macro input and
+each gate on a PHY output, because the router's antenna check leaves out the wire inside each
+macro and the PHY black boxes have no drivers in the GDS. It routed clean with no antenna net left
+to the router's check, but it has had only the timing checks of sign-off: setup -0.884 ns at slow
+on 2 endpoints in the USB BIST engine, clock pin slew 232 ps at typical on 8 registers, and slew at
+13 inputs of the `g_buf[4]` SRAM, all misses. The whole sign-off has not run on it.
+
 The ECO stage, which buffers such clock pins, SRAM inputs and weak drivers, repairs setup and hold on
 its own extraction and places decap in the free sites, has not run on this layout, so sign-off
 judged the flow's layout (variant `base`).
@@ -101,8 +108,10 @@ function rows come from the same run's function group on the same RTL.
 Open items stand in `signoff/pending`, each with its figure, its cause where found and what was
 tried. The project's own checks are `scripts/check_floorplan.tcl`, `scripts/check_final.tcl`,
 `scripts/check_analog_straps.tcl`, `scripts/report_sram_clocks.tcl`,
-`scripts/check_current_density.py`, `make scan-shift` and `make xcheck-netlist`; `make signoff`
-runs them beside the sign-off command. Each was seen to fail on a bad input. `make txq-commit`
+`scripts/check_current_density.py`, `scripts/check_antenna_gds.sh` (`make antenna-gds`: gate antenna
+ratios on the filled GDS with the macros' own wires and gates, each layer counted only until a
+driver or diode joins the gate, a ratio up to 220 standing), `make scan-shift` and
+`make xcheck-netlist`; `make signoff` runs them beside the sign-off command. Each was seen to fail on a bad input. `make txq-commit`
 binds a watch on the transmit FIS queue into the bench and passes on this RTL
 (`runs/txq-commit.rst`).
 
@@ -114,9 +123,10 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan check and `signoff run --early`, the four-state reset check, and the flop FIFO unit test |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan check and `signoff run --early`, the four-state reset check, the flop FIFO unit test, and the probe of the GDS antenna check (`make antenna-probe`) |
 | `make signoff` | the flow to the filled GDS, the sign-off command, and beside it the project's own checks and the hand-off views (hours, outside CI); `SIGNOFF_VARIANT` names the layout judged: `base` (the default) the flow's, `eco` the ECO stage's, run first when its result is missing or older than its script, and `auto` the ECO only when the routed chip misses timing on its own extraction |
-| `make own-checks` | the floorplan, final-layout, SRAM clock, scan shift, four-state netlist and analog strap checks on an existing layout |
+| `make own-checks` | the floorplan, final-layout, SRAM clock, scan shift, four-state netlist, analog strap and GDS antenna checks on an existing layout |
+| `make antenna-gds`, `make antenna-probe` | gate antenna ratios on `7_filled.gds` (about half an hour or more on the chip); the same check on a probe of three inverters, which must fail on the one over the ratio alone |
 | `make handoff` | hand-off views of the final database (GDS, LEF, Liberty at three corners, netlists with and without supplies, sign-off SPEF, SDC of func, shift and bist) in `build/handoff`, each read back; `HANDOFF_FROM` names another results folder |
 | `make flow-eco` | the ECO stage on the routed database, as variant `eco`, stamped by content so that it does not run again on the same inputs |
 | `make flow-eco-if-missed` | the same ECO only when the routed chip misses setup, hold, slew, capacitance or a register clock pin; writes `base` or `eco` to `build/flow/signoff_variant` |
