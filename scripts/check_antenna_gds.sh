@@ -19,6 +19,9 @@ out=$3
 threads=${4:-4}
 deck_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
+# KLayout resolves relative names against the deck's folder: pass absolute ones
+out=$(cd "$out" && pwd)
+case $gds in /*) ;; *) gds=$PWD/$gds ;; esac
 
 # Strict deck
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
@@ -37,6 +40,11 @@ if ! klayout -b -r "$out/antenna_strict.drc" -rd input="$gds" -rd topcell="$top"
      -rd report="$out/antenna.lyrdb" -rd threads="$threads" > "$out/antenna_klayout.log" 2>&1; then
   tail -5 "$out/antenna_klayout.log"
   echo "check_antenna_gds.sh: KLayout failed (see $out/antenna_klayout.log)"
+  exit 2
+fi
+if grep -q '^ERROR' "$out/antenna_klayout.log"; then
+  grep '^ERROR' "$out/antenna_klayout.log" | head -3
+  echo "check_antenna_gds.sh: KLayout reported an error (see $out/antenna_klayout.log)"
   exit 2
 fi
 if ! grep -q "Executing rule Ant.i" "$out/antenna_klayout.log" || ! test -s "$out/antenna.lyrdb"; then
