@@ -656,7 +656,10 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net   [$iterm getNet]
     set mterm [$iterm getMTerm]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$mterm getSigType] ne "SIGNAL"
+    # A PHY clock output has a black box for a driver as much as any other
+    # PHY output, so its gates take diodes too.
+    set kinds [expr {$phy && [$mterm getIoType] eq "OUTPUT" ? {SIGNAL CLOCK} : {SIGNAL}}]
+    if {$net eq "NULL" || [$net getSigType] ni $kinds || [$mterm getSigType] ni $kinds
         || [string match *CLK [$mterm getName]] || [::hfbs_tie_driven $net]} {
       continue
     }

@@ -195,11 +195,13 @@ foreach inst [$block getInsts] {
 
 # Pad and PHY analog nets are fixed by the pad ring and the straps
 set fixed_nets {}
+set fixed_pins {}
 foreach pin [get_pins -quiet {u_pad_*/pad u_sata_phy/avdd* u_sata_phy/avss* u_sata_phy/refclk_* u_sata_phy/rext
                               u_sata_phy/rx_* u_sata_phy/tx_* u_usb_macro/avdd* u_usb_macro/avss* u_usb_macro/dm
                               u_usb_macro/dp u_usb_macro/rext u_usb_macro/ssrx_* u_usb_macro/sstx_* u_usb_macro/vbus
                               u_usb_macro/xi u_usb_macro/xo}] {
   set net [get_nets -quiet -of_objects $pin]
+  lappend fixed_pins [get_full_name $pin]
   if {$net ne ""} { lappend fixed_nets $net }
 }
 set_dont_touch $fixed_nets
@@ -301,6 +303,49 @@ foreach pin_name {u_core.u_txq.g_sram_512.u_sram.u_macro/A_CLK} {
   replace_cell $cell [lindex $sizes [expr {$step + 1}]]
   utl::info FLW 995 "eco.tcl: [get_full_name $cell] resized from $master to [lindex $sizes [expr {$step + 1}]] for $pin_name"
 }
+
+# ---------------------------------------------------------------- PHY output gates
+# The PHY abstracts have no drivers in the merged GDS, so each gate on a
+# PHY output takes all the net's metal into its antenna ratio. The flow's
+# diodes left out the PHY clock outputs, and on the layout of 51cc54b the
+# gate antenna check of the filled GDS found the A0 gates of both clock
+# muxes over the ratio (483.8 and 268.7 on Metal5). Each gate on a PHY
+# output, clock outputs included, without a diode of its net within 10 um
+# gets one at its place, which legalizes beside it.
+set gate_diodes 0
+set gate_reach 10000
+foreach phy [$block getInsts] {
+  if {[[$phy getMaster] getName] ni {usb_phy_ctrl sata_phy}} continue
+  foreach iterm [$phy getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}
+        || "[$phy getName]/[[$iterm getMTerm] getName]" in $fixed_pins} continue
+    set diode_places {}
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getMaster] eq $diode_master} {
+        lappend diode_places [[$other getInst] getLocation]
+      }
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load getIoType] ne "INPUT" || [[$load_inst getMaster] isBlock] || [$load_inst getMaster] eq $diode_master} continue
+      lassign [$load_inst getLocation] x y
+      set near 0
+      foreach place $diode_places {
+        lassign $place dx dy
+        if {abs($dx - $x) + abs($dy - $y) <= $gate_reach} { set near 1 }
+      }
+      if {$near} continue
+      set diode [odb::dbInst_create $block $diode_master "eco_gate_diode_$gate_diodes"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr gate_diodes
+      utl::info FLW 902 "eco.tcl: diode at [$load_inst getName]/[[$load getMTerm] getName] on PHY output [[$iterm getMTerm] getName] of [$phy getName]"
+    }
+  }
+}
+utl::info FLW 903 "eco.tcl: $gate_diodes diodes at gates on PHY outputs"
 
 # ---------------------------------------------------------------- clock pins
 # The pins of one leaf net can lie in clusters hundreds of microns apart:
