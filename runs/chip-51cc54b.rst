@@ -61,50 +61,92 @@ The layout as the flow's final report draws it (reduced to 700 pixels):
 
 .. image:: chip_51cc54b_routed.png
 
-3. Timing checks
-================
+3. Sign-off
+===========
 
-``signoff run -D variant=base --only parasitics,slack,clocks,electrical,antenna
--j 4`` ran from 14:29 to 14:38 in a folder of its own::
+``signoff run signoff/hfbs_chip.toml -D variant=base -j 6 --record`` ran in
+the clone, at ca0ad4a (the flow inputs of 51cc54b; the pending rows of
+slack, clocks and electrical read from the quick timing run below), from
+15:25 to 16:57, beside the GDS antenna check and the ECO stage. The clone
+lies outside the project's usual folder, so the lock check had no lock to
+compare there (N/A); CI compares it on every run. ::
 
-  SIGNOFF PARTIAL hfbs_chip (not signed off): 2 passed; open: slack, clocks,
-  electrical
+  SIGNOFF OPEN hfbs_chip (not signed off): 23 passed; open: mutants, routing,
+  drc, slack, clocks, electrical; not applicable: lock, frozen, levels,
+  faults, record
 
-* ``antenna`` and ``parasitics`` pass.
-* ``slack``: setup -0.884 ns at slow in ``func`` and ``bist`` on 2 of
-  33,601 endpoints (0.894 ns in all), ``u_bist.u_usb_engine.expect_value[2]``
-  to ``u_bist.u_usb_engine.fail``. The path runs through one-size cells
-  into 115 to 208 fF (``expect_value[2]`` Q at 1.31 ns of slew, a
-  ``nand3_1`` at 2.35 ns). The global routes read +0.097 ns, so the loss
-  comes with detailed routing. Its cause was not traced in this session.
-* ``clocks``: 232.35 ps at typical on 8 of 15,794 register pins, the
-  ``u_tag.hold_addr`` registers.
-* ``electrical``: 13 inputs of the ``g_buf[4]`` SRAM over their slew limit
-  at slow (worst ``A_DIN[54]``, 0.8017 ns against 0.5952 ns).
+=============  =======================================================
+check          result on this layout
+=============  =======================================================
+slack          setup -0.884 ns at slow in ``func`` and ``bist`` on 2 of
+               33,601 endpoints, ``u_bist.u_usb_engine.expect_value[2]``
+               to ``u_bist.u_usb_engine.fail``; hold met everywhere, worst
+               +0.008 ns at fast in ``shift``
+clocks         232.35 ps at typical on 8 of 15,794 register pins, the
+               ``u_tag.hold_addr`` registers, in each mode
+electrical     slew at inputs of the ``g_buf[4]`` SRAM: 13 at slow (worst
+               ``A_DIN[54]``, 0.8017 ns against 0.5952), 9 at typical and
+               10 at fast, in each mode
+routing        the Minimum Cut markers inside the PHY analog straps' via
+               arrays (1,528, 4,584, 2,344 and 1,544 on Metal2 to Metal5),
+               the same counts as on chip-1b38926
+drc            density under 25% in the 800 um window at (2800, 1600)
+               over the USB PHY black box, Activ and Metal1 to Metal4
+mutants        25 of 30 caught, the same draw and survivors as before
+=============  =======================================================
 
-Each is a miss on the pending rows of chip-1b38926, which name that run's
-figures. The setup miss is 13 times worse than there.
+LVS (28 items), the kit's main deck apart from density, IR, power, the
+router's antenna check, equivalence and the gate-level runs pass.
+
+The path that misses setup runs through one-size cells into 115 to 208 fF
+(``expect_value[2]`` Q at 1.31 ns of slew, a ``nand3_1`` at 2.35 ns). Read
+on the routed database and on the global route guides, its nets were
+already routed three to four times their pins' box by the global router:
+611 um for two pins 159 um apart, 708 um for 199 um and 1,025 um for 353
+um, with guides of about the same length. The flow's estimate on those
+global routes read +0.097 ns after the last repair, so the loss is not a
+detour of the detailed router; why the estimate of these long, detoured
+nets read 0.98 ns better than the extraction was not traced.
+
+The quick timing run that came first (``--only
+parasitics,slack,clocks,electrical,antenna -j 4``, 14:29 to 14:38 on the
+previous day's checkout) read the same slack, clock and slow-corner slew
+figures.
 
 4. Antenna ratios on the GDS
 ============================
 
-``scripts/check_antenna_gds.sh`` (``make antenna-gds``) was started on
-this layout's ``7_filled.gds`` at 14:29 with eight threads. It had reached
-the Metal4 ratio at 14:49, about three minutes a layer, and had not ended
-when this record was written, so this layout has no result of it. Its
-probe (``make antenna-probe``) fails on the inverter over the ratio alone,
-as it must.
+``scripts/check_antenna_gds.sh`` on this layout's ``7_filled.gds``, eight
+threads, 15:07 to 16:23 (a first start on the previous day was ended
+unfinished)::
+
+  FAIL: metal ratio over 220 at 4 gates, worst 483.8 on Metal5 at (2302.99, 2089.01) in hfbs_chip
+    483.8 on Metal5 at (2302.73, 2087.28) in hfbs_chip
+    268.7 on Metal5 at (1487.95, 972.05) in hfbs_chip
+    268.7 on Metal5 at (1487.69, 973.52) in hfbs_chip
+    stands: 204.9 on Metal4 at (2978.09, 2205.47) in hfbs_chip
+    stands: 204.9 on Metal4 at (2976.49, 2205.47) in hfbs_chip
+    stands: 202.3 on Metal3 at (554.03, 2117.07) in hfbs_chip
+    stands: 202.3 on Metal3 at (552.43, 2117.07) in hfbs_chip
+  check_gds: 30 markers read, 8 gates over the kit's metal ratio, 4 over 220, 0 markers of other rules
+
+The markers over 220 lie on the two clock muxes,
+``u_core.u_clk.u_usb_clk_mux.u_mux`` and ``u_core.u_clk.u_sata_clk_mux.u_mux``
+(``sg13g2_mux2_2``), whose ``A0`` gates are on the ``clk_out`` nets of
+the two PHY black boxes. The flow's diode steps left out nets and pins of
+clock type, so these two gates had none. The markers that stand lie inside
+the ``g_buf[4]`` and ``g_buf[2]`` SRAMs. The net of the fault reported on
+3cdddde (``g_buf[4]`` ``A_ADDR[4]``) is not among the markers. Both diode
+steps of the flow now take the clock nets of PHY outputs, and the ECO stage
+gives a diode to each gate on a PHY output that has none within 10 um
+(294df1f); neither change has run through the whole flow.
 
 5. Not run
 ==========
 
-The whole sign-off command and the own checks other than the GDS antenna
-check did not run on this layout, since the session's working time ended
-first: LVS, DRC, routing, equivalence, gate-level runs and IR among them.
-The function group of 51cc54b (bench, coverage, mutants) passed its bench
-(15 of 15, 56 s) and coverage (3 of 3) under the sign-off command, and was
-stopped in its mutants, which would have taken over an hour, so the mutant
-figure is that of chip-1b38926.
+The project's own checks other than the GDS antenna check did not run on
+this layout. Their pending rows (SRAM clock leads, row gaps without decap)
+carry the figures of chip-1b38926.
 
 6. Bench case for the DMA buffer offset
 =======================================
