@@ -254,16 +254,17 @@ proc ::hfbs_eco_input_diode {load_pin} {
 }
 
 # An SRAM input at the end of a long wire keeps its slew miss, since the
-# repair estimates the wire from the pins' places. Each such pin gets a
-# buffer of its own just outside the macro's edge.
+# repair estimates the wire from the pins' places. Each such pin, on either
+# port of a two-port SRAM, gets a buffer of its own just outside the macro's
+# edge. Clock pins are left to the tree.
 set report [file join $::env(REPORTS_DIR) 6_eco_slew.rpt]
 report_check_types -max_slew -violators -digits 3 > $report
 set stream [open $report r]
 set sram_pins {}
 while {[gets $stream line] >= 0} {
   set fields [regexp -all -inline {\S+} $line]
-  if {[llength $fields] == 5 && [lindex $fields 4] eq "(VIOLATED)" && [string match u_core.*u_macro/A_* [lindex $fields 0]]
-      && ![string match */A_CLK [lindex $fields 0]]} {
+  if {[llength $fields] == 5 && [lindex $fields 4] eq "(VIOLATED)" && [regexp {^u_core\..*u_macro/[AB]_} [lindex $fields 0]]
+      && ![regexp {/[AB]_(BIST_)?CLK$} [lindex $fields 0]]} {
     lappend sram_pins [lindex $fields 0]
   }
 }
