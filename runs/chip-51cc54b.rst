@@ -84,9 +84,10 @@ slack          setup -0.884 ns at slow in ``func`` and ``bist`` on 2 of
                +0.008 ns at fast in ``shift``
 clocks         232.35 ps at typical on 8 of 15,794 register pins, the
                ``u_tag.hold_addr`` registers, in each mode
-electrical     slew at inputs of the ``g_buf[4]`` SRAM: 13 at slow (worst
-               ``A_DIN[54]``, 0.8017 ns against 0.5952), 9 at typical and
-               10 at fast, in each mode
+electrical     slew at SRAM inputs in each mode: 13 at slow, 12 of them at
+               the ``g_buf[4]`` SRAM (worst ``A_DIN[54]``, 0.8017 ns
+               against 0.5952) and ``u_rxq`` ``B_ADDR[1]`` (0.5956 ns);
+               9 at typical and 10 at fast, all at ``g_buf[4]``
 routing        the Minimum Cut markers inside the PHY analog straps' via
                arrays (1,528, 4,584, 2,344 and 1,544 on Metal2 to Metal5),
                the same counts as on chip-1b38926
