@@ -82,10 +82,10 @@ ci:
 # flow-eco-if-missed: a routed chip that still misses timing on its own
 # extraction is repaired and routed again as variant eco, and sign-off judges
 # the variant that it names. base or eco judge that variant as it stands.
-# The default is base, because the ECO stage in its present form, with the
-# flow's antenna rounds on its route, has not yet run to its end
-# (runs/eco-reg.rst).
-SIGNOFF_VARIANT ?= base
+# The default is auto: on the layout of 51cc54b the stage, with the flow's
+# antenna rounds on its route, ran to its end and took setup from -0.884 ns
+# to met (runs/eco-51cc54b.rst).
+SIGNOFF_VARIANT ?= auto
 SIGNOFF_LAYOUT   = $(if $(filter auto,$(SIGNOFF_VARIANT)),flow-eco-if-missed,$(if $(filter $(ECO_VARIANT),$(SIGNOFF_VARIANT)),flow-eco,flow-gds))
 SIGNOFF_CHOICE   = $(if $(filter auto,$(SIGNOFF_VARIANT)),$$(cat $(ECO_CHOICE)),$(SIGNOFF_VARIANT))
 FINAL_DIR = $(BUILD)/flow/results/ihp-sg13g2/hfbs_chip/$(SIGNOFF_VARIANT)

@@ -169,3 +169,10 @@ negated, in a copy outside the tree    for both commands; no other case fails
 
 The whole bench passes on the committed RTL (12 runs, 284 MB/s, DMA Setup
 6 cycles).
+
+7. After this run
+=================
+
+The ECO stage ran twice on this layout's routed database; the second
+variant, with diodes at the PHY output gates, meets setup and hold and
+passes the GDS antenna check (``runs/eco-51cc54b.rst``).

@@ -153,11 +153,25 @@ chip-1b38926       filled GDS of 1b38926 at   -0.068      -0.095     +0.075    0
                                                                                                       rounds 90 min (51, then 1
                                                                                                       net); sign-off 1 h 41 min
                                                                                                       at -j 10
+chip-51cc54b       filled GDS of 51cc54b at   -0.884      -0.894     +0.008    0          0 router;   diodes at macro inputs and
+                   twelve threads; whole      (signoff,   (signoff)  (signoff             signoff     PHY output gates; flow 2 h
+                   sign-off of variant base,  slow; GR               fast,                antenna 0   35 min; two antenna
+                   SIGNOFF OPEN, 23 pass      +0.097)                shift)               nets; GDS   rounds (46, then 1 net);
+                   (chip-51cc54b.rst)                                                     check: 2    sign-off 1 h 32 min at -j
+                                                                                          clock mux   6
+                                                                                          gates over
+eco2-51cc54b       ECO stage with PHY gate    +0.131      0          +0.028    n/a        0 router;   41 cells added, 8 resized;
+                   diodes on chip-51cc54b;    (signoff,   (signoff)  (signoff             signoff     68 nets routed again, one
+                   whole sign-off, SIGNOFF    slow)                  fast,                antenna 0   antenna round (56 min);
+                   OPEN, 24 pass (eco-                               shift)               nets; GDS   stage 2 h 6 min at four
+                   51cc54b.rst)                                                           check       threads, sign-off 1 h 14
+                                                                                          passes      min at -j 8
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
-Run records: ``chip-51cc54b.rst`` (the chip of 51cc54b, with diodes at
-the macro pins, to the filled GDS, its timing checks and the GDS antenna
-check), ``chip-1b38926.rst`` (the chip of 1b38926 to the filled GDS
+Run records: ``eco-51cc54b.rst`` (the ECO stage on the chip of 51cc54b,
+variants eco and eco2, and the whole sign-off of eco2),
+``chip-51cc54b.rst`` (the chip of 51cc54b, with diodes at the macro pins,
+to the filled GDS, its whole sign-off and the GDS antenna check), ``chip-1b38926.rst`` (the chip of 1b38926 to the filled GDS
 and its whole sign-off), ``flow-abort.rst`` (the chip of 1880606 to the filled GDS),
 ``eco-reg.rst`` (the reworked ECO stage on the flow-reg layout),
 ``flow-reg.rst`` (the chip of 00d67b3 to the filled GDS, a partial

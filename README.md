@@ -5,33 +5,33 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Routed chip of 1b38926, variant base (run chip-1b38926, from the flow's final report)](runs/chip_1b38926_routed.png)
+![Routed chip of 51cc54b after the ECO stage, variant eco2 (run eco2-51cc54b, from the flow's final report)](runs/eco2_51cc54b_routed.png)
 
 ## Status
 
-The design is not signed off. The whole sign-off of the layout of 1b38926 ends SIGNOFF OPEN: 23
-checks pass, and all that fails is on the pending list (`runs/chip-1b38926.rst`, `runs/signoff.csv`). Its open items, each in `signoff/pending` with its
-figure:
-- setup, -0.068 ns at slow on 2 endpoints, into the clock gate of one scoreboard entry's data gate;
-- clock pin slew, up to 295 ps at typical, on 10 registers behind the tag table's hold clock gate;
-- slew at 9 inputs of the `g_buf[4]` SRAM and one capacitance miss of 7 fF;
+The design is not signed off. The latest layout is that of 51cc54b taken through the ECO stage
+(variant `eco2`, `runs/eco-51cc54b.rst`): the flow puts a diode beside each macro input and each
+gate on a PHY output, because the router's antenna check leaves out the wire inside each macro and
+the PHY black boxes have no drivers in the GDS, and the ECO stage then buffers, repairs and routes
+the routed chip again. Its whole sign-off ends SIGNOFF OPEN: 24 checks pass, setup (+0.131 ns) and
+hold (+0.028 ns) among them, and all that fails is on the pending list (`runs/signoff.csv`). The gate
+antenna check of its filled GDS passes. Its open items, each in `signoff/pending` with its figure:
+- clock pin slew, up to 183.55 ps at typical, on 4 registers behind the tag table's hold clock gate;
+- slew at one SRAM input, 0.4 ps over its limit, and the USB PHY's `din_ready` output at 303.9 fF
+  against its 300 fF;
 - minimum cut markers that the routing check reads inside the multi-cut via arrays of the PHY analog
   straps, pending as `tool:` with the strap check standing in;
 - density in the 800 um window over the empty USB PHY black box (Activ and Metal1 to Metal4 under 25%);
 - mutants, 25 of 30 caught against the 26 the bar needs;
-- the project's own checks: 457 row gaps without decap, where the antenna rounds removed decap beside
-  new diodes, and 10 SRAM clock pins outside the 0.6 to 0.8 ns lead of the design review.
+- the project's own checks: 1 row gap without decap, and 12 SRAM clock pins outside the 0.6 to
+  0.8 ns lead of the design review.
 
-A later layout, of 51cc54b (`runs/chip-51cc54b.rst`), adds a diode beside each macro input and
-each gate on a PHY output, because the router's antenna check leaves out the wire inside each
-macro and the PHY black boxes have no drivers in the GDS. It routed clean with no antenna net left
-to the router's check, but it has had only the timing checks of sign-off: setup -0.884 ns at slow
-on 2 endpoints in the USB BIST engine, clock pin slew 232 ps at typical on 8 registers, and slew at
-13 inputs of the `g_buf[4]` SRAM, all misses. The whole sign-off has not run on it.
-
-The ECO stage, which buffers such clock pins, SRAM inputs and weak drivers, repairs setup and hold on
-its own extraction and places decap in the free sites, has not run on this layout, so sign-off
-judged the flow's layout (variant `base`).
+The flow's own layout of 51cc54b (variant `base`, `runs/chip-51cc54b.rst`) ends SIGNOFF OPEN with
+23 checks, setup missed by 0.884 ns on a BIST path whose nets the global router had routed three to
+four times their pins' box, and its GDS fails the gate antenna check at the two clock muxes on the
+PHY clock outputs, which the flow's diode steps then left out. The flow now gives those gates
+diodes too; no whole flow has run with that change, and the ECO stage's diodes stand in for it on
+variant `eco2`. The ECO stage's buffers for B-port SRAM inputs are newer than its last run.
 
 The RTL was frozen at commit 6fdd8a3. Four later changes each have a reason from a report or a
 failing test (`runs/rtl-freeze.rst`), and sixteen mends of rules of the specification followed, each
@@ -51,14 +51,16 @@ stage on the same build folder, also from a new checkout of the same inputs and 
 
 The ECO stage (`flow/eco.tcl`, variant `eco`) then works on the routed database before fill, with
 its own extraction in a session apart: a buffer for each cluster of register clock pins over
-0.17 ns of slew at slow, a buffer beside each SRAM input over its slew limit and beside each driver
-over 1 ns of slew on a path within 0.2 ns of failing, then setup and hold repair (the scan inputs
-under the shift mode's input delay too). Its changes are routed by the flow's detailed router, then
+0.17 ns of slew at slow, a buffer beside each SRAM input, on either port, over its slew limit, a
+diode at each gate on a PHY output without one within 10 um, a buffer beside each driver over 1 ns
+of slew on a path within 0.2 ns of failing, then setup and hold repair (the scan inputs under the
+shift mode's input delay too). Its changes are routed by the flow's detailed router, then
 come the flow's antenna rounds, the fill stage's hook and fillers, the final report, GDS, seal ring
-and fill, as variant `eco`. `make signoff` judges the flow's layout as it stands
-(`SIGNOFF_VARIANT=base`, the default); `eco` judges the ECO variant, running the stage first when its
-result is missing, and `auto` runs the ECO only when the routed chip misses timing on its own
-extraction. The stage in this form has not yet run to its end on any layout (`runs/eco-reg.rst`).
+and fill, as variant `eco`. `make signoff` runs the ECO when the routed chip misses timing on its
+own extraction and judges the result (`SIGNOFF_VARIANT=auto`, the default); `base` judges the flow's
+layout as it stands and `eco` the ECO variant, running the stage first when its result is missing.
+On the layout of 51cc54b the stage took about two hours at four threads, half of it in one antenna
+round for one net (`runs/eco-51cc54b.rst`). The B-port SRAM buffers are newer than its last run.
 
 The die is 3520 um square. The core is an L, with the die's south-east quarter kept for the two PHY
 macros; the specification (Floorplan and clocking, Die and core) derives the outline (`runs/flow-die3520.rst`).
@@ -66,44 +68,46 @@ macros; the specification (Floorplan and clocking, Die and core) derives the out
 ## Targets and results
 
 The table gives each target of the specification against what was measured on the layout of
-1b38926 (run chip-1b38926, `runs/chip-1b38926.rst`). Sign-off figures come from the whole
-`signoff run` of that layout, variant `base`, with its extracted parasitics and 5% OCV; the
-function rows come from the same run's function group on the same RTL.
+51cc54b after the ECO stage (run eco2-51cc54b, `runs/eco-51cc54b.rst`, section 4). Sign-off figures
+come from the whole `signoff run` of variant `eco2`, with its extracted parasitics and 5% OCV; the
+function rows come from the same run's function group on the RTL of 1b38926, which 51cc54b keeps.
+Flow figures (global route, first route) are those of the flow's run that the ECO stage started
+from (run chip-51cc54b, `runs/chip-51cc54b.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | >= 0 | -0.068 ns on 2 of 33,596 endpoints, TNS -0.095 ns, `u_mover.u_din.state[0]` to the clock gate of `u_sb.g_entry[0].u_entry.u_data_gate` (missed); -0.023 ns worst on the final global routes | sign-off slack |
-| Hold, every mode | >= 0 | met; worst +0.075 ns at fast in `shift`, +0.091 ns at fast in `func` and `bist` | sign-off slack |
-| Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.384 ns, hold +0.075 ns, each at its worst corner; the command reports no removal item in `shift` | sign-off slack |
-| Clock pin slew at typical | <= 150 ps | 294.71 ps on 10 of 15,794 register pins in each mode: the 8 `u_tag.hold_addr` registers (283 to 295 ps) and 2 `hold_lba` registers (152 and 154 ps) behind the clock gate `u_tag.u_hold_gate` (missed) | sign-off clocks |
-| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner (port skew 0.127 ns at most) | sign-off clocks |
-| Slew and capacitance | Liberty and SDC limits | slew over the limit at 9 inputs of the `g_buf[4]` SRAM at slow (worst `A_DIN[51]`, 0.742 ns against 0.595 ns) and 7 at typical and fast; one capacitance miss at slow, 307.2 fF against 300 fF on an `sg13g2_inv_1` (missed); fanout met | sign-off electrical |
+| Setup, `func` and `bist`, slow corner | >= 0 | +0.131 ns, `u_sb.g_entry[18].u_entry.live` to `u_sb.u_grant.grant_left[5]`; -0.884 ns on the flow's layout before the ECO stage | sign-off slack |
+| Hold, every mode | >= 0 | met; worst +0.028 ns at fast in `shift`, +0.041 ns at fast in `func` and `bist` | sign-off slack |
+| Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.349 ns, hold +0.028 ns, each at its worst corner; the command reports no removal item in `shift` | sign-off slack |
+| Clock pin slew at typical | <= 150 ps | 183.55 ps on 4 of 15,794 register pins in each mode, `u_tag.hold_lba[3]`, `[16]`, `[18]` and `[21]` behind the clock gate `u_tag.u_hold_gate` (missed) | sign-off clocks |
+| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner (port skew 0.147 ns at most) | sign-off clocks |
+| Slew and capacitance | Liberty and SDC limits | at slow in each mode: slew at `u_rxq` `B_ADDR[1]`, 0.5956 ns against 0.5952 ns, and 303.9 fF on the USB PHY output `din_ready` against 300 fF (missed); fanout met | sign-off electrical |
 | Crossings of clocks | per the limits | pass, 13 of 13 | sign-off crossings |
 | Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off equiv |
-| Final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 items (compared with the scan enables at 0; the scan outputs are not compared) | sign-off rtl |
-| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.555% on VDD (6.66 mV) and 0.519% on VSS (static, estimate for the PHY macros) | sign-off grid, ir |
-| Detailed routing and antennas | no violation | 0 router violations after the first route and two antenna rounds (51 nets and 174 diodes, then 1 net and 5 diodes); sign-off antenna: no net over the ratio; sign-off routing: opens, shorts and layers pass; minimum cut markers inside the multi-cut via arrays of the PHY analog straps (pending, `tool:`; the strap check stands in) | flow route log; sign-off antenna and routing |
-| Global route | no overflow | 0 overflows, 10.56 m; setup +0.049 ns after the last repair and -0.023 ns after the antenna repair, hold +0.121 ns (global-route parasitics, estimates) | flow global route log |
-| Utilization over the L | 53% +/- 3 | 53.2% (1.673 mm2 of cells in 93,442 instances, 1.431 mm2 of SRAM, L of 5.837 mm2) with the pad ring left out | `check_floorplan.tcl` on the placed database |
+| Final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 items, 15,968 registers (compared with the scan enables at 0; the scan outputs are not compared) | sign-off rtl |
+| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.550% on VDD (6.6 mV) and 0.524% on VSS (static, estimate for the PHY macros) | sign-off grid, ir |
+| Detailed routing and antennas | no violation | flow: 0 router violations after the first route and two antenna rounds (46 nets, then 1); ECO stage: 68 nets routed again to 0 violations, one antenna round (1 net); sign-off antenna: no net over the ratio; gate antenna ratios on the filled GDS with the macros' wires: none over 220 (4 gates inside SRAMs at 202 and 205 stand); sign-off routing: opens, shorts and layers pass; minimum cut markers inside the multi-cut via arrays of the PHY analog straps (pending, `tool:`; the strap check stands in) | flow and ECO logs; sign-off antenna and routing; `make antenna-gds` |
+| Global route | no overflow | 0 overflows, 10.39 m; setup +0.097 ns and hold +0.127 ns after the last repair and the antenna repair (global-route parasitics, estimates) | flow global route log (chip-51cc54b) |
+| Utilization over the L | 53% +/- 3 | 53.4% (1.685 mm2 of cells in 95,520 instances, 1.431 mm2 of SRAM, L of 5.837 mm2) with the pad ring left out | `check_floorplan.tcl` on the placed database |
 | Die area | at most 12,400,000 um2 (goal) | 12,390,400 um2 (3520 x 3520 um) | floorplan |
-| Placed cells | about 101,600 (first estimate 31,000) | 103,173 in the routed chip (1.02 times the plan). The first estimate of 31,000 assumed about 9,000 scan flops against the chip's 15,792 and left out the cells, mostly tie cells and buffers, that the flow adds after synthesis | `check_final.tcl` |
-| Decap in every gap, spares within 200 um, spare inputs tied | yes | decap missed: 457 row gaps without decap could take `sg13g2_decap_4`, left where the antenna rounds removed decap beside new diodes; spares met: 122 groups, every input tied, farthest flop 177.6 um | `check_final.tcl` |
+| Placed cells | about 101,600 (first estimate 31,000) | 102,833 in the routed chip (1.01 times the plan). The first estimate of 31,000 assumed about 9,000 scan flops against the chip's 15,792 and left out the cells, mostly tie cells and buffers, that the flow adds after synthesis | `check_final.tcl` |
+| Decap in every gap, spares within 200 um, spare inputs tied | yes | decap missed in 1 row gap that could take `sg13g2_decap_4` (457 on the layout of 1b38926, before the ECO stage placed decap round its cells); spares met: 122 groups, every input tied, farthest flop 179.8 um | `check_final.tcl` |
 | PHY analog nets wired to their pads | yes | every target met, each strap via with the LEF's minimum cuts (150 via ends) | `check_analog_straps.tcl` |
-| LVS | every pin and port on its net | pass, 28 of 28 items (345,061 instances, 104,219 nets, 54 ports compared) | sign-off lvs |
+| LVS | every pin and port on its net | pass, 28 of 28 items (346,744 instances, 103,879 nets, 54 ports compared) | sign-off lvs |
 | Scan | four balanced chains, shift passes on the final netlist | four chains of 3,948 flops; 4,148 pattern bits through each chain on the final netlist, 0 mismatches | `check_floorplan.tcl`; `make scan-shift` |
-| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | 5 pins under 0.6 ns, least 0.265 ns (`u_txq` `A_BIST_CLK`), and 5 over 0.8 ns, most 0.908 ns (`u_rxq` `B_BIST_CLK`); all ahead at fast (missed) | `make flow-sram-clocks` on the tree |
-| Supply current density | under 70% of the LEF's DC limits | pass: 40.58% of the DC limit at worst, on a VSS Metal1 rail | `check_current_density.py` on the sign-off IR run |
+| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | 7 pins under 0.6 ns, least 0.253 ns (`g_buf[1]` `A_CLK`), and 5 over 0.8 ns, most 0.904 ns (`g_buf[0]` `A_BIST_CLK`); all ahead at fast (missed) | `make flow-sram-clocks` on the tree |
+| Supply current density | under 70% of the LEF's DC limits | pass: 45.71% of the DC limit at worst, on a VSS Metal1 rail | `check_current_density.py` on the sign-off IR run |
 | Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist` |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 283 MB/s | sign-off bench, `+test=workload` |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6, also directly after a device Data FIS of the same drive or another | sign-off bench, `+test=write` |
-| Bench | all runs pass, under 40 s together | pass, 15 of 15 items; the runs took 78 s in all under the sign-off command, over the 40 s, which the command notes and does not fail | sign-off bench |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items; the runs took 80 s in all under the sign-off command, over the 40 s, which the command notes and does not fail | sign-off bench |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (83.3%) over all modules (missed by one) and 16 of 20 (80.0%) in control logic; four of the five survivors change nothing at the pins, and the fifth halves the LED hold, which needs about a million core cycles to show (pending; `runs/rtl-defects.rst`, sections 3 and 5) | sign-off mutants |
 | Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 69,500 cells without buffers and ties (80,642 in all) | sign-off size |
-| Coverage | 90% of lines and of branches | pass, 3 of 3 items (96.8% of lines, 94.5% of branches) | sign-off coverage |
+| Coverage | 90% of lines and of branches | pass, 3 of 3 items (97% of lines, 94.8% of branches) | sign-off coverage |
 | DRC | clean | kit main deck clean; density misses in the 800 um window from (2400, 1200) to (3200, 2000) over the empty USB PHY black box: AFil.g2 and M1Fil.h to M4Fil.h under 25% (missed); the Activ maximum met; the extra rule decks are left out, as the command does at this size | sign-off drc |
 | Gate-level runs | every run passes on the synthesised and final netlists | pass, 24 of 24 | sign-off gatesim |
-| Hand-off views | each view read back | pass, 32 of 32 items | `make handoff` beside the sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; open, each on its pending row: mutants, routing (minimum cut, `tool:`), drc, slack, clocks and electrical | whole sign-off (`runs/signoff.csv`) |
+| Hand-off views | each view read back | not built for variant `eco2`; on the layout of 1b38926, pass, 32 of 32 items | `make handoff` beside the sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open, each on its pending row: mutants, routing (minimum cut, `tool:`), drc, clocks and electrical | whole sign-off (`runs/signoff.csv`) |
 
 Open items stand in `signoff/pending`, each with its figure, its cause where found and what was
 tried. The project's own checks are `scripts/check_floorplan.tcl`, `scripts/check_final.tcl`,
@@ -124,7 +128,7 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan check and `signoff run --early`, the four-state reset check, the flop FIFO unit test, and the probe of the GDS antenna check (`make antenna-probe`) |
-| `make signoff` | the flow to the filled GDS, the sign-off command, and beside it the project's own checks and the hand-off views (hours, outside CI); `SIGNOFF_VARIANT` names the layout judged: `base` (the default) the flow's, `eco` the ECO stage's, run first when its result is missing or older than its script, and `auto` the ECO only when the routed chip misses timing on its own extraction |
+| `make signoff` | the flow to the filled GDS, the sign-off command, and beside it the project's own checks and the hand-off views (hours, outside CI); `SIGNOFF_VARIANT` names the layout judged: `auto` (the default) the ECO stage's when the routed chip misses timing on its own extraction and the flow's otherwise, `base` the flow's, `eco` the ECO stage's, run first when its result is missing or older than its script |
 | `make own-checks` | the floorplan, final-layout, SRAM clock, scan shift, four-state netlist, analog strap and GDS antenna checks on an existing layout |
 | `make antenna-gds`, `make antenna-probe` | gate antenna ratios on `7_filled.gds` (about half an hour or more on the chip); the same check on a probe of three inverters, which must fail on the one over the ratio alone |
 | `make handoff` | hand-off views of the final database (GDS, LEF, Liberty at three corners, netlists with and without supplies, sign-off SPEF, SDC of func, shift and bist) in `build/handoff`, each read back; `HANDOFF_FROM` names another results folder |
