@@ -25,6 +25,7 @@ module command_issue
   output logic                            tf_valid,
   output logic [DRIVE_BITS-1:0]           tf_drive,
   output logic [4:0]                      tf_ncq,
+  output logic [DRIVES-1:0][NCQ_TAGS-1:0] closing,
 
   // table reads for the task scan
   input  logic                            scan_valid,
@@ -458,6 +459,22 @@ module command_issue
         cpl_info    <= take_sb ? sb_cpl_info : 48'h0;
       end else if (cpl_ready) begin
         cpl_valid <= 1'b0;
+      end
+    end
+  end
+
+  // A command is closed once this stage takes its completion: in that cycle
+  // and in the next, where tf_valid frees its tag, tag_used still shows it.
+  // closing marks both cycles, so that no task function, doom or reset acts
+  // on a command whose status has been decided.
+  always_comb begin
+    for (int d = 0; d < DRIVES; d++) begin
+      closing[d] = '0;
+      if ((take_sb || take_done) && out_drive == DRIVE_BITS'(d)) begin
+        closing[d] = closing[d] | (NCQ_TAGS'(1) << out_ncq);
+      end
+      if (tf_valid && tf_drive == DRIVE_BITS'(d)) begin
+        closing[d] = closing[d] | (NCQ_TAGS'(1) << tf_ncq);
       end
     end
   end

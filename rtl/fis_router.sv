@@ -381,6 +381,8 @@ module fis_router
   logic [DRIVES-1:0][NCQ_TAGS-1:0] outstanding;
   logic [DRIVES-1:0][NCQ_TAGS-1:0] doomed;
   logic [DRIVES-1:0][NCQ_TAGS-1:0] doom_set;
+  logic [DRIVES-1:0][NCQ_TAGS-1:0] closing;
+  logic [DRIVES-1:0][NCQ_TAGS-1:0] tag_open;
   logic [DRIVES-1:0]               busy;
   logic [DRIVES-1:0]               flush_active;
   logic                            clear_valid;
@@ -414,6 +416,7 @@ module fis_router
     .tf_valid         (tf_valid),
     .tf_drive         (tf_drive),
     .tf_ncq           (tf_ncq),
+    .closing          (closing),
     .scan_valid       (scan_valid),
     .scan_drive       (scan_drive),
     .scan_ncq         (scan_ncq),
@@ -554,6 +557,11 @@ module fis_router
 
   assign doom_set = tmf_doom_set | usb_doom_set;
 
+  // The commands still open: a tag whose completion the issue stage has
+  // taken counts as free from that cycle on. The task functions and the USB
+  // reset recovery read this view, not tag_used.
+  assign tag_open = tag_used & ~closing;
+
   // ==========================================================================
   // Task management
   // ==========================================================================
@@ -572,7 +580,7 @@ module fis_router
     .tmf_done_uas_tag (tmf_done_uas_tag),
     .tmf_done_code    (tmf_done_code),
     .drv_present      (drv_present),
-    .tag_used         (tag_used),
+    .tag_open         (tag_open),
     .doomed           (doomed),
     .reset_pending    (reset_pending),
     .scan_valid       (scan_valid),
@@ -604,7 +612,7 @@ module fis_router
   always_comb begin
     usb_settled = 1'b1;
     for (int d = 0; d < DRIVES; d++) begin
-      usb_doom_set[d]  = (usb_state == USB_APPLY) ? tag_used[d] : '0;
+      usb_doom_set[d]  = (usb_state == USB_APPLY) ? tag_open[d] : '0;
       usb_reset_set[d] = (usb_state == USB_APPLY) && usb_targets[d];
       if (usb_targets[d] && (reset_pending[d] || doomed[d] != '0)) begin
         usb_settled = 1'b0;
@@ -625,7 +633,7 @@ module fis_router
           usb_abort    <= 1'b0;
           if (!usb_up) begin
             for (int d = 0; d < DRIVES; d++) begin
-              usb_targets[d] <= tag_used[d] != '0;
+              usb_targets[d] <= tag_open[d] != '0;
             end
             bridge_clean <= 1'b0;
             usb_abort    <= 1'b1;

@@ -21,7 +21,7 @@ module task_manager
   output logic [7:0]                      tmf_done_code,
 
   input  logic [DRIVES-1:0]               drv_present,
-  input  logic [DRIVES-1:0][NCQ_TAGS-1:0] tag_used,
+  input  logic [DRIVES-1:0][NCQ_TAGS-1:0] tag_open,
   input  logic [DRIVES-1:0][NCQ_TAGS-1:0] doomed,
   input  logic [DRIVES-1:0]               reset_pending,
 
@@ -94,7 +94,7 @@ module task_manager
 
   assign entry_drive = entry[7:5];
   assign entry_ncq   = entry[4:0];
-  assign entry_used  = tag_used[entry_drive][entry_ncq];
+  assign entry_used  = tag_open[entry_drive][entry_ncq];
   assign scan_valid  = state == T_SCAN && entry_used;
   assign scan_drive  = entry_drive;
   assign scan_ncq    = entry_ncq;
@@ -122,7 +122,7 @@ module task_manager
     for (int d = 0; d < DRIVES; d++) begin
       doom_set[d] = '0;
       if (state == T_APPLY && targets[d]) begin
-        doom_set[d] = single ? (NCQ_TAGS'(entry_used) << entry_ncq) : tag_used[d];
+        doom_set[d] = single ? (NCQ_TAGS'(entry_used) << entry_ncq) : tag_open[d];
       end
     end
   end
@@ -176,7 +176,7 @@ module task_manager
             state        <= T_APPLY;
           end else begin
             for (int d = 0; d < DRIVES; d++) begin
-              targets[d] <= drv_present[d] || tag_used[d] != '0;
+              targets[d] <= drv_present[d] || tag_open[d] != '0;
             end
             state <= T_APPLY;
           end
