@@ -145,9 +145,11 @@ if {[info exists ::env(HFBS_ECO_CLOCK_SLEW)]} {
   set clock_slew $::env(HFBS_ECO_CLOCK_SLEW)
 }
 array set clock_groups {}
+array set clock_net_pins {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  lappend clock_net_pins([[$iterm getNet] getName]) $pin
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew] || $slew <= $clock_slew} continue
   lappend clock_groups([[$iterm getNet] getName]) $pin
@@ -269,6 +271,23 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
+
+# The stage's extraction and sign-off's differ by a few picoseconds, and
+# u_rxq B_ADDR[1] read 0.5956 ns at sign-off against the SRAMs' limit of
+# 0.5952 ns at slow. Pins within 15 ps of that limit are buffered too.
+set sram_slew_floor 0.580
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match u_core.*u_macro [$macro getName]]} continue
+  foreach iterm [$macro getITerms] {
+    set pin_name [string map {\\ {}} "[$macro getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || ![regexp {/[AB]_} $pin_name]
+        || [regexp {/[AB]_(BIST_)?CLK$} $pin_name]} continue
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {[string is double -strict $slew] && $slew > $sram_slew_floor} {
+      lappend sram_pins $pin_name
+    }
+  }
+}
 foreach pin_name [lsort -unique $sram_pins] {
   set pin [get_pins $pin_name]
   set iterm [sta::sta_to_db_pin $pin]
@@ -303,6 +322,48 @@ foreach pin_name {u_core.u_txq.g_sram_512.u_sram.u_macro/A_CLK} {
   }
   replace_cell $cell [lindex $sizes [expr {$step + 1}]]
   utl::info FLW 995 "eco.tcl: [get_full_name $cell] resized from $master to [lindex $sizes [expr {$step + 1}]] for $pin_name"
+}
+
+# ---------------------------------------------------------------- PHY outputs over long wires
+# A PHY output has a capacitance limit of 300 fF, which the flow's repair
+# does not buffer against on the routed wire. On the layout of 51cc54b
+# din_ready of the USB PHY drove two gates 755 um from its pin over
+# 1,230 um of wire, 303.9 fF at slow after the stage's route. Each PHY
+# output with a load over 700 um from its pin gets a buffer just outside
+# the macro's edge at the pin, which drives the wire instead. Clock outputs
+# are left to the tree. The buffer's input gets its diode with the gates
+# below.
+set phy_reach [expr {700 * [$block getDbUnitsPerMicron]}]
+foreach phy [$block getInsts] {
+  if {[[$phy getMaster] getName] ni {usb_phy_ctrl sata_phy}} continue
+  foreach iterm [$phy getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [[$iterm getMTerm] getSigType] eq "CLOCK"
+        || "[$phy getName]/[[$iterm getMTerm] getName]" in $fixed_pins} continue
+    lassign [$iterm getAvgXY] found x y
+    set reach 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found load_x load_y
+      set reach [tcl::mathfunc::max $reach [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+    }
+    if {$reach <= $phy_reach} continue
+    set pin_name "[$phy getName]/[[$iterm getMTerm] getName]"
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"]
+    set macro [$phy getBBox]
+    set offset 3000
+    set gaps [list [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}] [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set y [expr {[$macro yMin] - $offset}] }
+      1 { set y [expr {[$macro yMax] + $offset}] }
+      2 { set x [expr {[$macro xMin] - $offset}] }
+      3 { set x [expr {[$macro xMax] + $offset}] }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_phy_buffer -net_name eco_phy_net
+    utl::info FLW 904 "eco.tcl: buffer at PHY output $pin_name for [llength $loads] loads up to [ord::dbu_to_microns $reach] um away"
+  }
 }
 
 # ---------------------------------------------------------------- PHY output gates
@@ -353,9 +414,13 @@ utl::info FLW 903 "eco.tcl: $gate_diodes diodes at gates on PHY outputs"
 # one buffer at the centre of two clusters 400 um apart took three pins
 # from 162 to 199 ps at typical on the layout of 00d67b3. Each cluster of
 # pins within 60 um therefore gets a buffer of its own.
+# Every register pin of a leaf net with a miss is clustered, not only the
+# pins over the limit. On the layout of 51cc54b four u_tag.hold_lba pins,
+# under the limit before the stage, were left on their changed leaf nets
+# and read up to 183.55 ps at typical after it.
 set cluster_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 foreach name [lsort [array names clock_groups]] {
-  set pins $clock_groups($name)
+  set pins $clock_net_pins($name)
   while {[llength $pins] > 0} {
     set pins [lassign $pins first]
     lassign [[sta::sta_to_db_pin $first] getAvgXY] found x0 y0
@@ -426,6 +491,44 @@ foreach name [lsort -unique $weak_pins] {
     -buffer_name eco_weak_buffer -net_name eco_weak_net
   utl::info FLW 974 "eco.tcl: buffer beside $name ([get_property [get_cells -of_objects $pin] ref_name], [format %.3f $slew] ns) for [llength $loads] loads"
 }
+
+# These buffers sit at the driver, so their far loads take the new net's
+# whole route into their antenna ratio. On the layout of 51cc54b one such
+# net went over the router's ratio, and its antenna round took 56 minutes.
+# Each load over 100 um from its buffer, with no diode of the net within
+# 10 um, gets a diode at its place.
+set far_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set far_diodes 0
+foreach net [$block getNets] {
+  if {![string match eco_weak_net* [$net getName]]} continue
+  set driver ""
+  set diode_places {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[[$iterm getInst] getMaster] eq $diode_master} { lappend diode_places [[$iterm getInst] getLocation] }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] bx by
+  foreach load [$net getITerms] {
+    set load_inst [$load getInst]
+    if {![$load isInputSignal] || [[$load_inst getMaster] isBlock] || [$load_inst getMaster] eq $diode_master} continue
+    lassign [$load_inst getLocation] x y
+    if {abs($x - $bx) + abs($y - $by) <= $far_reach} continue
+    set near 0
+    foreach place $diode_places {
+      lassign $place dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $gate_reach} { set near 1 }
+    }
+    if {$near} continue
+    set diode [odb::dbInst_create $block $diode_master "eco_far_diode_$far_diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diode_places [list $x $y]
+    incr far_diodes
+  }
+}
+utl::info FLW 905 "eco.tcl: $far_diodes diodes at far loads of the weak-driver buffers"
 ::hfbs_eco_report after_weak_drivers
 
 # ---------------------------------------------------------------- setup
@@ -483,7 +586,8 @@ set movable [concat $added $resized]
 # input pad and its register may be, is moved onto the place of a cell that
 # it drives, so that the decap around it makes room on a row. The first run
 # with the scan input repair stopped in legalization (DPL-0036) on such a
-# buffer.
+# buffer. A buffer at a PHY output stays for the legalizer, which keeps it
+# near the pin, since its loads lie hundreds of microns away.
 set row_boxes {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -499,7 +603,7 @@ proc ::hfbs_eco_on_row {x y} {
 set moved_on 0
 foreach inst $added {
   lassign [$inst getLocation] x y
-  if {[::hfbs_eco_on_row $x $y]} continue
+  if {[::hfbs_eco_on_row $x $y] || [string match eco_phy_buffer* [$inst getName]]} continue
   set target ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
