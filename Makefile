@@ -58,6 +58,19 @@ txq-commit:
 fifo-reset:
 	BUILD_DIR=$(BUILD) scripts/fifo_reset.sh
 
+# ---------------------------------------------------------------- QUERY TASK against completion, outside CI
+# The run query_order sweeps a command's completion across the scan of a
+# QUERY TASK on drives 0 and 1. It fails on the present RTL: a RESPONSE 08h
+# can reach the host after the status of a command that completed just after
+# the scan found it. The miss stands in signoff/pending as query_order.
+.PHONY: query-order
+
+query-order:
+	BUILD_DIR=$(BUILD) THREADS=$(THREADS) RUNS="+test=query_order" scripts/run_bench.sh > $(BUILD)/query_order.log 2>&1; \
+	status=$$?; cat $(BUILD)/query_order.log; \
+	if grep -q '^FAIL test=query_order' $(BUILD)/query_order.log && grep -q '^query_order ' signoff/pending; then \
+	  echo "pending: query_order"; else exit $$status; fi
+
 include $(wildcard flow/flow.mk)
 include scripts/netlist_checks.mk
 

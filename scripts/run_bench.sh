@@ -19,6 +19,9 @@ bench="$bench tb/usb_phy_ctrl_model.sv tb/sata_phy_model.sv"
 top=$(read_json 'd["bench"]["top"]')
 period=$(read_json 'd["clocks"][0]["period_ns"]')
 mapfile -t runs < <(read_json '"\n".join(d["bench"]["plusargs"])')
+if [ -n "${RUNS:-}" ]; then
+  runs=("$RUNS")
+fi
 
 models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_io/verilog/sg13g2_io.v"
 for m in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \

@@ -2722,6 +2722,7 @@ module hfbs_tb;
     read_each_drive(24000, 4);
 
     abort_against_completion();
+    abort_completion_sweep();
     abort_behind_flush();
     command_held_at_lun_reset();
     grant_under_nexus_reset();
@@ -2732,16 +2733,22 @@ module hfbs_tb;
   // SDB. The SDB is let go a fifth of a core cycle later after the ABORT TASK
   // IU in each round, so the completion moves across the scan at the read's
   // entry. An early completion ends the read GOOD and the function is
-  // answered at once. Once the scan finds the read, the drive is reset. The
-  // link state moves the meeting point by a cycle or two from round to round,
-  // so the outcomes mix over several rounds, and the sweep ends after six
-  // rounds that found the read. Every function must be answered with 00h,
-  // and the rounds must see both outcomes, or the completion never met the
-  // scan.
+  // answered at once. Once the scan finds the read, the drive is reset and
+  // the read ends without status. The link state moves the meeting point by
+  // a cycle or two from round to round, so the outcomes mix over several
+  // rounds, and the sweep ends after six rounds that found the read. Every
+  // function must be answered with 00h, no round may both end the read with
+  // status and reset the drive, and the rounds must see both outcomes, or
+  // the completion never met the scan.
+  //
+  // The read's entry (drive 1, NCQ tag 0) comes after the 32 entries of
+  // drive 0, and the SDB needs its own trip over the link to reach the
+  // completion stage, so the two meet with the SDB let go 4 to 5 core cycles
+  // after the IU's last dword. The window runs from 2 to 7.8 cycles.
   task automatic abort_against_completion();
-    int  rounds = 20;
+    int  rounds = 30;
     int  found_limit = 6;
-    real lead = 0.0;
+    real lead = 2.0;
     real step = 0.2;
     int  found = 0;
     int  completed = 0;
@@ -2787,7 +2794,10 @@ module hfbs_tb;
       // a status of the read after the RESPONSE is caught by the host
       if (sata_dev_pkg::soft_resets[1] != resets) begin
         found++;
-        if (!read.done)
+        if (read.done)
+          fail($sformatf("round %0d: read ended %s and drive 1 was reset, with the SDB let go %0.2f core cycles after the IU",
+                         round, u_ref.describe(read.status), cycles));
+        else
           forget(read);
       end else begin
         wait_done(read, 50.0);
@@ -2806,6 +2816,203 @@ module hfbs_tb;
     if (found == 0 || completed == 0)
       fail($sformatf("%0d reads found by the scan and %0d completed first; the completion never met the scan, case not reached",
                      found, completed));
+  endtask
+
+  // Task functions swept across the completion
+  // Each sweep moves the release of a held SDB over the moment the scan
+  // reaches the command's entry, half a core cycle per try. The IU's last
+  // dword is taken about 6 core cycles after its issue. Drive 0's entries
+  // come first in the scan, so its meeting point lies 32 core cycles earlier
+  // than drive 1's: the SDB must be let go some 20 cycles before the IU is
+  // issued, against about 10 cycles after it on drive 1.
+  task automatic abort_completion_sweep();
+    note("ABORT TASK swept across a completion");
+    function_against_completion(8'h01, 1, 1'b0, 26000, -2.0);
+    function_against_completion(8'h01, 0, 1'b1, 26000, -34.0);
+  endtask
+
+  // QUERY TASK against completion, a run of its own
+  // Its RESPONSE 08h can follow the status of a command that completes in
+  // the cycles after the scan has found it, so the run fails and stays out
+  // of the runs of design.json, which the mutants need passing.
+  task automatic test_query_order();
+    start_chip();
+    query_completion_sweep();
+  endtask
+
+  task automatic query_completion_sweep();
+    note("QUERY TASK swept across a completion");
+    function_against_completion(8'h80, 1, 1'b0, 27000, -2.0);
+    function_against_completion(8'h80, 0, 1'b1, 27000, -34.0);
+  endtask
+
+  // One sweep of a task function against its command's completion
+  // A one-block read or write on the LUN has moved its data and the drive
+  // holds its SDB. The function's IU is issued at a USB edge of fixed core
+  // phase, and the SDB is let go first + try * step core cycles from there
+  // (negative: ahead of the IU). The sweep ends after six tries that found
+  // the command, or at first + 40 cycles.
+  //
+  // ABORT TASK allows two outcomes per try: the command ends GOOD, its drive
+  // is not reset and RESPONSE 00h comes within answer_limit_us of the IU; or
+  // the command ends without status, its drive gets an SRST and the RESPONSE
+  // follows the SRST. QUERY TASK must leave the command GOOD and the drive
+  // alone, may not answer 08h after the command's status, nor 00h before the
+  // drive let the completion go. Both outcomes must be seen.
+  task automatic function_against_completion(byte unsigned function_code, int lun, bit write, longint base_lba,
+                                             real first);
+    bit  query = function_code == 8'h80;
+    real step = 0.5;
+    real span = 40.0;
+    int  found_limit = 6;
+    real answer_limit_us = 5.0;
+    int  lead;
+    int  found = 0;
+    int  completed = 0;
+    string what = $sformatf("%0s on drive %0d, %0s", query ? "QUERY TASK" : "ABORT TASK", lun, write ? "WRITE" : "READ");
+
+    void'($value$plusargs("sweep_step=%f", step));
+    void'($value$plusargs("sweep_span=%f", span));
+    void'($value$plusargs("sweep_found=%d", found_limit));
+    lead = first < 0.0 ? int'($ceil(-first * core_period_ns / usb_period_ns)) + 1 : 0;
+
+    for (int try_index = 0; step * try_index <= span && found < found_limit; try_index++) begin
+      real offset = first + step * try_index;
+      longint lba = base_lba + 64 * lun + try_index;
+      host_command command = write ? u_host.make_write(lun, new_tag(), lba, 1, 300 + try_index)
+                                   : u_host.make_read(lun, new_tag(), lba, 1);
+      host_command task_iu;
+      int unsigned resets = sata_dev_pkg::soft_resets[lun];
+      realtime limit;
+      realtime sent_at = 0;
+      realtime release_at = 0;
+      realtime reset_at = 0;
+      real release_cycles;
+      real answer_us;
+      bit  reset;
+      bit  good;
+      byte unsigned code;
+      string problem = "";
+
+      // command with its SDB held
+      // A read's completion is taken only once its data has left on data-in,
+      // so the try waits for the data at the host before it moves the SDB.
+      sata_dev_pkg::completion_hold[lun] = 1'b1;
+      issue(command);
+      if (!write)
+        wait_data(command, 512, 100.0);
+      limit = $realtime + 100us;
+      while (u_sata.done_pending[lun] == 0 && !command.done && $realtime < limit)
+        @(posedge usb_clk);
+      if (u_sata.done_pending[lun] == 0) begin
+        sata_dev_pkg::completion_hold[lun] = 1'b0;
+        fail($sformatf("%s try %0d: drive %0d holds no completion after the data; case not reached", what, try_index, lun));
+        wait_done(command, 100.0);
+        continue;
+      end
+      usb_cycles(20);
+
+      // function IU, SDB release and the drive's resets
+      task_iu = u_host.make_tmf(lun, new_tag(), function_code, command.tag);
+      if (query) begin
+        task_iu.forced.push_back(u_ref.response(8'h00));
+        task_iu.forced.push_back(u_ref.response(8'h08));
+      end
+      usb_edge_at_core_phase();
+      fork
+        begin
+          #((lead * usb_period_ns + offset * core_period_ns) * 1ns);
+          sata_dev_pkg::completion_hold[lun] = 1'b0;
+          release_at = $realtime;
+        end
+        begin
+          usb_cycles(lead);
+          issue(task_iu);
+        end
+        begin
+          limit = $realtime + 100us;
+          do begin
+            @(posedge usb_clk);
+            if (sent_at == 0 && task_iu.sent)
+              sent_at = $realtime;
+            if (reset_at == 0 && sata_dev_pkg::soft_resets[lun] != resets)
+              reset_at = $realtime;
+          end while (!task_iu.done && $realtime < limit);
+        end
+      join
+      if (!task_iu.done) begin
+        fail($sformatf("%s try %0d: function not answered, with the SDB let go %0.1f core cycles from its issue",
+                       what, try_index, offset));
+        return;
+      end
+
+      // a late status or SRST
+      limit = $realtime + 10us;
+      while (!command.done && $realtime < limit) begin
+        @(posedge usb_clk);
+        if (reset_at == 0 && sata_dev_pkg::soft_resets[lun] != resets)
+          reset_at = $realtime;
+      end
+      usb_cycles(200);
+      if (reset_at == 0 && sata_dev_pkg::soft_resets[lun] != resets)
+        reset_at = $realtime;
+      if (!command.done)
+        forget(command);
+
+      reset = reset_at != 0;
+      good = command.done && !command.status.response && command.status.status == STATUS_GOOD;
+      code = task_iu.status.response ? task_iu.status.response_code : 8'hFF;
+      release_cycles = (release_at - sent_at) / (core_period_ns * 1ns);
+      answer_us = (task_iu.done_at - sent_at) / 1us;
+
+      // verdict of the try
+      if (query) begin
+        if (!good)
+          problem = $sformatf("%s ended %s, expected GOOD", command.name,
+                              command.done ? u_ref.describe(command.status) : "without status");
+        else if (reset)
+          problem = $sformatf("drive %0d was reset", lun);
+        else if (code == 8'h08 && command.done_at < task_iu.done_at)
+          problem = $sformatf("RESPONSE 08h came %0.0f ns after the command's status", task_iu.done_at - command.done_at);
+        else if (code == 8'h00 && release_at > task_iu.done_at)
+          problem = "RESPONSE 00h came before the drive let the completion go";
+        else if (code != 8'h00 && code != 8'h08)
+          problem = $sformatf("answered %s", u_ref.describe(task_iu.status));
+      end else if (code != 8'h00) begin
+        problem = $sformatf("answered %s", u_ref.describe(task_iu.status));
+      end else if (command.done && reset) begin
+        problem = $sformatf("%s ended %s and drive %0d was reset", command.name, u_ref.describe(command.status), lun);
+      end else if (!command.done && !reset) begin
+        problem = $sformatf("%s ended without status and drive %0d was not reset", command.name, lun);
+      end else if (command.done && !good) begin
+        problem = $sformatf("%s ended %s without a reset", command.name, u_ref.describe(command.status));
+      end else if (command.done && answer_us > answer_limit_us) begin
+        problem = $sformatf("RESPONSE %0.2f us after the IU without a reset", answer_us);
+      end else if (command.done && release_at > task_iu.done_at) begin
+        problem = "RESPONSE came before the drive let the completion go, with the command still open";
+      end else if (!command.done && task_iu.done_at <= reset_at) begin
+        problem = "RESPONSE came ahead of the drive's SRST";
+      end
+
+      if (problem == "" && (query ? code == 8'h08 : reset))
+        found++;
+      else if (problem == "")
+        completed++;
+      $display("%s try %0d: SDB let go %0.1f core cycles after the IU, RESPONSE %02h after %0.2f us, %0s, drive %0s%0s",
+               what, try_index, release_cycles, code, answer_us,
+               command.done ? u_ref.describe(command.status) : "no status", reset ? "reset" : "not reset",
+               problem == "" ? "" : " (wrong)");
+      if (problem != "")
+        fail($sformatf("%s try %0d: SDB let go %0.1f core cycles after the IU: %s", what, try_index, release_cycles, problem));
+    end
+    sata_dev_pkg::completion_hold[lun] = 1'b0;
+
+    // the pipe still takes IUs
+    run(u_host.make_read(lun, new_tag(), base_lba + 64 * lun + 63, 1), 100.0);
+    $display("%s: %0d tries found the command, %0d completed first", what, found, completed);
+    if (found == 0 || completed == 0)
+      fail($sformatf("%s: %0d tries found the command and %0d completed first; the completion never met the scan, case not reached",
+                     what, found, completed));
   endtask
 
   // ABORT TASK of a read queued behind an unanswered flush
@@ -3304,6 +3511,7 @@ module hfbs_tb;
       "bist":       test_bist();
       "abort":      test_abort();
       "protocol":   test_protocol();
+      "query_order": test_query_order();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
