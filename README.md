@@ -50,11 +50,12 @@ inputs (`scripts/flow_stamp.sh`), so a run stopped between stages resumes after 
 stage on the same build folder, also from a new checkout of the same inputs and thread count.
 
 The ECO stage (`flow/eco.tcl`, variant `eco`) then works on the routed database before fill, with
-its own extraction in a session apart: a buffer for each cluster of register clock pins over
-0.17 ns of slew at slow, a buffer beside each SRAM input, on either port, over its slew limit, a
-diode at each gate on a PHY output without one within 10 um, a buffer beside each driver over 1 ns
-of slew on a path within 0.2 ns of failing, then setup and hold repair (the scan inputs under the
-shift mode's input delay too). Its changes are routed by the flow's detailed router, then
+its own extraction in a session apart: a buffer for each cluster of register clock pins on a
+leaf net with a pin over 0.17 ns of slew at slow, a buffer beside each SRAM input, on either port,
+over 0.580 ns of slew at slow (its limit is 0.5952 ns), a buffer at each PHY output with a load over
+700 um away, a diode at each gate on a PHY output without one within 10 um, a buffer beside each
+driver over 1 ns of slew on a path within 0.2 ns of failing with a diode at each of its loads over
+100 um away, then setup and hold repair (the scan inputs under the shift mode's input delay too). Its changes are routed by the flow's detailed router, then
 come the flow's antenna rounds, the fill stage's hook and fillers, the final report, GDS, seal ring
 and fill, as variant `eco`. `make signoff` runs the ECO when the routed chip misses timing on its
 own extraction and judges the result (`SIGNOFF_VARIANT=auto`, the default); `base` judges the flow's
@@ -139,6 +140,7 @@ SG13G2 kit in `$PDK_ROOT`, and rumur (Debian package) for `make model`.
 | `make fifo-reset` | unit test of the flop FIFO in Icarus against a far reset that one pointer bit's synchronizer takes one edge ahead of the request's, at 8 and 16 entries |
 | `make model` | builds and runs the two Murphi protocol models and their counterexample variants |
 | `make xcheck` | four-state reset check in Icarus |
+| `make query-order` | the bench run `+test=query_order`, QUERY TASK swept across its command's completion on drives 0 and 1; it fails on the present RTL and passes the target only while `signoff/pending` lists `query_order` |
 | `make txq-commit` | the write run with the transmit queue's commit watched from inside the core (`RUNS` for other runs) |
 | `make lint` | Verilator lint of the chip |
 | `make views` | regenerates the PHY LEF and Liberty views |
