@@ -60,18 +60,18 @@ both gives the read a status and resets the drive.
 The same bench was built on the RTL of 375a95d (before the mend) and of
 d381553, with ``scripts/run_bench.sh`` at three threads.
 
-=============================  ==========================  ==========================
-Case                           RTL of 375a95d              RTL of d381553
-=============================  ==========================  ==========================
-``abort_against_completion``   6 rounds fail: read ended   22 rounds, 6 found, 16
-                               status 00 and drive 1 was   completed first, none wrong
+=============================  =============================  ===========================
+Case                           RTL of 375a95d                 RTL of d381553
+=============================  =============================  ===========================
+``abort_against_completion``   6 rounds fail: read ended      22 rounds, 6 found, 16
+                               status 00 and drive 1 was      completed first, none wrong
                                reset (2.40 to 3.40 cycles)
-``abort_completion_sweep``,    2 tries fail (4.3 and 4.8   35 tries, 6 found, 29
-drive 1 READ                   cycles), RESPONSE 10.4 to   completed first
+``abort_completion_sweep``,    2 tries fail (4.3 and 4.8      35 tries, 6 found, 29
+drive 1 READ                   cycles), RESPONSE 10.4 to      completed first
                                10.7 us after the IU
-``abort_completion_sweep``,    3 tries fail                33 tries, 6 found, 27
-drive 0 WRITE                                              completed first
-=============================  ==========================  ==========================
+``abort_completion_sweep``,    3 tries fail                   33 tries, 6 found, 27
+drive 0 WRITE                                                 completed first
+=============================  =============================  ===========================
 
 Three completed-first tries on the mended RTL answered 0.27 to 0.54 us
 after the IU: the scan had matched the entry, the completion was taken
@@ -127,3 +127,66 @@ release, a QUERY TASK that resets the drive) never fired on either RTL.
 the default seed and core period were run. The task set functions,
 I_T NEXUS RESET and the USB reset recovery have no sweep against a
 completion; their use of the open tags follows from reading the RTL.
+
+4. Flow
+=======
+
+``make flow-gds FLOW_CORES=12`` ran on a new clone of d381553 with an
+empty build folder, from 21:44 to 00:20. The later commits up to the
+sign-off (bench, ECO script, records, pending rows) reach no flow stage.
+Setup and hold are at slow and fast with the flow's global-route
+parasitics, and are estimates.
+
+============================  ============  ===========================================
+Stage                         Time          Result
+============================  ============  ===========================================
+synthesis                     1 min 48 s
+floorplan and grid            35 s
+placement                     9 min 35 s
+clock tree                    4 min 28 s
+global route                  22 min 58 s   10.68 m; 790 diodes after the last repair;
+                                            setup +0.061 ns and hold +0.062 ns after
+                                            the antenna repair
+first detailed route          47 min 2 s    clean; 8.59 m, 764,922 vias; 43 nets over
+                                            the router's antenna ratio
+antenna rounds                64 min        43 nets and 157 diodes (619 decap cells
+                                            removed), then 2 nets and 3 diodes, 2 nets
+                                            and 1 diode, 1 net, then none
+fill cells, final report,     about 6 min   7_filled.gds at 00:20
+GDS merge, seal ring and
+fill
+============================  ============  ===========================================
+
+The flow's diodes for the PHY clock outputs (294df1f) ran here for the
+first time. Each clock mux A0 gate has a diode of its net beside it,
+10.4 um and 14.8 um from the mux (origin to origin).
+
+5. ECO stage
+============
+
+``make signoff FLOW_CORES=12`` found the flow stamped and ran the ECO
+stage (baec94f) with ``ECO_IF_MISSED``, since the routed chip missed setup
+on the stage's own extraction. From the stage's log::
+
+  before: worst setup -0.165 ns, worst hold 0.052 ns, 27 slew and 13 capacitance misses
+  6 register clock pins over 0.17 ns
+  17 SRAM input buffers (16 at g_buf[4], u_rxq B_ADDR[8])
+  5 PHY output buffers (cmd_data[0], [9], [26], [30], cmd_valid; loads 706 to 967 um away)
+  14 diodes at gates on PHY outputs, 3 at far loads of weak-driver buffers
+  5 clock buffers for the 12 register pins of the two leaf nets with a miss
+    (u_sb.look_clk and u_tag.hold_clk)
+  4 weak-driver buffers; after_repair_setup: worst setup 0.149 ns
+  71 cells added, 27 resized, 39 with a pin on another net
+  150 nets routed again (22.8 min), no antenna violation, 0 antenna rounds
+  after_route: worst setup 0.151 ns, worst hold 0.054 ns
+  after_route: 0 slew and capacitance misses besides the output pads
+
+``din_ready`` and ``cmd_last``, buffered in the trial on the layout of
+51cc54b, have no load over 700 um away on this layout. The stage and its
+final report, GDS and fill took about 30 minutes, against 2 h 6 min at
+four threads with a 56-minute antenna round on the layout of 51cc54b.
+
+The routed chip of variant eco as the flow's final report draws it
+(reduced to 700 pixels):
+
+.. image:: eco_d381553_routed.png
