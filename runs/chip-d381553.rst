@@ -190,3 +190,102 @@ The routed chip of variant eco as the flow's final report draws it
 (reduced to 700 pixels):
 
 .. image:: eco_d381553_routed.png
+
+6. Sign-off
+===========
+
+``make signoff FLOW_CORES=12 SIGNOFF_ARGS="-j 8 --record"`` judged
+variant eco in the clone at 54016e5 (the pending rows of clocks and
+electrical dropped: the ECO stage's extraction read no slew or
+capacitance miss besides the output pads, and its clock buffers had taken
+every pin of the leaf nets with a miss), from 01:00 to 02:14, beside the
+project's own checks and the hand-off views. A first start at de9cde4 was
+stopped after about five minutes to drop those rows, which the command
+reads at its start. The lock had nothing to compare in the
+clone's folder (N/A); CI compares it on every run. ::
+
+  SIGNOFF OPEN hfbs_chip (not signed off): 26 passed; open: mutants, routing,
+  drc; not applicable: lock, frozen, levels, faults, record
+
+=============  =======================================================
+check          result on variant eco
+=============  =======================================================
+slack          pass, 51 of 51: setup +0.152 ns at slow in ``func`` and
+               ``bist`` (``u_mover.u_din.state[0]`` to
+               ``u_sb.ctx_look_tail[5]``); hold +0.054 ns at fast in
+               every mode (``u_sb.g_entry[14].u_entry.uas_tag[2]`` to
+               ``u_sb.dq_stream[2]``); shift setup +7.367 ns
+clocks         pass, 9 of 9: 109.73 ps at typical at worst, 0 of 15,794
+               register pins over 150 ps; port skew 0.138 ns at most
+electrical     pass, 28 of 28: no slew, capacitance or fanout miss
+routing        the Minimum Cut markers inside the PHY analog straps' via
+               arrays, the same counts as before (1,528, 4,584, 2,344,
+               1,544; ``tool:`` row, tried again here)
+drc            density in the 800 um window at (2800, 1600) over the USB
+               PHY black box (AFil.g2, M1Fil.h to M4Fil.h)
+mutants        25 of 30, the same draw and survivors
+others         LVS 28 of 28 (347,393 instances, 104,786 nets, 54
+               ports); IR 0.552% on VDD and 0.513% on VSS; antenna
+               (router's check) 0 nets; equivalence and the RTL proof
+               (15,968 registers); gate-level runs 24 of 24; power 368.1
+               mW (estimate); coverage 97.0% of lines and 94.8% of
+               branches; 69,694 synthesised cells without buffers and
+               ties
+=============  =======================================================
+
+The project's own checks on variant eco:
+
+* gate antenna ratios on the filled GDS (``make antenna-gds``, four
+  threads)::
+
+    pass: metal ratio at most 220 at every gate
+      stands: 209.1 on Metal4 at (2328.53, 2129.78) in hfbs_chip
+      stands: 201.7 on Metal4 at (554.03, 1416.20) in hfbs_chip
+      stands: 200.6 on Metal4 at (554.03, 2182.97) in hfbs_chip
+    check_gds: 30 markers read, 6 gates over the kit's metal ratio, 0 over 220, 0 markers of other rules
+
+  Each figure stands for a pair of gates 1.6 um apart.
+* ``check_floorplan.tcl``: every target met (L utilization 53.6%, 1.697
+  mm2 of cells in 96,492 instances). ``check_final.tcl``: every target
+  met, 103,739 placed cells, decap in every row gap, spares within
+  181.0 um of every flop.
+* SRAM clocks on the tree of this flow: 4 pins under the 0.6 ns lead and 5
+  over 0.8 ns at slow, none at fast (pending rows ``sram_late_clock`` and
+  ``sram_early_clock``).
+* ``SCAN PASS``, ``XCHECK PASS 400 cycles``; the analog strap check: every
+  target met (150 via ends); supply current density 36.32% of the DC limit
+  at worst (limit 70%).
+* Hand-off views: ``HANDOFF PASS``.
+
+7. Before and after
+===================
+
+The table compares the sign-off of this layout with that of variant eco2
+of 51cc54b (``runs/eco-51cc54b.rst``, section 4).
+
+=========================  ==========================  ==========================
+Item                       eco2-51cc54b                chip-d381553 (eco)
+=========================  ==========================  ==========================
+verdict                    OPEN, 24 pass               OPEN, 26 pass
+setup, hold                +0.131 ns, +0.028 ns        +0.152 ns, +0.054 ns
+clock pin slew             183.55 ps on 4 pins         109.73 ps, none over
+slew and capacitance       B_ADDR[1] 0.4 ps over,      none over
+                           din_ready 303.9 fF
+ECO stage                  2 h 6 min, 4 threads,       about 30 min, 12 threads,
+                           one antenna round           no antenna round
+decap gaps                 1                           0
+SRAM clock leads missed    7 late, 5 early             4 late, 5 early
+GDS antenna                pass, worst 204.9           pass, worst 209.1
+=========================  ==========================  ==========================
+
+8. Open and not run
+===================
+
+* QUERY TASK against completion (section 3) is open, with its own run
+  outside the sign-off's runs.
+* Mutants stay at 25 of 30, density over the USB PHY black box and the
+  routing check's Minimum Cut markers stay open as before.
+* The SRAM clock leads of the design review are missed on 9 pins.
+* The ECO stage's clustering of whole leaf nets and its SRAM floor were
+  not tried apart, so their share of the clock and slew results is not
+  known.
