@@ -183,8 +183,9 @@ The weak points below were found while the cases were written and run.
   at round 12 of 20. A change of the run before the case can move it. The
   defect's second input, a link loss about 87 cycles after the IU, has no
   case.
-* Section 4: no case checks that an ABORT TASK whose command finished first
-  resets no drive, and the race in which a freed tag is taken again during
+* Section 4: no case checked that an ABORT TASK whose command finished
+  first resets no drive (``abort_completion_sweep`` checks it since
+  d381553, ``runs/chip-d381553.rst``, section 2), and the race in which a freed tag is taken again during
   the table read (``entry_kept``) has no case.
 * Section 6: the defect was seen with ``LIVE_CONTEXTS`` at 12, which the
   bench cannot set. At the default size, a failed log's data lands in a slot

@@ -166,9 +166,18 @@ eco2-51cc54b       ECO stage with PHY gate    +0.131      0          +0.028    n
                    OPEN, 24 pass (eco-                               shift)               nets; GDS   stage 2 h 6 min at four
                    51cc54b.rst)                                                           check       threads, sign-off 1 h 14
                                                                                           passes      min at -j 8
+chip-d381553       make signoff of d381553    +0.152      0          +0.054    0          0 router;   flow 2 h 36 min at twelve
+                   (task functions against    (signoff,   (signoff)  (signoff             signoff     threads, four antenna
+                   completion): flow, ECO     slow;                  fast)                antenna 0   rounds (64 min); ECO 71
+                   stage and whole sign-off   -0.165                                      nets; GDS   cells, no antenna round,
+                   of variant eco, SIGNOFF    before                                      check       about 30 min; sign-off 1 h
+                   OPEN, 26 pass              the ECO)                                    passes      14 min at -j 8
+                   (chip-d381553.rst)
 =================  =========================  ==========  =========  ========  =========  ==========  ===========================
 
-Run records: ``eco-51cc54b.rst`` (the ECO stage on the chip of 51cc54b,
+Run records: ``chip-d381553.rst`` (the mend of the task functions against
+completion, its bench sweeps, the chip of d381553 to the filled GDS through
+the ECO stage, and its whole sign-off), ``eco-51cc54b.rst`` (the ECO stage on the chip of 51cc54b,
 variants eco and eco2, and the whole sign-off of eco2),
 ``chip-51cc54b.rst`` (the chip of 51cc54b, with diodes at the macro pins,
 to the filled GDS, its whole sign-off and the GDS antenna check), ``chip-1b38926.rst`` (the chip of 1b38926 to the filled GDS

@@ -5,40 +5,34 @@ enclosure chip on IHP SG13G2. It takes UAS commands from a USB 3.2 Gen 1 device 
 and runs them as NCQ commands on five SATA drives behind one port multiplier over a single
 3 Gb/s link, with a 118 MHz core clock, 11 SRAM macros, two PHY black boxes and 72 pads.
 
-![Routed chip of 51cc54b after the ECO stage, variant eco2 (run eco2-51cc54b, from the flow's final report)](runs/eco2_51cc54b_routed.png)
+![Routed chip of d381553 after the ECO stage, variant eco (run chip-d381553, from the flow's final report)](runs/eco_d381553_routed.png)
 
 ## Status
 
-The design is not signed off. The latest layout is that of 51cc54b taken through the ECO stage
-(variant `eco2`, `runs/eco-51cc54b.rst`): the flow puts a diode beside each macro input and each
-gate on a PHY output, because the router's antenna check leaves out the wire inside each macro and
-the PHY black boxes have no drivers in the GDS, and the ECO stage then buffers, repairs and routes
-the routed chip again. Its whole sign-off ends SIGNOFF OPEN: 24 checks pass, setup (+0.131 ns) and
-hold (+0.028 ns) among them, and all that fails is on the pending list (`runs/signoff.csv`). The gate
-antenna check of its filled GDS passes. Its open items, each in `signoff/pending` with its figure:
-- clock pin slew, up to 183.55 ps at typical, on 4 registers behind the tag table's hold clock gate;
-- slew at one SRAM input, 0.4 ps over its limit, and the USB PHY's `din_ready` output at 303.9 fF
-  against its 300 fF;
+The design is not signed off. The latest layout is that of d381553 (`runs/chip-d381553.rst`), taken
+by `make signoff` through the flow and the ECO stage (variant `eco`). Its whole sign-off ends SIGNOFF
+OPEN: 26 checks pass, setup (+0.152 ns), hold (+0.054 ns), clock pin slew (109.73 ps at worst) and
+the electrical limits among them, and all that fails is on the pending list (`runs/signoff.csv`).
+The gate antenna check of its filled GDS passes. Its open items, each in `signoff/pending` with its
+figure:
 - minimum cut markers that the routing check reads inside the multi-cut via arrays of the PHY analog
   straps, pending as `tool:` with the strap check standing in;
 - density in the 800 um window over the empty USB PHY black box (Activ and Metal1 to Metal4 under 25%);
 - mutants, 25 of 30 caught against the 26 the bar needs;
-- the project's own checks: 1 row gap without decap, and 12 SRAM clock pins outside the 0.6 to
-  0.8 ns lead of the design review.
-
-The flow's own layout of 51cc54b (variant `base`, `runs/chip-51cc54b.rst`) ends SIGNOFF OPEN with
-23 checks, setup missed by 0.884 ns on a BIST path whose nets the global router had routed three to
-four times their pins' box, and its GDS fails the gate antenna check at the two clock muxes on the
-PHY clock outputs, which the flow's diode steps then left out. The flow now gives those gates
-diodes too; no whole flow has run with that change, and the ECO stage's diodes stand in for it on
-variant `eco2`. The ECO stage's buffers for B-port SRAM inputs are newer than its last run.
+- QUERY TASK against its command's completion: in 4 of 68 tries of `make query-order` the RESPONSE
+  08h reaches the host after the command's GOOD status (the specification gives no order between
+  them);
+- the project's own checks: 9 SRAM clock pins outside the 0.6 to 0.8 ns lead of the design review.
 
 The RTL was frozen at commit 6fdd8a3. Four later changes each have a reason from a report or a
 failing test (`runs/rtl-freeze.rst`), and sixteen mends of rules of the specification followed, each
 with a bench case (or, for the flop FIFO, the unit test `make fifo-reset`) that fails on the RTL
-before it and passes after it (`runs/rtl-defects.rst`). The layout of 1b38926 is the first of the
-RTL with all sixteen mends to go through the whole sign-off. Earlier layouts and their sign-off runs are
-listed in `runs/runs.rst`.
+before it and passes after it (`runs/rtl-defects.rst`). Commit d381553 then made the task functions
+and the USB reset recovery act only on commands whose completion has not been taken, so that an ABORT
+TASK that meets a completion either leaves the command its status or ends it silently with its drive
+reset, as the interface specification allows; its bench sweeps fail on the RTL before it
+(`runs/chip-d381553.rst`, sections 1 and 2). Earlier layouts and their sign-off runs are listed in
+`runs/runs.rst`.
 
 ## How the layout is made
 
@@ -60,8 +54,8 @@ come the flow's antenna rounds, the fill stage's hook and fillers, the final rep
 and fill, as variant `eco`. `make signoff` runs the ECO when the routed chip misses timing on its
 own extraction and judges the result (`SIGNOFF_VARIANT=auto`, the default); `base` judges the flow's
 layout as it stands and `eco` the ECO variant, running the stage first when its result is missing.
-On the layout of 51cc54b the stage took about two hours at four threads, half of it in one antenna
-round for one net (`runs/eco-51cc54b.rst`). The B-port SRAM buffers are newer than its last run.
+On the layout of d381553 the stage, its final report, GDS and fill took about 30 minutes at twelve
+threads, with no antenna round (`runs/chip-d381553.rst`, section 5).
 
 The die is 3520 um square. The core is an L, with the die's south-east quarter kept for the two PHY
 macros; the specification (Floorplan and clocking, Die and core) derives the outline (`runs/flow-die3520.rst`).
@@ -69,46 +63,45 @@ macros; the specification (Floorplan and clocking, Die and core) derives the out
 ## Targets and results
 
 The table gives each target of the specification against what was measured on the layout of
-51cc54b after the ECO stage (run eco2-51cc54b, `runs/eco-51cc54b.rst`, section 4). Sign-off figures
-come from the whole `signoff run` of variant `eco2`, with its extracted parasitics and 5% OCV; the
-function rows come from the same run's function group on the RTL of 1b38926, which 51cc54b keeps.
-Flow figures (global route, first route) are those of the flow's run that the ECO stage started
-from (run chip-51cc54b, `runs/chip-51cc54b.rst`).
+d381553 after the ECO stage (run chip-d381553, `runs/chip-d381553.rst`, section 6). Sign-off figures
+come from the whole `signoff run` of variant `eco`, with its extracted parasitics and 5% OCV; the
+function rows come from the same run's function group. Flow figures (global route, first route) are
+those of the same run's flow (section 4).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, `func` and `bist`, slow corner | >= 0 | +0.131 ns, `u_sb.g_entry[18].u_entry.live` to `u_sb.u_grant.grant_left[5]`; -0.884 ns on the flow's layout before the ECO stage | sign-off slack |
-| Hold, every mode | >= 0 | met; worst +0.028 ns at fast in `shift`, +0.041 ns at fast in `func` and `bist` | sign-off slack |
-| Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.349 ns, hold +0.028 ns, each at its worst corner; the command reports no removal item in `shift` | sign-off slack |
-| Clock pin slew at typical | <= 150 ps | 183.55 ps on 4 of 15,794 register pins in each mode, `u_tag.hold_lba[3]`, `[16]`, `[18]` and `[21]` behind the clock gate `u_tag.u_hold_gate` (missed) | sign-off clocks |
-| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner (port skew 0.147 ns at most) | sign-off clocks |
-| Slew and capacitance | Liberty and SDC limits | at slow in each mode: slew at `u_rxq` `B_ADDR[1]`, 0.5956 ns against 0.5952 ns, and 303.9 fF on the USB PHY output `din_ready` against 300 fF (missed); fanout met | sign-off electrical |
+| Setup, `func` and `bist`, slow corner | >= 0 | +0.152 ns, `u_mover.u_din.state[0]` to `u_sb.ctx_look_tail[5]`; -0.165 ns on the flow's layout before the ECO stage (the stage's own extraction) | sign-off slack |
+| Hold, every mode | >= 0 | met; worst +0.054 ns at fast in every mode (`u_sb.g_entry[14].u_entry.uas_tag[2]` to `u_sb.dq_stream[2]`) | sign-off slack |
+| Shift mode at 40 ns | setup, hold, removal >= 0 | setup +7.367 ns, hold +0.054 ns, each at its worst corner; the command reports no removal item in `shift` | sign-off slack |
+| Clock pin slew at typical | <= 150 ps | pass, 109.73 ps at worst, 0 of 15,794 register pins over | sign-off clocks |
+| Port registers near the mean clock arrival | within 1.2 ns | pass, every mode and corner (port skew 0.138 ns at most) | sign-off clocks |
+| Slew and capacitance | Liberty and SDC limits | pass in every mode and corner; fanout met | sign-off electrical |
 | Crossings of clocks | per the limits | pass, 13 of 13 | sign-off crossings |
 | Equivalence, final netlist against synthesis | proved | pass, 6 of 6 | sign-off equiv |
 | Final netlist against the RTL (`rtl`) | proved | pass, 6 of 6 items, 15,968 registers (compared with the scan enables at 0; the scan outputs are not compared) | sign-off rtl |
-| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.550% on VDD (6.6 mV) and 0.524% on VSS (static, estimate for the PHY macros) | sign-off grid, ir |
-| Detailed routing and antennas | no violation | flow: 0 router violations after the first route and two antenna rounds (46 nets, then 1); ECO stage: 68 nets routed again to 0 violations, one antenna round (1 net); sign-off antenna: no net over the ratio; gate antenna ratios on the filled GDS with the macros' wires: none over 220 (4 gates inside SRAMs at 202 and 205 stand); sign-off routing: opens, shorts and layers pass; minimum cut markers inside the multi-cut via arrays of the PHY analog straps (pending, `tool:`; the strap check stands in) | flow and ECO logs; sign-off antenna and routing; `make antenna-gds` |
-| Global route | no overflow | 0 overflows, 10.39 m; setup +0.097 ns and hold +0.127 ns after the last repair and the antenna repair (global-route parasitics, estimates) | flow global route log (chip-51cc54b) |
-| Utilization over the L | 53% +/- 3 | 53.4% (1.685 mm2 of cells in 95,520 instances, 1.431 mm2 of SRAM, L of 5.837 mm2) with the pad ring left out | `check_floorplan.tcl` on the placed database |
+| Power grid connected, IR drop | connected; <= 1.6% | grid pass, 11 of 11; IR pass, 0.552% on VDD (6.6 mV) and 0.513% on VSS (static, estimate for the PHY macros) | sign-off grid, ir |
+| Detailed routing and antennas | no violation | flow: 0 router violations after the first route and four antenna rounds (43 nets, then 2, 2 and 1); ECO stage: 150 nets routed again with no antenna violation; sign-off antenna: no net over the ratio; gate antenna ratios on the filled GDS with the macros' wires: none over 220 (6 gates at 201 to 209 stand); sign-off routing: opens, shorts and layers pass; minimum cut markers inside the multi-cut via arrays of the PHY analog straps (pending, `tool:`; the strap check stands in) | flow and ECO logs; sign-off antenna and routing; `make antenna-gds` |
+| Global route | no overflow | 0 overflows, 10.68 m; setup +0.061 ns and hold +0.062 ns after the last repair and the antenna repair (global-route parasitics, estimates) | flow global route log (chip-d381553) |
+| Utilization over the L | 53% +/- 3 | 53.6% (1.697 mm2 of cells in 96,492 instances, 1.431 mm2 of SRAM, L of 5.837 mm2) with the pad ring left out | `check_floorplan.tcl` on the placed database |
 | Die area | at most 12,400,000 um2 (goal) | 12,390,400 um2 (3520 x 3520 um) | floorplan |
-| Placed cells | about 101,600 (first estimate 31,000) | 102,833 in the routed chip (1.01 times the plan). The first estimate of 31,000 assumed about 9,000 scan flops against the chip's 15,792 and left out the cells, mostly tie cells and buffers, that the flow adds after synthesis | `check_final.tcl` |
-| Decap in every gap, spares within 200 um, spare inputs tied | yes | decap missed in 1 row gap that could take `sg13g2_decap_4` (457 on the layout of 1b38926, before the ECO stage placed decap round its cells); spares met: 122 groups, every input tied, farthest flop 179.8 um | `check_final.tcl` |
+| Placed cells | about 101,600 (first estimate 31,000) | 103,739 in the routed chip (1.02 times the plan). The first estimate of 31,000 assumed about 9,000 scan flops against the chip's 15,792 and left out the cells, mostly tie cells and buffers, that the flow adds after synthesis | `check_final.tcl` |
+| Decap in every gap, spares within 200 um, spare inputs tied | yes | decap in every row gap that takes `sg13g2_decap_4`; spares met: 123 groups, every input tied, farthest flop 181.0 um | `check_final.tcl` |
 | PHY analog nets wired to their pads | yes | every target met, each strap via with the LEF's minimum cuts (150 via ends) | `check_analog_straps.tcl` |
-| LVS | every pin and port on its net | pass, 28 of 28 items (346,744 instances, 103,879 nets, 54 ports compared) | sign-off lvs |
+| LVS | every pin and port on its net | pass, 28 of 28 items (347,393 instances, 104,786 nets, 54 ports compared) | sign-off lvs |
 | Scan | four balanced chains, shift passes on the final netlist | four chains of 3,948 flops; 4,148 pattern bits through each chain on the final netlist, 0 mismatches | `check_floorplan.tcl`; `make scan-shift` |
-| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | 7 pins under 0.6 ns, least 0.253 ns (`g_buf[1]` `A_CLK`), and 5 over 0.8 ns, most 0.904 ns (`g_buf[0]` `A_BIST_CLK`); all ahead at fast (missed) | `make flow-sram-clocks` on the tree |
-| Supply current density | under 70% of the LEF's DC limits | pass: 45.71% of the DC limit at worst, on a VSS Metal1 rail | `check_current_density.py` on the sign-off IR run |
+| SRAM clocks early (design review DR-12) | 0.6 to 0.8 ns ahead of their own registers at slow, ahead at every corner | 4 pins under 0.6 ns, least 0.282 ns (`g_buf[1]` `A_BIST_CLK`), and 5 over 0.8 ns, most 0.896 ns (`g_buf[2]` `A_BIST_CLK`); all ahead at fast (missed) | `make flow-sram-clocks` on the tree |
+| Supply current density | under 70% of the LEF's DC limits | pass: 36.32% of the DC limit at worst, on a VSS Metal1 rail | `check_current_density.py` on the sign-off IR run |
 | Control outputs known after reset (four-state) | none unknown | RTL passes; final netlist passes 400 cycles | `make xcheck`; `make xcheck-netlist` |
 | Read throughput (`bench_read_mbps`) | >= 255 MB/s | 283 MB/s | sign-off bench, `+test=workload` |
 | DMA Setup to first buffer read (`bench_dma_setup_cycles`) | <= 10 core cycles | 6, also directly after a device Data FIS of the same drive or another | sign-off bench, `+test=write` |
-| Bench | all runs pass, under 40 s together | pass, 15 of 15 items; the runs took 80 s in all under the sign-off command, over the 40 s, which the command notes and does not fail | sign-off bench |
+| Bench | all runs pass, under 40 s together | pass, 15 of 15 items; the runs took 57 s in all under the sign-off command, over the 40 s, which the command notes and does not fail. `make query-order`, outside the sign-off's runs, fails 4 of 68 tries (pending) | sign-off bench |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30 (83.3%) over all modules (missed by one) and 16 of 20 (80.0%) in control logic; four of the five survivors change nothing at the pins, and the fifth halves the LED hold, which needs about a million core cycles to show (pending; `runs/rtl-defects.rst`, sections 3 and 5) | sign-off mutants |
-| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 69,500 cells without buffers and ties (80,642 in all) | sign-off size |
-| Coverage | 90% of lines and of branches | pass, 3 of 3 items (97% of lines, 94.8% of branches) | sign-off coverage |
+| Synthesised cells (sign-off `size`) | at most 1.5 times the ceiling of 62,000 | pass, 69,694 cells without buffers and ties (80,836 in all) | sign-off size |
+| Coverage | 90% of lines and of branches | pass, 3 of 3 items (97.0% of lines, 94.8% of branches) | sign-off coverage |
 | DRC | clean | kit main deck clean; density misses in the 800 um window from (2400, 1200) to (3200, 2000) over the empty USB PHY black box: AFil.g2 and M1Fil.h to M4Fil.h under 25% (missed); the Activ maximum met; the extra rule decks are left out, as the command does at this size | sign-off drc |
 | Gate-level runs | every run passes on the synthesised and final netlists | pass, 24 of 24 | sign-off gatesim |
-| Hand-off views | each view read back | not built for variant `eco2`; on the layout of 1b38926, pass, 32 of 32 items | `make handoff` beside the sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open, each on its pending row: mutants, routing (minimum cut, `tool:`), drc, clocks and electrical | whole sign-off (`runs/signoff.csv`) |
+| Hand-off views | each view read back | pass (`HANDOFF PASS`) | `make handoff` beside the sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; open, each on its pending row: mutants, routing (minimum cut, `tool:`) and drc | whole sign-off (`runs/signoff.csv`) |
 
 Open items stand in `signoff/pending`, each with its figure, its cause where found and what was
 tried. The project's own checks are `scripts/check_floorplan.tcl`, `scripts/check_final.tcl`,
